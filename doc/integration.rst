@@ -1,0 +1,173 @@
+..
+   ============================================================================
+   integration.rst - notes for placing the peak refiner in the chip
+   ============================================================================
+
+============================
+Maglic-PRF Integration Notes
+============================
+
+Maglic-PRF is delivered as one hard block, ``maglic_prf``, with an L-shaped
+outline. The CFAR block of the detection processor sits in the notch of the L,
+and its gather unit feeds the snapshot stream across the notch's inner edges.
+The target records leave on the west edge toward the processor's interconnect,
+and the host reaches the registers on the south edge. The ports and protocols
+are specified in *Maglic-PRF Interface*, and the design in *Maglic-PRF Range
+Peak Refiner Specification*.
+
+1 Outline and notch
+===================
+
+The outline is a square of side S with its northeast quadrant removed. The
+first estimate is S = 1,615 um. S is recomputed from the first synthesis and
+frozen with the pins at RTL freeze, and the figures below are replaced then.
+With the origin at the southwest corner, the corners of the outline are given
+in the following table.
+
+======  ==========  ==========
+Corner  x (um)      y (um)
+======  ==========  ==========
+1       0           0
+2       1,615.0     0
+3       1,615.0     807.5
+4       807.5       807.5
+5       807.5       1,615.0
+6       0           1,615.0
+======  ==========  ==========
+
+The notch, from corner 4 to the northeast corner of the bounding square,
+belongs to the chip. The block places no cell, wire, pin or supply shape in it
+on any layer, and the LEF abstract leaves it free of obstructions. All shapes
+of the block stay inside the L.
+
+2 Pins
+======
+
+Each interface has its own edge. The pins by edge are given in the following
+table. Pins are placed at a step of 4.8 um, on Metal3 on the edges that run
+north to south and on Metal4 on the edges that run east to west.
+
+========================  ================================  ====  ==========
+Edge                      Interface                         Pins  Budget
+========================  ================================  ====  ==========
+Notch inner edges         snapshot stream (``snap_*``)      35    3.0 ns
+West                      target stream (``tgt_*``)         67    3.75 ns
+South                     register port (``reg_*``)         76    9.0 ns
+South                     clocks and resets                 4     none
+South                     test (``scan_*``, ``test_mode``)  18    shift only
+========================  ================================  ====  ==========
+
+The snapshot pins lie within 200 um of the notch's inner corner (corner 4), on
+both inner edges, because the gather unit abuts the notch. The target budget
+of 3.75 ns allows for a route across the die. ``clk_core`` enters on the south
+edge near the middle of the southwest quadrant. The budgets are external
+delays counted from the mean clock arrival at the block's port registers, and
+the exact pin positions are in the LEF abstract.
+
+3 Power
+=======
+
+The block has one supply, VDD at 1.2 V nominal, and ground VSS. Both the
+standard cells and the SRAMs (``VDD!`` and ``VDDARRAY!``) run from VDD. The
+supply pins are the block's vertical TopMetal1 stripes, 2.2 um wide, with the
+stripes of each net repeated every 151.2 um across the L. The chip connects
+its TopMetal2 grid to them through TopVia2 wherever the two cross. The block
+uses no TopMetal2 and routes its signals on Metal1 to Metal5 only, so the chip
+may route over it on TopMetal2 alone.
+
+The block's static IR drop, measured from its TopMetal1 pins at the workload's
+power, is within 3% of the supply per rail, and its grid is designed for less
+than 1.5%. The chip's TopMetal2 grid and pads add their own drop in front of
+the pins. Where the chip allows 3% from the pads to the cells, the chip may
+spend 3% minus the block's signed-off figure on its own grid, which is at
+least 1.5% when the block meets its design value.
+
+4 Clocks and resets
+===================
+
+4.1 Clocks
+----------
+
+The clock requirements are given in the following table.
+
+============  =========  =========  ===============================
+Pin           ``func``   ``shift``  Setup uncertainty, with jitter
+============  =========  =========  ===============================
+``clk_core``  133.3 MHz  25 MHz     0.22 ns
+``clk_reg``   50 MHz     25 MHz     0.60 ns
+============  =========  =========  ===============================
+
+The two clocks are asynchronous, and the block synchronizes every signal
+between them, so no phase relation is needed. The register port is timed on
+``clk_reg`` at the block's pin. If the chip's register bus runs on a divided
+clock, that clock, or its phase, must be the one delivered to ``clk_reg``. The
+clock insertion delay of each clock at each corner is given in the Liberty
+views and must be balanced by the chip's tree toward the gather unit, the
+interconnect and the host.
+
+4.2 Resets
+----------
+
+``rst_core_n`` and ``rst_reg_n`` are active low. Each is asserted
+asynchronously and released inside the block through a two-stage synchronizer
+on its own clock, so it needs no timing relation to the clocks. Both clocks
+must run for a reset to end. Either reset can be asserted alone, at any time
+and for any time above the minimum pulse width in the Liberty views. A core
+reset drops every peak in the block, and a register reset returns the
+registers to their reset values while the core runs on.
+
+A core reset while a peak's records are being sent cuts the target packet
+without ``tgt_tlast``. A record that is presented but not yet accepted is
+withdrawn, and ``tgt_tvalid`` falls without a transfer, which AXI4-Stream does
+not otherwise allow. The interconnect must tolerate both, either by closing an
+open packet when the next record has target index 0 or a new peak tag, or by
+being reset together with the core. After a core reset the gather unit must
+start again with a descriptor. The full behaviour is given in *Maglic-PRF
+Interface*, section 7.
+
+5 Test
+======
+
+Full scan uses eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains
+0 to 6 carry the ``clk_core`` flops and chain 7 the ``clk_reg`` flops. The
+chain lengths are reported with each netlist. The test pins are used as given
+in the following table.
+
+================  ==========  ==============  ==============
+Pin               ``func``    Shift           Capture
+================  ==========  ==============  ==============
+``scan_en``       0           1               0
+``test_mode``     0           1               1
+``rst_core_n``    functional  1               1
+``rst_reg_n``     functional  1               1
+Both clocks       functional  25 MHz          25 MHz
+================  ==========  ==============  ==============
+
+With ``test_mode`` at 1, every clock gate is open and each reset synchronizer
+passes its reset pin straight through. The tester drives and strobes the scan
+pins at 40% of the 40 ns shift period. The SRAM BIST inputs are tied off
+inside the block and have no access from the chip.
+
+6 Hand-off views
+================
+
+The block is delivered in two revisions, the base revision and the changed
+revision with clip marking, in the same outline and pins. In the changed
+revision, every sample with I or Q at either 16-bit full-scale value is stored
+as zero, and record bit 6 is set in every record of a peak that had such a
+sample. The views delivered for each revision are given in the following
+table.
+
+=================  =============================================================
+View               Contents
+=================  =============================================================
+Database           routed layout (DEF), the start of any later change
+GDS                full layout, with the standard cell and SRAM layouts merged
+LEF                abstract with the L outline, pins, obstructions and the
+                   TopMetal1 supply pins
+Liberty            timing model at slow_1p08V_125C, typ_1p20V_25C and
+                   fast_1p32V_m40C, each written in a session of its own
+Netlist            Verilog netlist with the scan chains stitched
+SPEF               parasitics for each corner
+SDC                constraints for each mode (``func`` and ``shift``)
+=================  =============================================================
