@@ -12,6 +12,10 @@
     "rtl/prf_ingress.sv",
     "rtl/prf_array_ctrl.sv",
     "rtl/prf_zoom.sv",
+    "rtl/prf_fit_mac.sv",
+    "rtl/prf_fit_div.sv",
+    "rtl/prf_fit_convert.sv",
+    "rtl/prf_fit_to_int.sv",
     "rtl/prf_fit.sv",
     "rtl/prf_format.sv",
     "rtl/prf_regs.sv",
@@ -19,24 +23,61 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 7.5, "target_ns": 7.5},
-    {"port": "clk_reg", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_core",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "maglic_prf_tb",
-    "files": ["tb/maglic_prf_tb.sv"],
+    "files": [
+      "tb/maglic_prf_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=smoke"]
+    "plusargs": [
+      "+test=smoke"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/prf_model.py",
-  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/maglic_prf_func.sdc"]},
-  "goal": {"figure": "bench_peaks_per_s", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "constraints/maglic_prf_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_peaks_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
