@@ -150,7 +150,10 @@ module maglic_prf
   logic [LANES*RESULT_W-1:0] res_q;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : u_lane
-    prf_lane u_lane (
+    prf_lane #(
+      .MAX_WEIGHT (lane_max_weight(lane, LANES)),
+      .UNITY      (lane_takes_unity(lane, LANES))
+    ) u_lane (
       .clk         (clk_core),
       .rst_n       (core_rst_n),
       .test_enable (test_enable),

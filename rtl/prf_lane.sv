@@ -4,7 +4,10 @@
 
 module prf_lane
   import prf_pkg::*;
-(
+#(
+  parameter int MAX_WEIGHT = 2,
+  parameter bit UNITY      = 1'b1
+) (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                test_enable,
@@ -13,8 +16,11 @@ module prf_lane
   input  logic                ctl_last,
   input  logic                job_enable,
   input  logic [FREQ_W-1:0]   job_freq,
+  // Unread in a lane built for weight 0 alone or without the unity input
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [1:0]          job_weight,
   input  logic                job_unity,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic [31:0]         sample,
   output logic [RESULT_W-1:0] res_i,
   output logic [RESULT_W-1:0] res_q
@@ -92,8 +98,6 @@ module prf_lane
   logic              job_load;
   logic              job_clk;
   logic [FREQ_W-1:0] freq_q;
-  logic [1:0]        weight_q;
-  logic              unity_q;
 
   assign job_load = ctl_valid & ctl_first & job_enable;
 
@@ -105,9 +109,7 @@ module prf_lane
   );
 
   always_ff @(posedge job_clk) begin
-    freq_q   <= job_freq;
-    weight_q <= job_weight;
-    unity_q  <= job_unity;
+    freq_q <= job_freq;
   end
 
   // ==========================================================================
@@ -154,7 +156,7 @@ module prf_lane
   // 256 - r with cosine and sine exchanged, which halves both tables.
   logic [7:0]  offset;
   logic [7:0]  folded;
-  logic [10:0] octant_cos_q;
+  logic [9:0]  octant_cos_q;
   logic [10:0] octant_sin_q;
   logic        swap_q;
   logic [1:0]  quadrant_q;
@@ -162,8 +164,10 @@ module prf_lane
   assign offset = phase_q[21:14];
   assign folded = offset[7] ? 8'd0 - offset : offset;
 
+  // Entries of the near table (Qt[0] to Qt[128]) are 1447 or more, so their
+  // top bit is always set and is not stored.
   always_ff @(posedge lane_clk) begin
-    octant_cos_q <= OCTANT_COS[folded*11 +: 11];
+    octant_cos_q <= OCTANT_COS[folded*11 +: 10];
     octant_sin_q <= OCTANT_SIN[folded*11 +: 11];
     swap_q       <= offset[7] ^ phase_q[22];
     quadrant_q   <= phase_q[23:22];
@@ -177,8 +181,8 @@ module prf_lane
   logic signed [12:0] term_n_q;
 
   always_comb begin
-    cosine = $signed({1'b0, swap_q ? octant_sin_q : octant_cos_q});
-    sine   = $signed({1'b0, swap_q ? octant_cos_q : octant_sin_q});
+    cosine = $signed({1'b0, swap_q ? octant_sin_q : {1'b1, octant_cos_q}});
+    sine   = $signed({1'b0, swap_q ? {1'b1, octant_cos_q} : octant_sin_q});
     if (quadrant_q[1] ^ quadrant_q[0]) begin
       cosine = -cosine;
     end
@@ -198,21 +202,35 @@ module prf_lane
   // ==========================================================================
 
   logic [31:0] sample_q;
-  logic        unity_4_q;
 
   always_ff @(posedge lane_clk) begin
     sample_q <= sample;
-    if (first_q[3]) begin
-      unity_4_q <= unity_q;
-    end
   end
 
   // Unity input
   logic signed [15:0] x_re;
   logic signed [15:0] x_im;
 
-  assign x_re = unity_4_q ? 16'sd16384 : $signed(sample_q[15:0]);
-  assign x_im = unity_4_q ? 16'sd0 : $signed(sample_q[31:16]);
+  if (UNITY) begin : g_unity
+    logic unity_q;
+    logic unity_4_q;
+
+    always_ff @(posedge job_clk) begin
+      unity_q <= job_unity;
+    end
+
+    always_ff @(posedge lane_clk) begin
+      if (first_q[3]) begin
+        unity_4_q <= unity_q;
+      end
+    end
+
+    assign x_re = unity_4_q ? 16'sd16384 : $signed(sample_q[15:0]);
+    assign x_im = unity_4_q ? 16'sd0 : $signed(sample_q[31:16]);
+  end else begin : g_data
+    assign x_re = $signed(sample_q[15:0]);
+    assign x_im = $signed(sample_q[31:16]);
+  end
 
   // Three-multiplier product: k1 = c(xr + xi), k2 = xr(-s - c) and
   // k3 = xi(c - s) give xr*c + xi*s = k1 - k3 and xi*c - xr*s = k1 + k2.
@@ -260,92 +278,96 @@ module prf_lane
   // Running sums (t+7)
   // ==========================================================================
 
-  // A pass of weight w uses the last w + 1 sums of the cascade, so the last
-  // sum always holds the result and no selection follows it. Each sum keeps
-  // its width (26, 34 and 40 bits), which covers every value it can hold.
-  logic [1:0] weight_6_q;
-  logic       use_sum_1;
-  logic       use_sum_2;
+  // The cascade has MAX_WEIGHT + 1 sums. A pass of weight w uses the last
+  // w + 1 of them, so the last sum always holds the result and no selection
+  // follows it. A lane is never given a weight above MAX_WEIGHT.
+  //
+  // A product is at most 16 * 2895 = 46320 in magnitude (2895 is the largest
+  // |c| + |s| of the table), so the sums of weights 0, 1 and 2 stay below
+  // 256, 32640 and 2763520 times that over a pass. They fit 25, 32 and 38
+  // bits, fewer than the specified 26, 34 and 40, and the result is
+  // sign-extended.
+  function automatic int sum_width(input int index);
+    case (index)
+      0:       return 25;
+      1:       return 32;
+      default: return 38;
+    endcase
+  endfunction
 
-  always_ff @(posedge lane_clk) begin
-    if (first_q[5]) begin
-      weight_6_q <= weight_q;
+  localparam int SUMS     = MAX_WEIGHT + 1;
+  localparam int SUM_BITS = sum_width(MAX_WEIGHT);
+
+  if (MAX_WEIGHT < 0 || MAX_WEIGHT > 2) begin : g_weight_range
+    $error("prf_lane: MAX_WEIGHT is %0d, not 0, 1 or 2", MAX_WEIGHT);
+  end
+
+  // Sum k takes part in passes of weight SUMS - 1 - k and above. The flags
+  // of all but the last sum are decoded as the job loads.
+  logic [SUMS-1:0] use_sum;
+
+  if (MAX_WEIGHT > 0) begin : g_weight
+    logic [MAX_WEIGHT-1:0] use_q;
+    logic [MAX_WEIGHT-1:0] use_6_q;
+
+    always_ff @(posedge job_clk) begin
+      for (int k = 0; k < MAX_WEIGHT; k++) begin
+        use_q[k] <= job_weight >= 2'(MAX_WEIGHT - k);
+      end
     end
+
+    always_ff @(posedge lane_clk) begin
+      if (first_q[5]) begin
+        use_6_q <= use_q;
+      end
+    end
+
+    assign use_sum = {1'b1, use_6_q};
+  end else begin : g_single
+    assign use_sum = 1'b1;
   end
 
-  assign use_sum_1 = weight_6_q[1];
-  assign use_sum_2 = weight_6_q != 2'd0;
+  // Sums sign-extended to the widest, and the same cleared on a first sample
+  logic signed [SUM_BITS-1:0] sum_re [SUMS];
+  logic signed [SUM_BITS-1:0] sum_im [SUMS];
+  logic signed [SUM_BITS-1:0] base_re [SUMS];
+  logic signed [SUM_BITS-1:0] base_im [SUMS];
 
-  // Each sum has its own clock, open only for samples of a pass that uses it
-  logic sum_1_clk;
-  logic sum_2_clk;
-  logic sum_3_clk;
+  // Each sum has its own clock, open only for samples of a pass that uses it.
+  // The first sample of a pass loads the first used sum and clears the others.
+  for (genvar k = 0; k < SUMS; k++) begin : g_sum
+    localparam int BITS = sum_width(k);
 
-  prf_clock_gate u_sum_1_gate (
-    .clk         (clk),
-    .enable      (valid_q[6] & use_sum_1),
-    .test_enable (test_enable),
-    .gated_clk   (sum_1_clk)
-  );
+    logic                   sum_clk;
+    logic signed [BITS-1:0] feed_re;
+    logic signed [BITS-1:0] feed_im;
+    logic signed [BITS-1:0] re_q;
+    logic signed [BITS-1:0] im_q;
 
-  prf_clock_gate u_sum_2_gate (
-    .clk         (clk),
-    .enable      (valid_q[6] & use_sum_2),
-    .test_enable (test_enable),
-    .gated_clk   (sum_2_clk)
-  );
+    prf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (valid_q[6] & use_sum[k]),
+      .test_enable (test_enable),
+      .gated_clk   (sum_clk)
+    );
 
-  prf_clock_gate u_sum_3_gate (
-    .clk         (clk),
-    .enable      (valid_q[6]),
-    .test_enable (test_enable),
-    .gated_clk   (sum_3_clk)
-  );
+    if (k == 0) begin : g_head
+      assign feed_re = BITS'(prod_re_q);
+      assign feed_im = BITS'(prod_im_q);
+    end else begin : g_link
+      assign feed_re = use_sum[k-1] ? BITS'(base_re[k-1]) : BITS'(prod_re_q);
+      assign feed_im = use_sum[k-1] ? BITS'(base_im[k-1]) : BITS'(prod_im_q);
+    end
 
-  logic signed [25:0] sum_1_re_q;
-  logic signed [25:0] sum_1_im_q;
-  logic signed [33:0] sum_2_re_q;
-  logic signed [33:0] sum_2_im_q;
-  logic signed [39:0] sum_3_re_q;
-  logic signed [39:0] sum_3_im_q;
+    always_ff @(posedge sum_clk) begin
+      re_q <= BITS'(base_re[k]) + feed_re;
+      im_q <= BITS'(base_im[k]) + feed_im;
+    end
 
-  // The first sample of a pass loads the first used sum and clears the others
-  logic signed [25:0] base_1_re;
-  logic signed [25:0] base_1_im;
-  logic signed [33:0] base_2_re;
-  logic signed [33:0] base_2_im;
-  logic signed [39:0] base_3_re;
-  logic signed [39:0] base_3_im;
-  logic signed [33:0] feed_2_re;
-  logic signed [33:0] feed_2_im;
-  logic signed [39:0] feed_3_re;
-  logic signed [39:0] feed_3_im;
-
-  assign base_1_re = first_q[6] ? 26'sd0 : sum_1_re_q;
-  assign base_1_im = first_q[6] ? 26'sd0 : sum_1_im_q;
-  assign base_2_re = first_q[6] ? 34'sd0 : sum_2_re_q;
-  assign base_2_im = first_q[6] ? 34'sd0 : sum_2_im_q;
-  assign base_3_re = first_q[6] ? 40'sd0 : sum_3_re_q;
-  assign base_3_im = first_q[6] ? 40'sd0 : sum_3_im_q;
-
-  assign feed_2_re = use_sum_1 ? 34'(base_1_re) : 34'(prod_re_q);
-  assign feed_2_im = use_sum_1 ? 34'(base_1_im) : 34'(prod_im_q);
-  assign feed_3_re = use_sum_2 ? 40'(base_2_re) : 40'(prod_re_q);
-  assign feed_3_im = use_sum_2 ? 40'(base_2_im) : 40'(prod_im_q);
-
-  always_ff @(posedge sum_1_clk) begin
-    sum_1_re_q <= base_1_re + 26'(prod_re_q);
-    sum_1_im_q <= base_1_im + 26'(prod_im_q);
-  end
-
-  always_ff @(posedge sum_2_clk) begin
-    sum_2_re_q <= base_2_re + feed_2_re;
-    sum_2_im_q <= base_2_im + feed_2_im;
-  end
-
-  always_ff @(posedge sum_3_clk) begin
-    sum_3_re_q <= base_3_re + feed_3_re;
-    sum_3_im_q <= base_3_im + feed_3_im;
+    assign sum_re[k]  = SUM_BITS'(re_q);
+    assign sum_im[k]  = SUM_BITS'(im_q);
+    assign base_re[k] = first_q[6] ? '0 : sum_re[k];
+    assign base_im[k] = first_q[6] ? '0 : sum_im[k];
   end
 
   // ==========================================================================
@@ -361,20 +383,20 @@ module prf_lane
     .gated_clk   (result_clk)
   );
 
-  logic signed [RESULT_W-1:0] result_re_q;
-  logic signed [RESULT_W-1:0] result_im_q;
+  logic signed [SUM_BITS-1:0] result_re_q;
+  logic signed [SUM_BITS-1:0] result_im_q;
 
   always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_re_q <= '0;
       result_im_q <= '0;
     end else begin
-      result_re_q <= sum_3_re_q;
-      result_im_q <= sum_3_im_q;
+      result_re_q <= sum_re[SUMS-1];
+      result_im_q <= sum_im[SUMS-1];
     end
   end
 
-  assign res_i = result_re_q;
-  assign res_q = result_im_q;
+  assign res_i = RESULT_W'(result_re_q);
+  assign res_q = RESULT_W'(result_im_q);
 
 endmodule

@@ -47,4 +47,32 @@ package prf_pkg;
   localparam logic [3:0]  LIMIT_RESET     = 4'd8;
   localparam logic [15:0] THRESHOLD_RESET = 16'd16;
 
+  // Lane build from the pass schedule
+  // Every lane takes chirp-z points, of weight 0 on the data input. Newton job
+  // j runs on lane j % lanes, and the jobs G0, G1, G2, Y1, W1, Y2 and W2 have
+  // the weights 0, 1, 2, 0, 1, 0 and 1. Only G0 to G2 take the unity input.
+  function automatic int lane_max_weight(input int lane, input int lanes);
+    int weight;
+    lane_max_weight = 0;
+    for (int job = 0; job < 7; job++) begin
+      case (job)
+        1, 4, 6: weight = 1;
+        2:       weight = 2;
+        default: weight = 0;
+      endcase
+      if (job % lanes == lane && weight > lane_max_weight) begin
+        lane_max_weight = weight;
+      end
+    end
+  endfunction
+
+  function automatic bit lane_takes_unity(input int lane, input int lanes);
+    lane_takes_unity = 1'b0;
+    for (int job = 0; job < 3; job++) begin
+      if (job % lanes == lane) begin
+        lane_takes_unity = 1'b1;
+      end
+    end
+  endfunction
+
 endpackage

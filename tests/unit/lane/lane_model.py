@@ -94,7 +94,20 @@ def full_scale(rng):
     return rng.choice((-32768, 32767, -32767, 0))
 
 
-def make_samples(rng, kind):
+def extreme(value, sign):
+    """Input that moves sign * value * x as far up as it goes."""
+    return 32767 if value * sign > 0 else -32768
+
+
+def make_samples(rng, kind, table, freq, sign):
+    if kind == "peak":
+        # Every product at its largest, which takes the sums to their bounds
+        words = []
+        for n in range(SAMPLES):
+            cosine, sine = phasor(table, freq, n)
+            re, im = extreme(cosine, sign), extreme(sine, sign)
+            words.append((re & 0xFFFF) | ((im & 0xFFFF) << 16))
+        return words
     if kind == "random":
         return [rng.getrandbits(32) for _ in range(SAMPLES)]
     if kind == "full":
@@ -113,22 +126,37 @@ def make_samples(rng, kind):
     raise ValueError(kind)
 
 
-def make_passes(rng, count):
+def make_passes(rng, table, count, max_weight, unity_input):
+    """Passes of the weights and inputs that the lane build takes.
+
+    Every sixth pass drives the sums to their bounds, in turn for each weight
+    and then with the opposite sign. A disabled pass carries any weight and
+    input, which the lane must ignore.
+    """
     special = [0, 1 << 14, FREQ_MOD - 1, 1 << 22, 3 << 22, 1, (1 << 14) * 3 + 77]
     passes = []
     for index in range(count):
         freq = special[index] if index < len(special) else rng.getrandbits(24)
         kind = rng.choice(("random", "random", "full", "tone", "negative"))
-        unity = rng.random() < 0.25
+        weight = rng.randrange(max_weight + 1)
+        unity = unity_input and rng.random() < 0.25
         enable = rng.random() < 0.85 or index < 4
+        sign = 1
+        if index % 6 == 5:
+            turn = index // 6
+            kind, unity, enable = "peak", False, True
+            weight = turn % (max_weight + 1)
+            sign = -1 if (turn // (max_weight + 1)) % 2 else 1
+        if not enable:
+            weight, unity = rng.randrange(4), bool(rng.getrandbits(1))
         gap = rng.choice((0, 0, 0, 1, 2, 5, 7, 8, 9, 20))
         passes.append({
             "freq": freq,
-            "weight": rng.randrange(3),
+            "weight": weight,
             "unity": unity,
             "enable": enable,
             "gap": gap,
-            "samples": make_samples(rng, kind),
+            "samples": make_samples(rng, kind, table, freq, sign),
         })
     return passes
 
@@ -141,11 +169,14 @@ def build_cycles(table, passes, rng):
     """One entry per cycle: lane inputs and the expected result registers."""
     inputs = []
     captures = {}
+    largest = [0, 0, 0]
     for job in passes:
         for _ in range(job["gap"]):
             inputs.append({"valid": 0, "first": 0, "last": 0})
         if job["enable"]:
             result = correlate(table, job["samples"], job["freq"], job["weight"], job["unity"])
+            weight = job["weight"]
+            largest[weight] = max(largest[weight], *(abs(value) for value in result))
         for n in range(SAMPLES):
             inputs.append({"valid": 1, "first": int(n == 0), "last": int(n == SAMPLES - 1), "job": job, "n": n})
         if job["enable"]:
@@ -179,7 +210,7 @@ def build_cycles(table, passes, rng):
         word = (word << 40) | (expected[1] & ((1 << 40) - 1))
         word <<= 16
         lines.append(f"{word:040x}")
-    return lines, len(captures)
+    return lines, len(captures), largest
 
 
 def main():
@@ -187,6 +218,10 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--passes", type=int, default=40)
     parser.add_argument("--out", required=True, help="vector file for $readmemh")
+    parser.add_argument("--max-weight", type=int, choices=(0, 1, 2), default=2,
+                        help="highest weight of the lane build")
+    parser.add_argument("--unity", type=int, choices=(0, 1), default=1,
+                        help="1 if the lane build takes the unity input")
     parser.add_argument("--wrong-entry", type=int, metavar="M",
                         help="add one to table entry Qt[M], to show that the check can fail")
     args = parser.parse_args()
@@ -197,17 +232,20 @@ def main():
     if args.wrong_entry is not None:
         table[args.wrong_entry] += 1
 
-    passes = make_passes(rng, args.passes)
-    lines, results = build_cycles(table, passes, rng)
+    passes = make_passes(rng, table, args.passes, args.max_weight, bool(args.unity))
+    lines, results, largest = build_cycles(table, passes, rng)
     with open(args.out, "w") as handle:
         handle.write(f"{len(lines):040x}\n")
         handle.write("\n".join(lines) + "\n")
     enabled = [job for job in passes if job["enable"]]
     weights = [sum(job["weight"] == w for job in enabled) for w in range(3)]
-    print(f"lane vectors: {args.passes} passes ({len(passes) - len(enabled)} disabled, "
-          f"{sum(job['unity'] for job in enabled)} unity, weights 0/1/2 {weights[0]}/{weights[1]}/{weights[2]}, "
+    reach = "/".join(str(value.bit_length() + 1) for value in largest[:args.max_weight + 1])
+    print(f"lane vectors, weights up to {args.max_weight}, unity input {args.unity}: {args.passes} passes "
+          f"({len(passes) - len(enabled)} disabled, {sum(job['unity'] for job in enabled)} unity, "
+          f"weights 0/1/2 {weights[0]}/{weights[1]}/{weights[2]}, "
           f"{sum(job['gap'] == 0 for job in passes)} back to back, {sum(job['gap'] >= LATENCY for job in passes)} "
-          f"after a gap of {LATENCY} or more), {results} results, {len(lines)} cycles, seed {args.seed}")
+          f"after a gap of {LATENCY} or more), {results} results, {len(lines)} cycles, seed {args.seed}, "
+          f"largest results {reach} bits")
     return 0
 
 

@@ -2,12 +2,15 @@
 // lane_tb.sv - correlator lane testbench driven by model vectors
 // ============================================================================
 
-module lane_tb;
+module lane_tb #(
+  parameter int MAX_WEIGHT = 2,
+  parameter bit UNITY      = 1'b1
+);
 
   localparam int MAX_CYCLES = 1 << 16;
 
   logic         clk = 1'b0;
-  logic         rst_n = 1'b0;
+  logic         rst_n = 1'b1;
   logic         ctl_valid;
   logic         ctl_first;
   logic         ctl_last;
@@ -19,7 +22,10 @@ module lane_tb;
   logic [39:0]  res_i;
   logic [39:0]  res_q;
 
-  prf_lane u_lane (
+  prf_lane #(
+    .MAX_WEIGHT (MAX_WEIGHT),
+    .UNITY      (UNITY)
+  ) u_lane (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_enable (1'b0),
@@ -65,8 +71,11 @@ module lane_tb;
     sample   <= vector[127:96];
   endtask
 
+  // Reset falls after time 0, so that registers which start at random see
+  // its edge.
   initial begin
     apply('0);
+    #1 rst_n <= 1'b0;
     repeat (3) @(posedge clk);
     rst_n <= 1'b1;
     @(posedge clk);
@@ -89,9 +98,11 @@ module lane_tb;
     end
 
     if (errors != 0) begin
-      $fatal(1, "lane_tb: FAIL, %0d of %0d cycles differ", errors, cycles);
+      $fatal(1, "lane_tb: FAIL, weights up to %0d, unity input %0d, %0d of %0d cycles differ",
+             MAX_WEIGHT, UNITY, errors, cycles);
     end
-    $display("lane_tb: PASS, %0d cycles, %0d result changes", cycles, results);
+    $display("lane_tb: PASS, weights up to %0d, unity input %0d, %0d cycles, %0d result changes",
+             MAX_WEIGHT, UNITY, cycles, results);
     $finish;
   end
 
