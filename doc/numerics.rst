@@ -145,23 +145,37 @@ To integer      \|value\| truncated, limited to a maximum, with the sign;
 5.6 Fitter steps
 ----------------
 
-The fitter is a multiply-add pipeline, an iterative divider and a register
-file of 32 words, driven by a microprogram of 108 instructions. Each
-instruction is a multiply-add, dst = (+/-)(a x b) (+/-) c, or a quotient, read
-back as a source. Instructions start in order, one per cycle, and wait while a
-source or the destination is still in flight. A multiply-add result can be read
-four cycles after its start and a quotient twelve. The microprogram table in
-``prf_fit.sv`` and the operation list in the model are the same list, which
-``tests/unit/fit/check_table.py`` confirms entry by entry. The segments of the
+The fitter is a multiply-add pipeline, an iterative divider and two register
+banks, A of 11 words and B of 10, each with one read port, driven by a
+microprogram of 104 instructions. Each instruction is a multiply-add,
+value = (+/-)(x y) (+/-) c, or a quotient, value = y / x, and its result is
+written to one register or to the same index in both banks. Two registers
+that an instruction multiplies therefore lie in different banks. An
+instruction issues at most one per cycle, and its x and y are read in the
+issue cycle and its c two cycles later, on a port that the instruction
+issuing then leaves free. A multiply-add result can be read four cycles after
+its issue and a quotient 22 cycles after it. The schedule is static: each
+instruction names the idle cycles before its issue (0 to 3) and may wait for
+the divider, and a register is reused once the last read of its value has
+passed. A product with 1 and no addend is exact, so a value needs no copy
+unless it must be read on the other port. Every value of the program has a
+place, given in the model with the program. The model runs the program cycle
+by cycle and stops on a read that would find another value than the one it
+names, on two reads on one port and on two writes in one cycle. The
+microprogram table in ``prf_fit.sv`` and the list in the model are the same
+list, which ``tests/unit/fit/check_table.py`` confirms entry by entry, and it
+runs every order of segments that the fitter can take. The segments of the
 program are given in the following table.
 
 ===========  ============  ====================================================
 Segment      Instructions  Runs
 ===========  ============  ====================================================
-GRAM         50            after the first pass of an iteration with two tones
+GRAM         45            after the unity sums of an iteration with two tones
+                           are converted, before its data sums are converted
 PAIR         37            after the last pass, two tones
 SINGLE       8             after the last pass, one tone
-AMP          8             before the result, two instructions per target kind
+AMP          9             before the result, two instructions per target kind
+                           and a copy of P into bank A for the first of two
 CORDIC       5             the vectoring rotations for each target
 ===========  ============  ====================================================
 
@@ -291,9 +305,9 @@ Two targets are ordered by range, lower first. With equal ranges the first
 tone comes first.
 
 The solve of an iteration, from the result strobe of its last pass to the next
-iteration request, takes at most 62 cycles at four lanes and 58 at three or six
+iteration request, takes at most 78 cycles at four lanes and 74 at three or six
 lanes in the unit bench over the shared test cases. The result of a peak is
-ready at most 243 cycles after the result strobe of its last pass, while the
+ready at most 268 cycles after the result strobe of its last pass, while the
 array runs the next peak's chirp-z passes.
 
 5.9 Accuracy

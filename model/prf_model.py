@@ -273,15 +273,12 @@ JOB_OFFSET = (0, 0, 0, 128, 16320, 128, 16320)
 ANGLE_LEAD = 128
 
 CONSTANT_VALUES = {
-    'C_ZERO': 0.0,
     'C_ONE': 1.0,
     'C_HALF': 127.5,
     'C_Q2A': 16256.25,
     'C_Q2B': -254.0,
     'C_TWO': 2.0,
-    'C_U2': float(CENTRED_SQUARES),
     'C_NG': float(GRAM_DIAGONAL),
-    'C_NG2': float(GRAM_DIAGONAL) ** 2,
     'C_INVNG': 1.0 / GRAM_DIAGONAL,
     'C_RC': math.cos(HALF_STEP) / GRAM_DIAGONAL,
     'C_RS': math.sin(HALF_STEP) / GRAM_DIAGONAL,
@@ -290,60 +287,106 @@ CONSTANT_VALUES = {
     'C_KNG': RADIAN_TO_FREQ / GRAM_DIAGONAL,
     'C_KS': STEP_GAIN * GRAM_DIAGONAL,
     'C_AMP': 16384.0 / CORDIC_GAIN,
+    'C_NG2': float(GRAM_DIAGONAL) ** 2,
+    'C_U2': float(CENTRED_SQUARES),
+}
+CONSTANTS = {name: fp_from_real(value) for name, value in CONSTANT_VALUES.items()}
+
+# ----------------------------------------------------------------------------
+# Datapath timing and operand codes
+# ----------------------------------------------------------------------------
+# An instruction issues in cycle t. Its multiplier operands x and y are read in
+# cycle t, its addend c in cycle t + 2, and a multiply-add result is written at
+# the end of cycle t + 3. A quotient is written at the end of cycle t + 21. A
+# read sees the writes of earlier cycles only.
+
+MAC_LATENCY = 4
+ADDEND_READ = 2
+DIV_LATENCY = 22
+WAIT_MAX = 3
+
+# Six-bit operand codes: kind in bits 5:4 and index in bits 3:0. Kind 1 is bank
+# A, kind 2 bank B and kind 3 a multiplier constant (index 15: the CORDIC shift
+# 2^-i). Kind 0 is an addend constant (index 0: zero). A destination of kind 3
+# is written to both banks.
+BANK_SIZE = {'A': 11, 'B': 10}
+MULTIPLIER_CONSTANTS = ('C_ONE', 'C_HALF', 'C_Q2A', 'C_Q2B', 'C_TWO', 'C_NG', 'C_INVNG', 'C_RC',
+                        'C_RS', 'C_COS', 'C_SIN', 'C_KNG', 'C_KS', 'C_AMP')
+ADDEND_CONSTANTS = ('C_ZERO', 'C_NG2', 'C_U2')
+SHIFT_CODE = 0x3F
+
+MODES = ('none', 'amp_start', 'amp_next', 'cordic_x', 'cordic_y', 'cordic_loop')
+
+# ----------------------------------------------------------------------------
+# Register placement
+# ----------------------------------------------------------------------------
+# Every value of the program has one place: a register of bank A, of bank B,
+# or the same index in both banks. Places are reused once a value's last read
+# has passed, which Datapath.run checks on every read.
+
+PLACE = {
+    # converted lane results
+    'G0R': 'B0', 'G0I': 'B1', 'G1R': 'A0', 'G1I': 'A1', 'G2R': 'B2', 'G2I': 'B3',
+    'Y1R': 'A0', 'Y1I': 'A1', 'W1R': 'A2', 'W1I': 'B0',
+    'Y2R': 'A3', 'Y2I': 'A4', 'W2R': 'B1', 'W2I': 'A5',
+    # GRAM
+    'DET.1': 'B4', 'DET.2': 'A2', 'DET': 'A5', 'Q1R.1': 'AB4', 'Q1I.1': 'A2',
+    'T0.1': 'A3', 'T0.2': 'A0', 'T0.3': 'B0', 'T0.5': 'A0',
+    'T1.1': 'B5', 'T1.2': 'A3', 'T1.3': 'B0', 'T1.5': 'A0',
+    'T2.1': 'A6', 'T2.2': 'B0', 'T3.1': 'A1', 'T3.2': 'B2', 'T4.1': 'B3', 'T4.2': 'B6',
+    'Q2R.1': 'B5', 'Q2R.2': 'B5', 'Q2R.3': 'A1', 'Q2R.4': 'B3',
+    'Q2I.1': 'A1', 'Q2I.2': 'B3', 'Q2I.3': 'B3', 'Q2I.4': 'B2',
+    'RR.1': 'B0', 'RI.1': 'A3', 'KP.1': 'A0', 'BETA': 'B2', 'IB': 'B0',
+    'PN': 'A3', 'PC': 'B0', 'PS': 'B1', 'BC': 'A0', 'BS': 'A1',
+    'P': 'B7', 'RR': 'B8', 'RI': 'B5', 'KP': 'B6', 'Q1R': 'A6', 'Q1I': 'B4', 'Q2R': 'B2', 'Q2I': 'A7',
+    # PAIR
+    'B1R.1': 'B3', 'B1I.1': 'A9', 'B2R.1': 'A8', 'B2I.1': 'A9',
+    'B1R': 'B3', 'B1I': 'B5', 'B2R': 'A5', 'B2I': 'A9',
+    'SQ1.1': 'A8', 'SQ1': 'A8', 'SQ2.1': 'B2', 'SQ2': 'B2',
+    'TR.1': 'B8', 'TR': 'A10', 'TI.1': 'A10', 'TI': 'B8',
+    'V1R': 'A2', 'V1I': 'A7', 'V2R': 'B1', 'V2I': 'B9',
+    'H12.1': 'A7', 'H12': 'B0', 'DETH.1': 'A6', 'DETH': 'A6', 'S.1': 'B4', 'S': 'A6',
+    'GRAD1.1': 'A6', 'GRAD1': 'A2', 'GRAD2.1': 'B4', 'GRAD2': 'AB6',
+    'N1.1': 'A2', 'N1': 'A2', 'N2.1': 'A2', 'N2': 'A6', 'KD': 'B0', 'DF1': 'B9', 'DF2': 'B0',
+    # SINGLE
+    'E.1': 'A3', 'E': 'A2', 'U1R': 'B1', 'U1I': 'B0', 'KE': 'A2', 'F.1': 'A2', 'F': 'B0', 'DFS': 'B0',
+    # amplitudes
+    'PA': 'A6', 'XC': 'B1', 'YC': 'B2', 'XN': 'B4', 'YN': 'B6', 'AMP': 'B8',
 }
 
-# Source indices: 0..31 registers, 32.. constants, then the quotient and the
-# CORDIC shift 2^-i.
-CONSTANT_INDEX = {name: 32 + k for k, name in enumerate(CONSTANT_VALUES)}
-SRC_QUOTIENT = 62
-SRC_SHIFT = 63
-CONSTANTS = {CONSTANT_INDEX[name]: fp_from_real(value) for name, value in CONSTANT_VALUES.items()}
-
-# ----------------------------------------------------------------------------
-# Register file
-# ----------------------------------------------------------------------------
-# Jobs j = 0..6 land in registers 2j (real) and 2j + 1 (imaginary).
-
-REGISTERS = ['G0R', 'G0I', 'G1R', 'G1I', 'G2R', 'G2I', 'Y1R', 'Y1I', 'W1R', 'W1I',
-             'Y2R', 'Y2I', 'W2R', 'W2I', 'P', 'RR', 'RI', 'KP', 'Q1R', 'Q1I', 'Q2R', 'Q2I',
-             'DET', 'SQ1', 'SQ2', 'DF1', 'DF2', 'AMP', 'T0', 'T1', 'T2', 'T3']
-REG = {name: k for k, name in enumerate(REGISTERS)}
-
-# Register reuse after the Gram segment
-ALIAS = {'B1R': 'G0R', 'B1I': 'G0I', 'B2R': 'G1R', 'B2I': 'G1I', 'V1R': 'W1R', 'V1I': 'W1I',
-         'V2R': 'W2R', 'V2I': 'W2I', 'TR': 'G2R', 'TI': 'G2I', 'H12': 'T0', 'DETH': 'T1',
-         'S': 'T2', 'GRAD1': 'T3', 'GRAD2': 'DET', 'N1': 'Q2R', 'N2': 'Q2I',
-         'XC': 'T0', 'YC': 'T1', 'XN': 'T2', 'YN': 'T3'}
+JOB_VALUES = (('G0R', 'G0I'), ('G1R', 'G1I'), ('G2R', 'G2I'), ('Y1R', 'Y1I'), ('W1R', 'W1I'),
+              ('Y2R', 'Y2I'), ('W2R', 'W2I'))
 
 
-def source(name):
-    if name in CONSTANT_INDEX:
-        return CONSTANT_INDEX[name]
-    if name == 'QUOT':
-        return SRC_QUOTIENT
-    if name == 'SHIFT':
-        return SRC_SHIFT
-    return REG[ALIAS.get(name, name)]
+def locations(value):
+    place = PLACE[value]
+    if place.startswith('AB'):
+        return ['A' + place[2:], 'B' + place[2:]]
+    return [place]
 
 
 # ----------------------------------------------------------------------------
 # Microprogram
 # ----------------------------------------------------------------------------
-# MAC: dst = (+/-)(a * b) (+/-) c, the product truncated before the sum.
-# DIV: quotient = a / b, read back through source QUOT.
-# Flags: F captures sign(a) (set_f); dyn 1 negates the product when F is set,
-# dyn 2 when it is clear; zop 1 clears the angle and loop count (half a cycle
-# when F is set), zop 2 steps the angle by -/+ atan(2^-i); inc advances i.
-# next: 0 continue, 1 jump, 2 loop while i != 0, 3 end of the segment.
+# MAC: value = (+/-)(x * y) (+/-) c, the product truncated before the sum.
+# DIV: value = y / x. An operand is a value, a constant or SHIFT; a value kept
+# in both banks names its read port with '@A' or '@B'. wait adds idle cycles
+# before the issue and after_div holds it until the quotient is written.
+# Modes: F captures the sign of x (amp_start, cordic_x); the product is negated
+# when F is set (amp_start, amp_next, cordic_x) or clear (cordic_y,
+# cordic_loop); amp_start turns the angle by half a cycle when F is set and
+# clears the loop count; cordic_x steps the angle by -/+ atan(2^-i); cordic_y
+# and cordic_loop advance i. amp_next jumps to CORDIC, cordic_loop loops while
+# i != 0, and end closes the segment.
 
-def mac(dst, a, b, c='C_ZERO', neg_p=0, neg_c=0, set_f=0, dyn=0, zop=0, inc=0, nxt=0, target=None):
-    return dict(op='MAC', dst=dst, a=a, b=b, c=c, neg_p=neg_p, neg_c=neg_c, set_f=set_f, dyn=dyn,
-                zop=zop, inc=inc, nxt=nxt, target=target)
+def mac(value, x, y, c='C_ZERO', neg_p=0, neg_c=0, mode='none', wait=0, after_div=0, end=0):
+    return dict(op='MAC', value=value, x=x, y=y, c=c, neg_p=neg_p, neg_c=neg_c, mode=mode,
+                wait=wait, after_div=after_div, end=end)
 
 
-def div(a, b, nxt=0):
-    return dict(op='DIV', dst=None, a=a, b=b, c='C_ZERO', neg_p=0, neg_c=0, set_f=0, dyn=0, zop=0,
-                inc=0, nxt=nxt, target=None)
+def div(value, x, y, wait=0):
+    return dict(op='DIV', value=value, x=x, y=y, c='C_ZERO', neg_p=0, neg_c=0, mode='none',
+                wait=wait, after_div=0, end=0)
 
 
 PROGRAM = []
@@ -359,237 +402,303 @@ def segment(label, entries):
 # eliminated. Every unity sum is turned back by half a table step, the mean
 # phase lead of the truncated phase index, so that it matches the data sums.
 segment('GRAM', [
-    mac('DET', 'G0R', 'G0R'),
-    mac('DET', 'G0I', 'G0I', 'DET'),
-    mac('Q1R', 'G0R', 'C_HALF', 'G1R', neg_c=1),
-    mac('Q1I', 'G0I', 'C_HALF', 'G1I', neg_c=1),
-    mac('Q2R', 'G0R', 'C_Q2A'),
-    mac('Q2I', 'G0I', 'C_Q2A'),
-    mac('DET', 'DET', 'C_ONE', 'C_NG2', neg_p=1),
-    mac('RR', 'G0R', 'C_RC'),
-    mac('RI', 'G0I', 'C_RC'),
-    mac('Q2R', 'G1R', 'C_Q2B', 'Q2R'),
-    mac('Q2I', 'G1I', 'C_Q2B', 'Q2I'),
-    div('C_NG', 'DET'),
-    mac('RR', 'G0I', 'C_RS', 'RR'),
-    mac('RI', 'G0R', 'C_RS', 'RI', neg_p=1),
-    mac('T0', 'Q1R', 'Q1R'),
-    mac('T1', 'Q1R', 'Q1I'),
-    mac('KP', 'DET', 'C_KNG'),
-    mac('Q2R', 'G2R', 'C_TWO', 'Q2R'),
-    mac('Q2I', 'G2I', 'C_TWO', 'Q2I'),
-    mac('T2', 'Q1I', 'Q1I', 'T0'),
-    mac('T0', 'Q1I', 'Q1I', 'T0', neg_p=1),
-    mac('T1', 'T1', 'C_TWO'),
-    mac('P', 'QUOT', 'C_ONE'),
-    mac('T2', 'T2', 'QUOT'),
-    mac('T3', 'T0', 'G0R'),
-    mac('SQ1', 'T1', 'G0R'),
-    mac('SQ2', 'QUOT', 'C_INVNG'),
-    mac('T2', 'T2', 'C_ONE', 'C_U2', neg_p=1),
-    mac('T3', 'T1', 'G0I', 'T3'),
-    mac('SQ1', 'T0', 'G0I', 'SQ1', neg_p=1),
-    mac('DF1', 'QUOT', 'C_COS'),
-    mac('DF2', 'QUOT', 'C_SIN'),
-    div('C_ONE', 'T2'),
-    mac('Q2R', 'T3', 'SQ2', 'Q2R'),
-    mac('Q2I', 'SQ1', 'SQ2', 'Q2I'),
-    mac('T0', 'Q1R', 'DF1'),
-    mac('T1', 'Q1I', 'DF1'),
-    mac('T0', 'Q1I', 'DF2', 'T0'),
-    mac('T1', 'Q1R', 'DF2', 'T1', neg_p=1),
-    mac('Q1R', 'T0', 'C_ONE'),
-    mac('Q1I', 'T1', 'C_ONE'),
-    mac('SQ1', 'QUOT', 'C_COS'),
-    mac('SQ2', 'QUOT', 'C_SIN'),
-    mac('KP', 'KP', 'QUOT'),
-    mac('T0', 'Q2R', 'SQ1'),
-    mac('T1', 'Q2I', 'SQ1'),
-    mac('T0', 'Q2I', 'SQ2', 'T0'),
-    mac('T1', 'Q2R', 'SQ2', 'T1', neg_p=1),
-    mac('Q2R', 'T0', 'C_ONE'),
-    mac('Q2I', 'T1', 'C_ONE', nxt=3),
+    mac('DET.1', 'G0R', 'G0R'),
+    mac('Q1R.1', 'G0R', 'C_HALF', 'G1R', neg_c=1),
+    mac('DET.2', 'G0I', 'G0I', 'DET.1'),
+    mac('Q1I.1', 'G0I', 'C_HALF', 'G1I', neg_c=1),
+    mac('T0.1', 'Q1R.1@B', 'Q1R.1@B', wait=1),
+    mac('DET', 'DET.2', 'C_ONE', 'C_NG2', neg_p=1),
+    mac('T2.1', 'Q1I.1', 'Q1I.1', 'T0.1'),
+    mac('T1.1', 'Q1R.1@B', 'Q1I.1'),
+    mac('Q2R.1', 'G0R', 'C_Q2A'),
+    div('P', 'DET', 'C_NG'),
+    mac('T0.2', 'Q1I.1', 'Q1I.1', 'T0.1', neg_p=1),
+    mac('T1.2', 'T1.1', 'C_TWO'),
+    mac('Q2I.1', 'G0I', 'C_Q2A'),
+    mac('Q2R.2', 'G1R', 'C_Q2B', 'Q2R.1'),
+    mac('T3.1', 'T0.2', 'G0R'),
+    mac('Q2I.2', 'G1I', 'C_Q2B', 'Q2I.1'),
+    mac('T4.1', 'T1.2', 'G0R'),
+    mac('Q2I.3', 'G2I', 'C_TWO', 'Q2I.2'),
+    mac('T4.2', 'T0.2', 'G0I', 'T4.1', neg_p=1),
+    mac('KP.1', 'DET', 'C_KNG'),
+    mac('T3.2', 'T1.2', 'G0I', 'T3.1', wait=1),
+    mac('Q2R.3', 'G2R', 'C_TWO', 'Q2R.2'),
+    mac('RI.1', 'G0I', 'C_RC'),
+    mac('RR.1', 'G0R', 'C_RC', wait=1),
+    mac('RI', 'G0R', 'C_RS', 'RI.1', neg_p=1),
+    mac('RR', 'G0I', 'C_RS', 'RR.1', wait=1),
+    mac('T2.2', 'T2.1', 'P', wait=2),
+    mac('PN', 'P', 'C_INVNG'),
+    mac('PC', 'P', 'C_COS'),
+    mac('PS', 'P', 'C_SIN'),
+    mac('BETA', 'T2.2', 'C_ONE', 'C_U2', neg_p=1),
+    mac('Q2R.4', 'T3.2', 'PN', 'Q2R.3'),
+    mac('Q2I.4', 'T4.2', 'PN', 'Q2I.3'),
+    div('IB', 'BETA', 'C_ONE', wait=2),
+    mac('T1.3', 'Q1I.1', 'PC'),
+    mac('T0.3', 'Q1R.1@A', 'PC'),
+    mac('Q1I', 'Q1R.1@A', 'PS', 'T1.3', neg_p=1),
+    mac('Q1R', 'Q1I.1', 'PS', 'T0.3'),
+    mac('BC', 'IB', 'C_COS', after_div=1),
+    mac('BS', 'IB', 'C_SIN'),
+    mac('KP', 'KP.1', 'IB'),
+    mac('T0.5', 'Q2R.4', 'BC', wait=1),
+    mac('T1.5', 'Q2I.4', 'BC'),
+    mac('Q2R', 'Q2I.4', 'BS', 'T0.5'),
+    mac('Q2I', 'Q2R.4', 'BS', 'T1.5', neg_p=1, end=1),
 ])
 
 # Two-tone Gauss-Newton step
 segment('PAIR', [
-    mac('B1R', 'RR', 'Y2R', 'Y1R', neg_p=1),
-    mac('B1I', 'RR', 'Y2I', 'Y1I', neg_p=1),
-    mac('B2R', 'RR', 'Y1R', 'Y2R', neg_p=1),
-    mac('B2I', 'RR', 'Y1I', 'Y2I', neg_p=1),
-    mac('B1R', 'RI', 'Y2I', 'B1R', neg_p=1),
-    mac('B1I', 'RI', 'Y2R', 'B1I'),
-    mac('B2R', 'RI', 'Y1I', 'B2R'),
-    mac('B2I', 'RI', 'Y1R', 'B2I', neg_p=1),
-    mac('SQ1', 'B1R', 'B1R'),
-    mac('TR', 'B1R', 'B2R'),
-    mac('TI', 'B1I', 'B2R'),
-    mac('SQ2', 'B2R', 'B2R'),
-    mac('SQ1', 'B1I', 'B1I', 'SQ1'),
-    mac('TR', 'B1I', 'B2I', 'TR'),
-    mac('TI', 'B1R', 'B2I', 'TI', neg_p=1),
-    mac('SQ2', 'B2I', 'B2I', 'SQ2'),
-    mac('V1R', 'Y1R', 'C_HALF', 'W1R', neg_c=1),
+    mac('B2R.1', 'RR', 'Y1R', 'Y2R', neg_p=1),
+    mac('B1R.1', 'RR', 'Y2R', 'Y1R', neg_p=1),
+    mac('B1I.1', 'RR', 'Y2I', 'Y1I', neg_p=1, wait=2),
+    mac('B1R', 'RI', 'Y2I', 'B1R.1', neg_p=1),
+    mac('V2I', 'Y2I', 'C_HALF', 'W2I', neg_c=1, wait=1),
+    mac('B2R', 'RI', 'Y1I', 'B2R.1'),
+    mac('SQ1.1', 'B1R', 'B1R'),
+    mac('B2I.1', 'RR', 'Y1I', 'Y2I', neg_p=1, wait=1),
+    mac('B1I', 'RI', 'Y2R', 'B1I.1'),
+    mac('B2I', 'RI', 'Y1R', 'B2I.1', neg_p=1, wait=2),
+    mac('TR.1', 'B1R', 'B2R'),
+    mac('SQ1', 'B1I', 'B1I', 'SQ1.1'),
+    mac('TI.1', 'B1I', 'B2R'),
+    mac('TR', 'B1I', 'B2I', 'TR.1', wait=1),
+    mac('TI', 'B1R', 'B2I', 'TI.1', neg_p=1),
+    mac('SQ2.1', 'B2R', 'B2R'),
+    mac('SQ2', 'B2I', 'B2I', 'SQ2.1', wait=1),
+    mac('H12.1', 'TR', 'Q2R'),
     mac('V1I', 'Y1I', 'C_HALF', 'W1I', neg_c=1),
-    mac('H12', 'TR', 'Q2R'),
-    mac('DETH', 'SQ1', 'SQ2'),
-    mac('S', 'TR', 'Q1I'),
-    mac('V2R', 'Y2R', 'C_HALF', 'W2R', neg_c=1),
-    mac('H12', 'TI', 'Q2I', 'H12', neg_p=1),
-    mac('V2I', 'Y2I', 'C_HALF', 'W2I', neg_c=1),
-    mac('S', 'TI', 'Q1R', 'S'),
-    mac('DETH', 'H12', 'H12', 'DETH', neg_p=1),
-    mac('GRAD1', 'B1R', 'V1I', 'S'),
-    mac('GRAD2', 'B2R', 'V2I', 'S', neg_c=1),
-    div('KP', 'DETH'),
-    mac('GRAD1', 'B1I', 'V1R', 'GRAD1', neg_p=1),
-    mac('GRAD2', 'B2I', 'V2R', 'GRAD2', neg_p=1),
-    mac('N1', 'SQ2', 'GRAD1'),
-    mac('N2', 'SQ1', 'GRAD2'),
-    mac('N1', 'H12', 'GRAD2', 'N1', neg_p=1),
-    mac('N2', 'H12', 'GRAD1', 'N2', neg_p=1),
-    mac('DF1', 'N1', 'QUOT'),
-    mac('DF2', 'N2', 'QUOT', nxt=3),
+    mac('H12', 'TI', 'Q2I', 'H12.1', neg_p=1),
+    mac('V1R', 'Y1R', 'C_HALF', 'W1R', neg_c=1),
+    mac('DETH.1', 'SQ1', 'SQ2', wait=2),
+    mac('S.1', 'TR', 'Q1I'),
+    mac('DETH', 'H12', 'H12', 'DETH.1', neg_p=1),
+    mac('S', 'TI', 'Q1R', 'S.1'),
+    mac('V2R', 'Y2R', 'C_HALF', 'W2R', neg_c=1, wait=1),
+    div('KD', 'DETH', 'KP'),
+    mac('GRAD1.1', 'B1R', 'V1I', 'S', wait=1),
+    mac('GRAD2.1', 'B2R', 'V2I', 'S', neg_c=1),
+    mac('GRAD1', 'B1I', 'V1R', 'GRAD1.1', neg_p=1, wait=2),
+    mac('GRAD2', 'B2I', 'V2R', 'GRAD2.1', neg_p=1),
+    mac('N1.1', 'SQ2', 'GRAD1', wait=2),
+    mac('N2.1', 'SQ1', 'GRAD2@B'),
+    mac('N1', 'H12', 'GRAD2@A', 'N1.1', neg_p=1),
+    mac('N2', 'H12', 'GRAD1', 'N2.1', neg_p=1),
+    mac('DF1', 'N1', 'KD', after_div=1),
+    mac('DF2', 'N2', 'KD', end=1),
 ])
 
 # Single-tone Newton step on tone 1
 segment('SINGLE', [
-    mac('T0', 'Y1R', 'Y1R'),
-    mac('T0', 'Y1I', 'Y1I', 'T0'),
-    mac('V1R', 'Y1R', 'C_HALF', 'W1R', neg_c=1),
-    mac('V1I', 'Y1I', 'C_HALF', 'W1I', neg_c=1),
-    div('C_KS', 'T0'),
-    mac('T1', 'V1I', 'Y1R'),
-    mac('T1', 'V1R', 'Y1I', 'T1', neg_p=1),
-    mac('DF1', 'T1', 'QUOT', nxt=3),
+    mac('E.1', 'Y1R', 'Y1R'),
+    mac('U1I', 'Y1I', 'C_HALF', 'W1I', neg_c=1),
+    mac('E', 'Y1I', 'Y1I', 'E.1'),
+    mac('U1R', 'Y1R', 'C_HALF', 'W1R', neg_c=1),
+    div('KE', 'E', 'C_KS', wait=2),
+    mac('F.1', 'U1I', 'Y1R'),
+    mac('F', 'U1R', 'Y1I', 'F.1', neg_p=1, wait=1),
+    mac('DFS', 'F', 'KE', after_div=1, end=1),
 ])
 
-# Amplitude of one target into the CORDIC, rotated into the right half plane
+# Amplitude of one target into the CORDIC, rotated into the right half plane.
+# B1R and P share bank B, so P is first copied to bank A (a product with 1 is
+# exact).
 segment('AMP_PAIR1', [
-    mac('XC', 'B1R', 'P', set_f=1, dyn=1, zop=1),
-    mac('YC', 'B1I', 'P', dyn=1, nxt=1, target='CORDIC'),
+    mac('PA', 'P', 'C_ONE'),
+    mac('XC', 'B1R', 'PA', mode='amp_start', wait=3),
+    mac('YC', 'B1I', 'PA', mode='amp_next'),
 ])
 segment('AMP_PAIR2', [
-    mac('XC', 'B2R', 'P', set_f=1, dyn=1, zop=1),
-    mac('YC', 'B2I', 'P', dyn=1, nxt=1, target='CORDIC'),
+    mac('XC', 'B2R', 'P', mode='amp_start'),
+    mac('YC', 'B2I', 'P', mode='amp_next'),
 ])
 segment('AMP_ONE1', [
-    mac('XC', 'Y1R', 'C_INVNG', set_f=1, dyn=1, zop=1),
-    mac('YC', 'Y1I', 'C_INVNG', dyn=1, nxt=1, target='CORDIC'),
+    mac('XC', 'Y1R', 'C_INVNG', mode='amp_start'),
+    mac('YC', 'Y1I', 'C_INVNG', mode='amp_next'),
 ])
 segment('AMP_ONE2', [
-    mac('XC', 'Y2R', 'C_INVNG', set_f=1, dyn=1, zop=1),
-    mac('YC', 'Y2I', 'C_INVNG', dyn=1, nxt=1, target='CORDIC'),
+    mac('XC', 'Y2R', 'C_INVNG', mode='amp_start'),
+    mac('YC', 'Y2I', 'C_INVNG', mode='amp_next'),
 ])
 
 # Vectoring CORDIC, two rotations per loop
 segment('CORDIC', [
-    mac('XN', 'YC', 'SHIFT', 'XC', set_f=1, dyn=1, zop=2),
-    mac('YN', 'XC', 'SHIFT', 'YC', dyn=2, inc=1),
-    mac('XC', 'YN', 'SHIFT', 'XN', set_f=1, dyn=1, zop=2),
-    mac('YC', 'XN', 'SHIFT', 'YN', dyn=2, inc=1, nxt=2, target='CORDIC'),
-    mac('AMP', 'XC', 'C_AMP', nxt=3),
+    mac('XN', 'YC', 'SHIFT', 'XC', mode='cordic_x', wait=3),
+    mac('YN', 'XC', 'SHIFT', 'YC', mode='cordic_y'),
+    mac('XC', 'YN', 'SHIFT', 'XN', mode='cordic_x', wait=3),
+    mac('YC', 'XN', 'SHIFT', 'YN', mode='cordic_loop'),
+    mac('AMP', 'XC', 'C_AMP', wait=2, end=1),
 ])
+
+
+def operand_code(operand):
+    """Six-bit code of an operand as the microprogram table holds it."""
+    if operand == 'SHIFT':
+        return SHIFT_CODE
+    if operand in MULTIPLIER_CONSTANTS:
+        return 0x30 + MULTIPLIER_CONSTANTS.index(operand)
+    if operand in ADDEND_CONSTANTS:
+        return ADDEND_CONSTANTS.index(operand)
+    value, _, port = operand.partition('@')
+    place = PLACE[value]
+    if place.startswith('AB'):
+        assert port, 'value %s is in both banks and needs a port' % value
+        place = port + place[2:]
+    return (0x10 if place[0] == 'A' else 0x20) | int(place[1:])
+
+
+def destination_code(value):
+    place = PLACE[value]
+    kind = {'A': 0x10, 'B': 0x20}[place[0]] if not place.startswith('AB') else 0x30
+    return kind | int(place.lstrip('AB'))
 
 
 def encode_program():
     """Numeric form of the microprogram, as held in the RTL table."""
-    table = []
-    for entry in PROGRAM:
-        target = LABELS[entry['target']] if entry['target'] else 0
-        table.append(dict(
-            op=1 if entry['op'] == 'MAC' else 2,
-            a=source(entry['a']), b=source(entry['b']), c=source(entry['c']),
-            dst=source(entry['dst']) if entry['dst'] else 0,
-            neg_p=entry['neg_p'], neg_c=entry['neg_c'], set_f=entry['set_f'], dyn=entry['dyn'],
-            zop=entry['zop'], inc=entry['inc'], nxt=entry['nxt'], target=target))
-    return table
+    for value, place in PLACE.items():
+        for bank in place.rstrip('0123456789'):
+            assert int(place.lstrip('AB')) < BANK_SIZE[bank], 'place of %s is outside bank %s' % (value, bank)
+    assert all(entry['wait'] <= WAIT_MAX for entry in PROGRAM)
+    return [dict(op=int(entry['op'] == 'DIV'), dst=destination_code(entry['value']),
+                 x=operand_code(entry['x']), y=operand_code(entry['y']), c=operand_code(entry['c']),
+                 neg_p=entry['neg_p'], neg_c=entry['neg_c'], mode=MODES.index(entry['mode']),
+                 wait=entry['wait'], after_div=entry['after_div'], end=entry['end'])
+            for entry in PROGRAM]
 
 
 TABLE = encode_program()
 
 
+class ScheduleError(Exception):
+    pass
+
+
 class Datapath:
-    """Register file, quotient, flag, angle and loop count of the fitter."""
+    """Registers, flag, angle and loop count of the fitter, cycle by cycle.
+
+    Every write is kept with the cycle in which it lands and the name of the
+    value it carries, so a read that would find another value than the one the
+    program names (too early or after the place was reused) raises
+    ScheduleError, as do two reads on one port or two writes in one cycle.
+    """
 
     def __init__(self):
-        self.regs = [ZERO] * 32
-        self.quotient = ZERO
+        self.history = {}          # location -> [(cycle, word, tag)]
+        self.latest = {}           # value -> tag of its last producer
+        self.serial = 0
         self.flag = 0
         self.angle = 0
         self.angle_bias = 0
         self.count = 0
         self.cycles = 0
 
-    def read(self, index):
-        if index < 32:
-            return self.regs[index]
-        if index == SRC_QUOTIENT:
-            return self.quotient
-        if index == SRC_SHIFT:
+    def _tag(self, value):
+        self.serial += 1
+        tag = (value, self.serial)
+        self.latest[value] = tag
+        return tag
+
+    def write(self, value, word):
+        """Immediate write, as by the lane result converter."""
+        tag = self._tag(value)
+        for location in locations(value):
+            self.history[location] = [(-1, word, tag)]
+
+    def _lookup(self, location, cycle, expected):
+        entries = sorted(entry for entry in self.history.get(location, []) if entry[0] < cycle)
+        if not entries or entries[-1][2] != expected:
+            raise ScheduleError('cycle %d: %s holds %s, %s expected' % (
+                cycle, location, entries[-1][2] if entries else None, expected))
+        return entries[-1][1]
+
+    def value(self, name):
+        """Reads a value after a segment has ended."""
+        return self._lookup(locations(name)[0], 1 << 30, self.latest[name])
+
+    def _operand(self, operand, cycle, ports):
+        if operand == 'SHIFT':
             return (0, EXP_BIAS - self.count, MANT_TOP)
-        return CONSTANTS[index]
+        if operand == 'C_ZERO':
+            return ZERO
+        if operand in CONSTANTS:
+            return CONSTANTS[operand]
+        value, _, port = operand.partition('@')
+        location = port + PLACE[value][2:] if port else PLACE[value]
+        if location[0] in ports.setdefault(cycle, set()):
+            raise ScheduleError('cycle %d: port %s read twice' % (cycle, location[0]))
+        ports[cycle].add(location[0])
+        return self._lookup(location, cycle, self.latest[value])
 
     def run(self, label):
-        """Runs a segment in order and counts its cycles with the stalls of the RTL."""
+        """Runs a segment from its label to its end."""
         pc = LABELS[label]
-        ready = [0] * 32
-        quotient_ready = 0
         cycle = 0
+        ports = {}
+        writes = set()
+        div_ready = 0
+        last_write = 0
         while True:
-            entry = TABLE[pc]
-            sources = [entry['a'], entry['b'], entry['c']]
-            start = cycle
-            for s in sources:
-                if s < 32:
-                    start = max(start, ready[s])
-                elif s == SRC_QUOTIENT:
-                    start = max(start, quotient_ready)
-            if entry['op'] == 1:
-                start = max(start, ready[entry['dst']])
+            entry = PROGRAM[pc]
+            cycle += 1 + entry['wait']
+            if entry['after_div']:
+                cycle = max(cycle, div_ready)
+            x = self._operand(entry['x'], cycle, ports)
+            y = x if entry['y'] == entry['x'] else self._operand(entry['y'], cycle, ports)
+            if entry['op'] == 'DIV':
+                if cycle < div_ready:
+                    raise ScheduleError('cycle %d: divider busy' % cycle)
+                word = fp_div(y, x)
+                div_ready = cycle + DIV_LATENCY
+                land = div_ready - 1
             else:
-                start = max(start, quotient_ready)
-            a = self.read(entry['a'])
-            b = self.read(entry['b'])
-            c = self.read(entry['c'])
-            if entry['op'] == 2:
-                self.quotient = fp_div(a, b)
-                quotient_ready = start + DIV_LATENCY
-            else:
-                flag = (a[0] if entry['set_f'] else self.flag)
-                self.flag = flag
-                negate = entry['neg_p'] ^ (entry['dyn'] == 1 and flag) ^ (entry['dyn'] == 2 and not flag)
-                product = fp_mul(a, b)
+                mode = entry['mode']
+                if mode in ('amp_start', 'cordic_x'):
+                    self.flag = x[0]
+                negate = entry['neg_p']
+                if mode in ('amp_start', 'amp_next', 'cordic_x'):
+                    negate ^= self.flag
+                elif mode in ('cordic_y', 'cordic_loop'):
+                    negate ^= 1 - self.flag
+                product = fp_mul(x, y)
                 if negate:
                     product = fp_neg(product)
+                c = self._operand(entry['c'], cycle + ADDEND_READ, ports)
                 if entry['neg_c']:
                     c = fp_neg(c)
-                if entry['zop'] == 1:
-                    self.angle = ((1 << 17) if flag else 0) - ANGLE_LEAD - self.angle_bias & ((1 << 18) - 1)
+                word = fp_add(product, c)
+                land = cycle + MAC_LATENCY - 1
+                if mode == 'amp_start':
+                    self.angle = ((1 << 17) if self.flag else 0) - ANGLE_LEAD - self.angle_bias & ((1 << 18) - 1)
                     self.count = 0
-                elif entry['zop'] == 2:
+                elif mode == 'cordic_x':
                     step = CORDIC_ANGLES[self.count]
-                    self.angle = (self.angle + (-step if flag else step)) & ((1 << 18) - 1)
-                self.regs[entry['dst']] = fp_add(product, c)
-                ready[entry['dst']] = start + MAC_LATENCY
-                if entry['inc']:
+                    self.angle = (self.angle + (-step if self.flag else step)) & ((1 << 18) - 1)
+                elif mode in ('cordic_y', 'cordic_loop'):
                     self.count = (self.count + 1) & 15
-            cycle = start + 1
-            if entry['nxt'] == 3:
-                self.cycles = max([cycle] + ready + [quotient_ready])
+            if land in writes:
+                raise ScheduleError('cycle %d: two writes' % land)
+            writes.add(land)
+            last_write = max(last_write, land)
+            tag = self._tag(entry['value'])
+            for location in locations(entry['value']):
+                self.history.setdefault(location, []).append((land, word, tag))
+            if entry['end']:
+                self.cycles = last_write + 1
+                for location, entries in self.history.items():
+                    self.history[location] = [(-1,) + max(entries)[1:]]
                 return
-            if entry['nxt'] == 1 or (entry['nxt'] == 2 and self.count != 0):
-                pc = entry['target']
+            if entry['mode'] == 'amp_next' or (entry['mode'] == 'cordic_loop' and self.count != 0):
+                pc = LABELS['CORDIC']
             else:
                 pc += 1
 
-    def load_jobs(self, jobs):
-        for j, (i, q) in enumerate(jobs):
-            self.regs[2 * j] = fp_from_int(i + JOB_OFFSET[j])
-            self.regs[2 * j + 1] = fp_from_int(q + JOB_OFFSET[j])
-
-    def exponent(self, name):
-        return self.regs[REG[name]][1]
+    def load_jobs(self, jobs, first, last):
+        for j in range(first, last):
+            i, q = jobs[j]
+            self.write(JOB_VALUES[j][0], fp_from_int(i + JOB_OFFSET[j]))
+            self.write(JOB_VALUES[j][1], fp_from_int(q + JOB_OFFSET[j]))
 
 
 # ----------------------------------------------------------------------------
@@ -613,7 +722,7 @@ def phase_bias(step):
 def amplitude_and_phase(path, label, step):
     path.angle_bias = phase_bias(step)
     path.run(label)
-    amp = fp_to_int(path.regs[REG['AMP']], AMP_LIMIT)
+    amp = fp_to_int(path.value('AMP'), AMP_LIMIT)
     phase = ((path.angle + 32) >> 6) & 4095
     return amp, phase
 
@@ -647,18 +756,22 @@ def fit(xr, xi, seed, coarse_bin, limit, threshold, jobs_of=iteration_jobs):
         count += 1
         request_f2 = f1 if single else f2
         result.requests.append((f1, request_f2, int(count >= last)))
-        path.load_jobs(jobs_of(xr, xi, f1, request_f2))
+        jobs = jobs_of(xr, xi, f1, request_f2)
         cycles = 0
 
+        # The unity sums are converted first, and GRAM runs before the data
+        # sums are converted into the places it has freed.
+        path.load_jobs(jobs, 0, 3)
         if not single:
             path.run('GRAM')
-            if merged(path.regs[REG['DET']]):
+            if merged(path.value('DET')):
                 single = True
+        path.load_jobs(jobs, 3, 7)
 
         if single:
             path.run('SINGLE')
             cycles += path.cycles
-            step1 = fp_to_int(path.regs[REG['DF1']], STEP_LIMIT)
+            step1 = fp_to_int(path.value('DFS'), STEP_LIMIT)
             kept = [(f1 + step1) & FREQ_MASK]
             steps = [step1]
             strong = 1
@@ -666,10 +779,10 @@ def fit(xr, xi, seed, coarse_bin, limit, threshold, jobs_of=iteration_jobs):
         else:
             path.run('PAIR')
             cycles += path.cycles
-            step1 = fp_to_int(path.regs[REG['DF1']], STEP_LIMIT)
-            step2 = fp_to_int(path.regs[REG['DF2']], STEP_LIMIT)
-            e1 = path.exponent('SQ1')
-            e2 = path.exponent('SQ2')
+            e1 = path.value('SQ1')[1]
+            e2 = path.value('SQ2')[1]
+            step1 = fp_to_int(path.value('DF1'), STEP_LIMIT)
+            step2 = fp_to_int(path.value('DF2'), STEP_LIMIT)
             if e1 >= e2 + WEAK_EXP_GAP:
                 kept, steps, strong, one = [(f1 + step1) & FREQ_MASK], [step1], 1, True
             elif e2 >= e1 + WEAK_EXP_GAP:

@@ -8,9 +8,9 @@ module prf_fit_convert (
   input  logic        load,
   input  logic [39:0] value,
   input  logic [14:0] offset,
-  input  logic [4:0]  load_dst,
+  input  logic [5:0]  load_dst,
   output logic        word_valid,
-  output logic [4:0]  word_dst,
+  output logic [5:0]  word_dst,
   output logic [27:0] word
 );
 
@@ -25,14 +25,14 @@ module prf_fit_convert (
   assign magnitude = raised[40] ? 40'(-raised) : raised[39:0];
 
   logic        held_valid;
-  logic [4:0]  held_dst;
+  logic [5:0]  held_dst;
   logic        held_sign;
   logic [39:0] held_magnitude;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_valid     <= 1'b0;
-      held_dst       <= 5'd0;
+      held_dst       <= 6'd0;
       held_sign      <= 1'b0;
       held_magnitude <= 40'd0;
     end else begin

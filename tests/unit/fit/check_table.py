@@ -12,20 +12,31 @@ ROOT = os.path.join(HERE, '..', '..', '..')
 sys.path.insert(0, os.path.join(ROOT, 'model'))
 import prf_model  # noqa: E402
 
-FLAG_FIELDS = {
-    'F_NONE': {},
-    'F_NEG_P': {'neg_p': 1},
-    'F_NEG_C': {'neg_c': 1},
-    'F_SET_FLAG': {'set_f': 1},
-    'F_NEG_IF_FLAG': {'dyn': 1},
-    'F_NEG_IF_CLEAR': {'dyn': 2},
-    'F_ANGLE_INIT': {'zop': 1},
-    'F_ANGLE_STEP': {'zop': 2},
-    'F_COUNT': {'inc': 1},
-    'F_JUMP': {'nxt': 1},
-    'F_LOOP': {'nxt': 2},
-    'F_END': {'nxt': 3},
+OPTION_FIELDS = {
+    'NONE': {},
+    'NEG_P': {'neg_p': 1},
+    'NEG_C': {'neg_c': 1},
+    'AMP_START': {'mode': 1},
+    'AMP_NEXT': {'mode': 2},
+    'CORDIC_X': {'mode': 3},
+    'CORDIC_Y': {'mode': 4},
+    'CORDIC_LOOP': {'mode': 5},
+    'END': {'end': 1},
+    'WAIT1': {'wait': 1},
+    'WAIT2': {'wait': 2},
+    'WAIT3': {'wait': 3},
+    'AFTER_DIV': {'after_div': 1},
 }
+
+# Segment orders that the fitter can take, each entry a run or a read
+PATHS = (
+    ('G', 'GRAM', 'DET', 'D', 'PAIR', 'SQ1', 'SQ2', 'DF1', 'DF2', 'DF1', 'AMP_PAIR1', 'AMP', 'DF2',
+     'AMP_PAIR2', 'AMP'),
+    ('G', 'GRAM', 'DET', 'D', 'PAIR', 'SQ1', 'SQ2', 'DF1', 'DF2', 'DF1', 'AMP_ONE1', 'AMP'),
+    ('G', 'GRAM', 'DET', 'D', 'PAIR', 'SQ1', 'SQ2', 'DF1', 'DF2', 'DF2', 'AMP_ONE2', 'AMP'),
+    ('G', 'GRAM', 'DET', 'D', 'SINGLE', 'DFS', 'DFS', 'AMP_ONE1', 'AMP'),
+    ('G', 'D', 'SINGLE', 'DFS', 'DFS', 'AMP_ONE1', 'AMP'),
+)
 
 
 def parse_number(text):
@@ -34,6 +45,28 @@ def parse_number(text):
     if match:
         return int(match.group(3), {'d': 10, 'h': 16, 'b': 2}[match.group(2)])
     return int(text)
+
+
+def check_paths():
+    """Runs every segment order on zero data, so that each read is checked
+    against the place and cycle of its value."""
+    failures = []
+    jobs = [(0, 0)] * 7
+    for path in PATHS:
+        datapath = prf_model.Datapath()
+        try:
+            for step in path:
+                if step == 'G':
+                    datapath.load_jobs(jobs, 0, 3)
+                elif step == 'D':
+                    datapath.load_jobs(jobs, 3, 7)
+                elif step in prf_model.LABELS:
+                    datapath.run(step)
+                else:
+                    datapath.value(step)
+        except prf_model.ScheduleError as error:
+            failures.append('path %s: %s' % (' '.join(path), error))
+    return failures
 
 
 def main():
@@ -56,41 +89,47 @@ def main():
         address = int(address)
         fields = [a.strip() for a in arguments.split(',')]
         if op == 'mac':
-            dst, a, b, c, flags, target = fields
-            rtl = dict(op=1, dst=value_of(dst), a=value_of(a), b=value_of(b), c=value_of(c))
+            dst, x, y, c, options = fields
         else:
-            a, b, flags, target = fields
-            rtl = dict(op=2, dst=0, a=value_of(a), b=value_of(b), c=prf_model.CONSTANT_INDEX['C_ZERO'])
-        rtl.update(neg_p=0, neg_c=0, set_f=0, dyn=0, zop=0, inc=0, nxt=0, target=value_of(target))
-        for flag in flags.split('|'):
-            rtl.update(FLAG_FIELDS[flag.strip()])
-        if address >= len(prf_model.TABLE) or rtl != prf_model.TABLE[address]:
-            failures.append('entry %d: RTL %s, model %s' % (
-                address, rtl, prf_model.TABLE[address] if address < len(prf_model.TABLE) else None))
+            dst, x, y, options = fields
+            c = 'C_ZERO'
+        rtl = dict(op=int(op == 'div'), dst=value_of(dst), x=value_of(x), y=value_of(y), c=value_of(c),
+                   neg_p=0, neg_c=0, mode=0, wait=0, after_div=0, end=0)
+        for option in options.split('|'):
+            rtl.update(OPTION_FIELDS[option.strip()])
+        model = prf_model.TABLE[address] if address < len(prf_model.TABLE) else None
+        if rtl != model:
+            failures.append('entry %d: RTL %s, model %s' % (address, rtl, model))
 
     # Labels
     for label, address in prf_model.LABELS.items():
         if names.get('L_' + label) != address:
             failures.append('label %s: RTL %s, model %d' % (label, names.get('L_' + label), address))
 
-    # Constants
-    words = dict(re.findall(r"(C_\w+)\s*:\s*constant_word = 28'h([0-9a-fA-F]+);", source))
-    for name, index in prf_model.CONSTANT_INDEX.items():
-        want = prf_model.fp_encode(prf_model.CONSTANTS[index])
-        got = int(words.get(name, '0'), 16)
-        if names.get(name) != index or got != want:
-            failures.append('constant %s: RTL index %s word %07x, model index %d word %07x' % (
-                name, names.get(name), got, index, want))
-    if names.get('S_QUOT') != prf_model.SRC_QUOTIENT or names.get('S_SHIFT') != prf_model.SRC_SHIFT:
-        failures.append('quotient or shift source differs')
+    # Constants, their codes and words
+    words = dict(re.findall(r"(C_\w+)\s*:\s*\w+_constant = 28'h([0-9a-fA-F]+);", source))
+    for name, word in prf_model.CONSTANTS.items():
+        if names.get(name) != prf_model.operand_code(name) or int(words.get(name, '0'), 16) != prf_model.fp_encode(word):
+            failures.append('constant %s: RTL code %s word %s, model code %d word %07x' % (
+                name, names.get(name), words.get(name), prf_model.operand_code(name), prf_model.fp_encode(word)))
+    if names.get('SHIFT') != prf_model.SHIFT_CODE or names.get('C_ZERO') != prf_model.operand_code('C_ZERO'):
+        failures.append('shift or zero code differs')
 
-    # Registers and their second names
-    for register, index in prf_model.REG.items():
-        if names.get('R_' + register) != index:
-            failures.append('register %s: RTL %s, model %d' % (register, names.get('R_' + register), index))
-    for alias, register in prf_model.ALIAS.items():
-        if names.get('R_' + alias) != prf_model.REG[register]:
-            failures.append('register %s is not %s' % (alias, register))
+    # Banks and the places that the control reads
+    for bank, size in prf_model.BANK_SIZE.items():
+        match = re.search(r"for \(genvar r = 0; r < (\d+); r\+\+\) begin : g_word_%s" % bank.lower(), source)
+        if not match or int(match.group(1)) != size:
+            failures.append('bank %s: RTL %s words, model %d' % (bank, match and match.group(1), size))
+    for value in ('DET', 'SQ1', 'SQ2', 'DF1', 'DF2', 'DFS', 'AMP'):
+        if names.get('R_' + value) != prf_model.destination_code(value):
+            failures.append('place of %s: RTL %s, model %s' % (value, names.get('R_' + value), prf_model.PLACE[value]))
+    places = {(int(job), int(part)): value_of(place) for job, part, place in
+              re.findall(r"\{3'd(\d), 1'b(\d)\}: job_place = (\w+);", source)}
+    for job, pair in enumerate(prf_model.JOB_VALUES):
+        for part, value in enumerate(pair):
+            if places.get((job, part)) != prf_model.destination_code(value):
+                failures.append('place of %s: RTL %s, model %s' % (value, places.get((job, part)),
+                                                                   prf_model.PLACE[value]))
 
     # CORDIC angles
     angles = [int(a) for a in re.findall(r"4'd\d+:\s+atan_step = 18'd(\d+);", source)]
@@ -110,13 +149,16 @@ def main():
     if [offsets.get(j, 0) for j in range(7)] != list(prf_model.JOB_OFFSET):
         failures.append('job offsets: RTL %s, model %s' % (offsets, prf_model.JOB_OFFSET))
 
+    # Schedule
+    failures += check_paths()
+
     for failure in failures:
         print(failure)
     if failures:
         print('TABLE FAIL')
         return 1
-    print('table check: %d entries, %d constants, labels, registers, angles and rules agree' % (
-        len(entries), len(prf_model.CONSTANT_INDEX)))
+    print('table check: %d entries, %d constants, labels, places, angles, rules and %d segment orders agree' % (
+        len(entries), len(prf_model.CONSTANTS), len(PATHS)))
     return 0
 
 

@@ -11,10 +11,10 @@ lint_off -rule UNUSEDSIGNAL -file "*/prf_fit_convert.sv" -match "*'aligned'*"
 lint_off -rule UNUSEDSIGNAL -file "*/prf_fit_to_int.sv" -match "*'shift'*"
 
 // A partial remainder is below the divisor, so its top bit is always clear
-lint_off -rule UNUSEDSIGNAL -file "*/prf_fit_div.sv" -match "*'after_*"
+lint_off -rule UNUSEDSIGNAL -file "*/prf_fit_div.sv" -match "*'trial'*"
 
-// Register numbers share the six-bit source code, whose top bit is clear
-lint_off -rule UNUSEDSIGNAL -file "*/prf_fit.sv" -match "*'dst'*"
+// An x operand is in bank A or B, so bit 5 of its code alone names the bank
+lint_off -rule UNUSEDSIGNAL -file "*/prf_fit.sv" -match "*'x'*"
 
 // The seeds already carry the one-or-two decision
 lint_off -rule UNUSEDSIGNAL -file "*/prf_fit.sv" -match "*'seed_two'*"
