@@ -55,9 +55,18 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "seconds": 5,
     "plusargs": [
-      "+test=smoke"
+      "+test=cases",
+      "+test=backpressure +seed=3",
+      "+test=banks_full +reg_period_ns=19.87",
+      "+test=registers +seed=5 +reg_period_ns=20.17",
+      "+test=core_reset +seed=7",
+      "+test=reg_reset +reg_period_ns=20.11 +reg_phase_ns=11.313",
+      "+test=limits",
+      "+test=malformed +seed=11",
+      "+test=workload"
     ]
   },
   "spec": "doc/specification.rst",
