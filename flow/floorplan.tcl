@@ -1,0 +1,426 @@
+# ============================================================================
+# floorplan.tcl - L outline, bank columns, pins and tracks
+# ============================================================================
+
+source flow/load.tcl
+
+# Checks by which the stage ends; timing is judged in its own reports
+check_run clocked
+read_verilog $::env(STAGE_IN)
+link_design $::env(DESIGN)
+read_sdc $::env(SDC_FUNC)
+
+# Every endpoint of the synthesized netlist must be timed
+check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks
+
+set db    [ord::get_db]
+set tech  [ord::get_db_tech]
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+proc snap {value step mode} {
+  set count [expr {$value / $step}]
+  if {$mode eq "up"} {
+    set count [expr {ceil($count - 1e-9)}]
+  } elseif {$mode eq "down"} {
+    set count [expr {floor($count + 1e-9)}]
+  } else {
+    set count [expr {round($count)}]
+  }
+  return [expr {round($count) * $step}]
+}
+
+foreach lib [$db getLibs] {
+  set site [$lib findSite $::env(PLACE_SITE)]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set row_height [um [$site getHeight]]
+set site_width [um [$site getWidth]]
+set margin_x   $::env(CORE_MARGIN_X)
+set margin_y   $::env(CORE_MARGIN_Y)
+set halo       $::env(MACRO_HALO)
+
+# ----------------------------------------------------------------------------
+# Banks by query
+# ----------------------------------------------------------------------------
+
+# Each bank is the SRAM instance under the unit path that holds "bank", and
+# its wrapper's cells share that path.
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} {
+    continue
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  set prefix {}
+  set index {}
+  foreach part [split $name .] {
+    lappend prefix $part
+    if {[string match *bank* $part]} {
+      regexp {(\d+)} $part match index
+      break
+    }
+  }
+  if {$index eq ""} {
+    error "no bank index in the instance name $name"
+  }
+  lappend banks [list $index $inst "[join $prefix .]."]
+}
+set banks [lsort -integer -index 0 $banks]
+if {[llength $banks] != 8} {
+  error "expected 8 banks of $::env(SRAM_MASTER), found [llength $banks]"
+}
+set sram        [$db findMaster $::env(SRAM_MASTER)]
+set sram_width  [um [$sram getWidth]]
+set sram_height [um [$sram getHeight]]
+
+# ----------------------------------------------------------------------------
+# Channel width
+# ----------------------------------------------------------------------------
+
+foreach pair $::env(SCAN_SWAP) {
+  lassign [split $pair :] plain scan
+  set scan_twin($plain) [$db findMaster $scan]
+}
+
+# Nets that leave each facing pair, counted on the netlist
+foreach bank $banks {
+  lassign $bank index inst prefix
+  set pair_of($prefix) [expr {$index / 2}]
+}
+for {set pair 0} {$pair < 4} {incr pair} {
+  set leaving($pair) 0
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set inside {}
+  set outside [expr {[llength [$net getBTerms]] > 0}]
+  foreach iterm [$net getITerms] {
+    set name [string map {\\ {}} [[$iterm getInst] getName]]
+    set owner {}
+    foreach prefix [array names pair_of] {
+      if {[string first $prefix $name] == 0} {
+        set owner $pair_of($prefix)
+        break
+      }
+    }
+    if {$owner eq ""} {
+      set outside 1
+    } elseif {$owner ni $inside} {
+      lappend inside $owner
+    }
+  }
+  if {[llength $inside] > 1} {
+    set outside 1
+  }
+  if {$outside} {
+    foreach pair $inside {
+      incr leaving($pair)
+    }
+  }
+}
+set demand 0
+for {set pair 0} {$pair < 4} {incr pair} {
+  set demand [expr {max($demand, $leaving($pair))}]
+}
+
+# The nets leave along the channel on Metal3 and Metal5
+set tracks_per_um [expr {1.0 / [um [[$tech findLayer Metal3] getPitch]] \
+  + 1.0 / [um [[$tech findLayer Metal5] getPitch]]}]
+set track_width [expr {$demand / ($tracks_per_um * $::env(CHANNEL_TRACK_USE))}]
+
+# The pair's own cells, as scan flops, must also fit the rows between halos
+for {set pair 0} {$pair < 4} {incr pair} {
+  set pair_area($pair) 0.0
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  foreach prefix [array names pair_of] {
+    if {[string first $prefix $name] == 0} {
+      if {[info exists scan_twin([$master getName])]} {
+        set master $scan_twin([$master getName])
+      }
+      set pair $pair_of($prefix)
+      set pair_area($pair) [expr {$pair_area($pair) + [um [$master getWidth]] * [um [$master getHeight]]}]
+      break
+    }
+  }
+}
+set largest_pair 0.0
+for {set pair 0} {$pair < 4} {incr pair} {
+  set largest_pair [expr {max($largest_pair, $pair_area($pair))}]
+}
+set area_width [expr {$largest_pair / $::env(CHANNEL_DENSITY) / $sram_width + 2 * $halo}]
+
+set channel [snap [expr {max($track_width, $area_width)}] $row_height up]
+puts [format "floorplan: channel demand %d nets (pairs %d %d %d %d), %.1f um of tracks" $demand \
+  $leaving(0) $leaving(1) $leaving(2) $leaving(3) $track_width]
+puts [format "floorplan: channel cells %.0f um2 at most, %.1f um of rows; width %.2f um" \
+  $largest_pair $area_width $channel]
+
+# ----------------------------------------------------------------------------
+# Outline size
+# ----------------------------------------------------------------------------
+
+set cell_area 0.0
+set scan_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[info exists scan_twin([$master getName])]} {
+    set twin $scan_twin([$master getName])
+    set scan_area [expr {$scan_area + [um [$twin getWidth]] * [um [$twin getHeight]] - $area}]
+  }
+}
+
+# Each column stands against an outer core edge, so a bank keeps its halo on
+# three sides only.
+set blocked [expr {8 * ($sram_width + $halo) * ($sram_height + 2 * $halo)}]
+set cell_target [expr {($cell_area + $scan_area) * $::env(AREA_GROWTH) / $::env(TARGET_UTIL)}]
+set core_needed [expr {$cell_target + $blocked}]
+
+# The core is the L inset by the margin: (S - 2m)^2 - S^2/4 = core_needed
+set margin [expr {max($margin_x, $margin_y)}]
+set side [expr {(4 * $margin + sqrt(16 * $margin * $margin - 3 * (4 * $margin * $margin - $core_needed))) / 1.5}]
+
+# Each arm must also hold its column of four banks
+set column [expr {4 * $sram_height + 2 * $channel + 3 * $halo + 4 * $row_height + $margin}]
+if {2 * $column > $side} {
+  puts [format "floorplan: the bank column (%.1f um) sets the side, not the cell area" $column]
+  set side [expr {2 * $column}]
+}
+
+# Half the side stays a whole number of both track pitches and sites
+set side_step [expr {2 * 8 * $::env(TRACK_PITCH_Y)}]
+set side [snap $side $side_step up]
+set half [expr {$side / 2.0}]
+
+puts [format "floorplan: cells %.0f um2, scan swap +%.0f um2, growth %.2f, target %.2f" \
+  $cell_area $scan_area $::env(AREA_GROWTH) $::env(TARGET_UTIL)]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Core corners lie on the site grid in x and the row grid in y
+set core_right  [snap [expr {$side - $margin_x}] $site_width down]
+set core_top    [snap [expr {$side - $margin_y}] $row_height down]
+set inner_x     [snap [expr {$half - $margin_x}] $site_width down]
+set inner_y     [snap [expr {$half - $margin_y}] $row_height down]
+set die_polygon [list 0 0  $side 0  $side $half  $half $half  $half $side  0 $side]
+set core_polygon [list $margin_x $margin_y  $core_right $margin_y  $core_right $inner_y \
+  $inner_x $inner_y  $inner_x $core_top  $margin_x $core_top]
+set core_area [expr {($core_right - $margin_x) * ($core_top - $margin_y) \
+  - ($core_right - $inner_x) * ($core_top - $inner_y)}]
+puts [format "floorplan: S = %.2f um, core %.0f um2, banks with halos %.0f um2" \
+  $side $core_area $blocked]
+
+initialize_floorplan -die_area $die_polygon -core_area $core_polygon -site $::env(PLACE_SITE)
+
+# Tracks
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $::env(TRACK_PITCH_X) \
+    -y_offset 0 -y_pitch $::env(TRACK_PITCH_Y)
+}
+make_tracks TopMetal1
+
+# ----------------------------------------------------------------------------
+# Bank columns
+# ----------------------------------------------------------------------------
+
+# Rows lie on the row-height grid from the die's origin, and so do the banks
+proc row_snap {y mode} {
+  return [snap $y $::row_height $mode]
+}
+
+set gap [expr {2 * $halo}]
+
+# Northwest arm: banks 3 (MX) to 0 (R0) upwards from the arm's inner end
+set west_x $margin_x
+set y3 [row_snap [expr {$half + $halo}] up]
+set y2 [row_snap [expr {$y3 + $sram_height + $channel}] up]
+set y1 [row_snap [expr {$y2 + $sram_height + $gap}] up]
+set y0 [row_snap [expr {$y1 + $sram_height + $channel}] up]
+
+# Southeast arm: banks 4 (R0) to 7 (MX) downwards from the notch edge
+set east_x [snap [expr {$core_right - $sram_width}] $site_width down]
+set y4 [row_snap [expr {$inner_y - $sram_height}] down]
+set y5 [row_snap [expr {$y4 - $channel - $sram_height}] down]
+set y6 [row_snap [expr {$y5 - $gap - $sram_height}] down]
+set y7 [row_snap [expr {$y6 - $channel - $sram_height}] down]
+
+set places [list \
+  [list $west_x $y0 R0] [list $west_x $y1 MX] [list $west_x $y2 R0] [list $west_x $y3 MX] \
+  [list $east_x $y4 R0] [list $east_x $y5 MX] [list $east_x $y6 R0] [list $east_x $y7 MX]]
+
+foreach bank $banks place $places {
+  lassign $bank index inst
+  lassign $place x y orient
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  puts [format "floorplan: bank %d at (%.2f, %.2f) %s" $index $x $y $orient]
+}
+
+# Macro legality: inside the core, out of the notch, halos apart
+set boxes {}
+foreach bank $banks {
+  lassign $bank index inst
+  set box [$inst getBBox]
+  set x0 [um [$box xMin]]
+  set y0 [um [$box yMin]]
+  set x1 [um [$box xMax]]
+  set y1 [um [$box yMax]]
+  set tolerance 0.001
+  if {$x0 < $margin_x - $tolerance || $y0 < $margin_y - $tolerance
+      || $x1 > $core_right + $tolerance || $y1 > $core_top + $tolerance} {
+    error "bank $index lies outside the core"
+  }
+  if {$x1 > $inner_x + $tolerance && $y1 > $inner_y + $tolerance} {
+    error "bank $index reaches into the notch"
+  }
+  foreach other $boxes {
+    lassign $other other_index ox0 oy0 ox1 oy1
+    if {$x0 < $ox1 + $gap && $ox0 < $x1 + $gap && $y0 < $oy1 + $gap && $oy0 < $y1 + $gap} {
+      error "banks $index and $other_index are closer than their halos"
+    }
+  }
+  lappend boxes [list $index $x0 $y0 $x1 $y1]
+}
+
+# Rows around the banks; the kit has no well-tap cell, so no taps are placed
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+set notch_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[um [$box xMax]] > $inner_x + 0.001 && [um [$box yMax]] > $inner_y + 0.001} {
+    incr notch_rows
+  }
+}
+if {$notch_rows > 0} {
+  error "$notch_rows rows reach into the notch"
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_depth 1.0
+set pin_width 0.3
+set step      $::env(PIN_STEP)
+set layer_h   $::env(PIN_LAYER_HOR)
+set layer_v   $::env(PIN_LAYER_VER)
+
+proc port_bits {pattern} {
+  set names {}
+  foreach bterm [$::block getBTerms] {
+    set name [$bterm getName]
+    if {[string match $pattern $name]} {
+      lappend names $name
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# Pins on a horizontal edge use the vertical layer and face away from the core
+proc pins_along_x {names x_start y_edge inward} {
+  set x $x_start
+  foreach name $names {
+    set x_pin [snap $x $::env(TRACK_PITCH_X) near]
+    set y_pin [expr {$y_edge + $inward * $::pin_depth / 2.0}]
+    place_pin -pin_name $name -layer $::layer_v -location [list $x_pin $y_pin] \
+      -pin_size [list $::pin_width $::pin_depth]
+    set x [expr {$x + $::step}]
+  }
+}
+
+proc pins_along_y {names x_edge y_start inward} {
+  set y $y_start
+  foreach name $names {
+    set y_pin [snap $y $::env(TRACK_PITCH_Y) near]
+    set x_pin [expr {$x_edge + $inward * $::pin_depth / 2.0}]
+    place_pin -pin_name $name -layer $::layer_h -location [list $x_pin $y_pin] \
+      -pin_size [list $::pin_depth $::pin_width]
+    set y [expr {$y + $::step}]
+  }
+}
+
+# Snapshot stream on both inner edges of the notch, near the inner corner
+set snap_names [concat [port_bits snap_tvalid] [port_bits snap_tlast] [port_bits snap_tready] \
+  [port_bits snap_tdata*]]
+set snap_count [llength $snap_names]
+set snap_split [expr {($snap_count + 1) / 2}]
+set snap_step [expr {($::env(SNAP_PIN_REACH) - 20.0) / $snap_split}]
+set step $snap_step
+pins_along_x [lrange $snap_names 0 [expr {$snap_split - 1}]] [expr {$half + 20.0}] $half -1
+pins_along_y [lrange $snap_names $snap_split end] $half [expr {$half + 20.0}] -1
+set step $::env(PIN_STEP)
+
+# Target stream on the west edge of the southwest quadrant's lower half,
+# beside the formatter's region
+set tgt_names [concat [port_bits tgt_tvalid] [port_bits tgt_tlast] [port_bits tgt_tready] \
+  [port_bits tgt_tdata*]]
+set tgt_span [expr {[llength $tgt_names] * $step}]
+pins_along_y $tgt_names 0 [expr {$half / 4.0 - $tgt_span / 2.0}] 1
+
+# South edge: clk_core at the middle of the southwest quadrant, the register
+# port west of it under the register file, test and core ports east of it
+set clock_x [snap [expr {$half / 2.0}] $::env(TRACK_PITCH_X) near]
+set reg_names [concat [port_bits clk_reg] [port_bits rst_reg_n] [port_bits reg_req] \
+  [port_bits reg_we] [port_bits reg_addr*] [port_bits reg_wdata*] [port_bits reg_ack] \
+  [port_bits reg_rdata*] [port_bits reg_irq]]
+set reg_start [expr {max(2 * $step, $clock_x - ([llength $reg_names] + 2) * $step)}]
+pins_along_x $reg_names $reg_start 0 1
+pins_along_x [port_bits clk_core] $clock_x 0 1
+set east_names [concat [port_bits rst_core_n] [port_bits test_mode] [port_bits scan_en] \
+  [port_bits scan_in*] [port_bits scan_out*]]
+pins_along_x $east_names [expr {$clock_x + 2 * $step}] 0 1
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  error "ports without a pin: $unplaced"
+}
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+set out $::env(STAGE_OUT)
+set summary [open $out/floorplan.txt w]
+puts $summary [format "side_um        %.2f" $side]
+puts $summary [format "half_um        %.2f" $half]
+puts $summary [format "core_polygon   %s" $core_polygon]
+puts $summary [format "core_area_um2  %.0f" $core_area]
+puts $summary [format "cell_area_um2  %.0f" $cell_area]
+puts $summary [format "scan_area_um2  %.0f" $scan_area]
+puts $summary [format "growth         %.2f" $::env(AREA_GROWTH)]
+puts $summary [format "channel_um     %.2f" $channel]
+puts $summary [format "channel_nets   %d" $demand]
+close $summary
+
+# The scan swap follows in a session of its own, without constraints
+write_db $out/outline.odb

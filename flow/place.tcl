@@ -1,0 +1,186 @@
+# ============================================================================
+# place.tcl - regions, global placement, scan chains, repair, legalization
+# ============================================================================
+
+source flow/load.tcl
+
+# Checks by which the stage ends; timing is judged in its own reports
+check_run {clocked timed placement power_grid}
+read_db $::env(STAGE_IN)
+read_sdc $::env(SDC_FUNC)
+source $::env(LAYER_RC)
+
+set out $::env(STAGE_OUT)
+set derate $::env(TIMING_DERATE)
+set_timing_derate -early [expr {1.0 - $derate}]
+set_timing_derate -late [expr {1.0 + $derate}]
+set_routing_layers -signal $::env(ROUTE_LAYERS)
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+# Tie cells: one beside each load, so that tied SRAM pins and unreset flops
+# draw no wires along the channels. Buffers behind ties go first.
+set block [ord::get_db_block]
+set tie_buffers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo}} {
+    continue
+  }
+  set pending [list $inst]
+  while {[llength $pending] > 0} {
+    set driver [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$driver getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        set load_inst [$load getInst]
+        if {[$load isInputSignal] && [string match sg13g2_buf_* [[$load_inst getMaster] getName]]} {
+          lappend tie_buffers $load_inst
+          lappend pending $load_inst
+        }
+      }
+    }
+  }
+}
+if {[llength $tie_buffers] > 0} {
+  remove_buffers $tie_buffers
+}
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+
+source flow/regions.tcl
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY) \
+  -random_seed $::env(PLACE_SEED)
+
+# The legalizer takes a partial blockage for a full one, so the density
+# blockages go once the cells are spread
+foreach blockage $density_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+source flow/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Constraint checks
+# ----------------------------------------------------------------------------
+
+# Every endpoint must be timed, the scan data pins now included
+check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks > $out/check_setup.txt
+set findings [open $out/check_setup.txt]
+set unconstrained [string trim [read $findings]]
+close $findings
+if {$unconstrained ne ""} {
+  puts $unconstrained
+  error "placement: the constraints leave endpoints or registers untimed"
+}
+
+# ----------------------------------------------------------------------------
+# Repair and legalization
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+source flow/reset_tree.tcl
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+set supply_check_options {}
+source flow/supply_check.tcl
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} \
+  -format full_clock_expanded > $out/setup_paths.txt
+report_checks -path_delay min -group_path_count 10 > $out/hold_paths.txt
+
+# Worst setup slack and failing endpoints by unit, for the RTL owners
+report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+  -format end > $out/endpoints.txt
+set endpoints [open $out/endpoints.txt]
+while {[gets $endpoints line] >= 0} {
+  if {![regexp {^(\S+)\s.*\s(-?[\d.]+) \((VIOLATED|MET)\)} $line match pin slack]} {
+    continue
+  }
+  set name [string map {\\ {}} $pin]
+  set unit [lindex [split $name ./] 0]
+  regsub {\[\d+\]$} $unit {[*]} unit
+  if {[string first / $name] < 0} {
+    set unit ports
+  } elseif {![string match u_* $unit]} {
+    set unit top
+  }
+  if {![info exists unit_worst($unit)] || $slack < $unit_worst($unit)} {
+    set unit_worst($unit) $slack
+    set unit_pin($unit) $pin
+  }
+  if {![info exists unit_failing($unit)]} {
+    set unit_failing($unit) 0
+  }
+  if {$slack < 0} {
+    incr unit_failing($unit)
+  }
+}
+close $endpoints
+set by_unit [open $out/paths_by_unit.txt w]
+puts $by_unit [format "%-16s %9s %8s  %s" unit "worst ns" failing "worst endpoint"]
+set ranked {}
+foreach unit [lsort [array names unit_worst]] {
+  lappend ranked [list $unit $unit_worst($unit)]
+}
+foreach entry [lsort -real -index 1 $ranked] {
+  set unit [lindex $entry 0]
+  puts $by_unit [format "%-16s %9.3f %8d  %s" $unit $unit_worst($unit) $unit_failing($unit) \
+    [string map {\\ {}} $unit_pin($unit)]]
+}
+close $by_unit
+
+set wns [worst_slack -max]
+set tns [total_negative_slack -max]
+set hold [worst_slack -min]
+set verdict [expr {$wns >= $::env(SETUP_WNS_LIMIT) ? "met" : "missed"}]
+
+set placed_area 0.0
+set cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  incr cells
+  set placed_area [expr {$placed_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+
+set summary [open $out/place.txt w]
+puts $summary [format "wns_ns         %.3f" $wns]
+puts $summary [format "tns_ns         %.3f" $tns]
+puts $summary [format "hold_ns        %.3f" $hold]
+puts $summary [format "wns_limit_ns   %.3f" $::env(SETUP_WNS_LIMIT)]
+puts $summary [format "setup          %s" $verdict]
+puts $summary [format "cells          %d" $cells]
+puts $summary [format "cell_area_um2  %.0f" $placed_area]
+close $summary
+puts [format "placement: WNS %.3f ns (limit %.3f, %s), TNS %.1f ns, hold %.3f ns, %d cells" \
+  $wns $::env(SETUP_WNS_LIMIT) $verdict $tns $hold $cells]
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+write_db $out/$::env(DESIGN).odb
+write_def $out/$::env(DESIGN).def
+write_verilog $out/$::env(DESIGN).v
+

@@ -1,0 +1,269 @@
+# ============================================================================
+# regions.tcl - placement regions by unit, sized by area
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set halo  $::env(MACRO_HALO)
+set util  $::env(TARGET_UTIL)
+set grow  $::env(AREA_GROWTH)
+
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+# ----------------------------------------------------------------------------
+# Units by instance path
+# ----------------------------------------------------------------------------
+
+set units {u_ingress u_bank u_select u_lane u_array_ctrl u_zoom u_fit u_format u_regs}
+
+# Returns {unit index} for a cell, or {} for the top level
+proc unit_of {name} {
+  set parts [split [string map {\\ {}} $name] .]
+  for {set level 0} {$level < [llength $parts] - 1} {incr level} {
+    set part [lindex $parts $level]
+    foreach unit $::units {
+      if {[regexp "^${unit}(\\\[(\\d+)\\\])?$" $part match bracket number]} {
+        if {$number eq "" && $level > 0} {
+          regexp {\[(\d+)\]$} [lindex $parts [expr {$level - 1}]] match number
+        }
+        return [list $unit $number]
+      }
+    }
+  }
+  return {}
+}
+
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set owner [unit_of [$inst getName]]
+  if {$owner eq ""} {
+    continue
+  }
+  set key [join $owner :]
+  lappend members($key) $inst
+  if {![info exists cell_area($key)]} {
+    set cell_area($key) 0.0
+  }
+  set cell_area($key) [expr {$cell_area($key) + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+# Region area of a group of keys at a density
+proc region_area {keys density} {
+  set total 0.0
+  foreach key $keys {
+    if {[info exists ::cell_area($key)]} {
+      set total [expr {$total + $::cell_area($key)}]
+    }
+  }
+  return [expr {$total * $::grow / $density}]
+}
+
+proc keys_of {unit} {
+  return [lsort -dictionary [array names ::members "${unit}:*"]]
+}
+
+# ----------------------------------------------------------------------------
+# Geometry of the L and the bank columns
+# ----------------------------------------------------------------------------
+
+set die     [$block getDieArea]
+set side    [um [$die dx]]
+set half    [expr {$side / 2.0}]
+set quarter [expr {$half / 2.0}]
+set core    [$block getCoreArea]
+set left    [um [$core xMin]]
+set bottom  [um [$core yMin]]
+set right   [um [$core xMax]]
+set top     [um [$core yMax]]
+
+set west_column_right 0.0
+set west_column_top   0.0
+set east_column_left  $side
+set east_column_bottom $side
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[um [$box xMin]] < $half} {
+    set west_column_right [expr {max($west_column_right, [um [$box xMax]])}]
+    set west_column_top   [expr {max($west_column_top, [um [$box yMax]])}]
+  } else {
+    set east_column_left   [expr {min($east_column_left, [um [$box xMin]])}]
+    set east_column_bottom [expr {min($east_column_bottom, [um [$box yMin]])}]
+  }
+}
+
+# Logic strips beside the columns
+set west_strip_left  [expr {$west_column_right + $halo}]
+set west_strip_width [expr {$half - $west_strip_left}]
+set east_strip_right [expr {$east_column_left - $halo}]
+set east_strip_width [expr {$east_strip_right - $half}]
+
+# ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+
+set region_count 0
+
+proc make_region {name keys boxes} {
+  set count 0
+  foreach key $keys {
+    if {[info exists ::members($key)]} {
+      incr count [llength $::members($key)]
+    }
+  }
+  if {$count == 0} {
+    return
+  }
+  set region [odb::dbRegion_create $::block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set x0 [expr {max($x0, $::left)}]
+    set y0 [expr {max($y0, $::bottom)}]
+    set x1 [expr {min($x1, $::right)}]
+    set y1 [expr {min($y1, $::top)}]
+    odb::dbBox_create $region [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] \
+      [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}]
+    puts [format "regions: %-14s %8.1f %8.1f %8.1f %8.1f" $name $x0 $y0 $x1 $y1]
+  }
+  foreach key $keys {
+    if {[info exists ::members($key)]} {
+      foreach inst $::members($key) {
+        $region addInst $inst
+      }
+    }
+  }
+  incr ::region_count
+}
+
+# Ingress wraps the notch's inner corner beside the snapshot pins
+set ingress_area [region_area [keys_of u_ingress] $::env(INGRESS_DENSITY)]
+set reach [expr {sqrt($ingress_area / 3.0)}]
+set ingress_boxes [list \
+  [list [expr {$half - $reach}] [expr {$half - $reach}] $half [expr {$half + $reach}]] \
+  [list $half [expr {$half - $reach}] [expr {$half + $reach}] $half]]
+make_region ingress [keys_of u_ingress] $ingress_boxes
+
+# Placement density under the ingress stays low for the late change. The
+# placer fills the room a partial blockage leaves to its own target density,
+# so the blockage passes the ratio of the two.
+set ingress_share [expr {round(100.0 * $::env(INGRESS_DENSITY) / $::env(PLACE_DENSITY))}]
+set density_blockages {}
+foreach box [expr {$reach > 0 ? $ingress_boxes : {}}] {
+  lassign $box x0 y0 x1 y1
+  lappend density_blockages [create_blockage -region [list [expr {max($x0, $left)}] [expr {max($y0, $bottom)}] \
+    [expr {min($x1, $right)}] [expr {min($y1, $top)}]] \
+    -max_density $ingress_share]
+}
+
+# Select and array controller just southwest of the ingress
+set array_keys [concat [keys_of u_select] [keys_of u_array_ctrl]]
+set array_side [expr {sqrt([region_area $array_keys $util])}]
+set array_high [expr {$half - $reach}]
+set array_low  [expr {$array_high - $array_side}]
+make_region array $array_keys [list [list $array_low $array_low $array_high $array_high]]
+
+# Lanes: two in the southwest quadrant beside the select, one at the inner
+# end of each strip (two each at six lanes)
+set lane_keys [keys_of u_lane]
+set lane_count [llength $lane_keys]
+set per_strip [expr {$lane_count >= 6 ? 2 : 1}]
+set in_quadrant [expr {$lane_count - 2 * $per_strip}]
+set quadrant_boxes [list \
+  [list $left $quarter $quarter $half] \
+  [list $quarter $bottom $half $quarter]]
+
+set west_y [expr {$half + $reach}]
+set east_y [expr {$half - $reach}]
+set lane 0
+foreach key $lane_keys {
+  set area [region_area [list $key] $util]
+  if {$lane < $in_quadrant} {
+    set box [lindex $quadrant_boxes $lane]
+  } elseif {$lane < $in_quadrant + $per_strip} {
+    set height [expr {$area / $west_strip_width}]
+    set box [list $west_strip_left $west_y $half [expr {$west_y + $height}]]
+    set west_y [expr {$west_y + $height}]
+  } else {
+    set height [expr {$area / $east_strip_width}]
+    set box [list $half [expr {$east_y - $height}] $east_strip_right $east_y]
+    set east_y [expr {$east_y - $height}]
+  }
+  make_region lane_[string map {: _} $key] [list $key] [list $box]
+  incr lane
+}
+
+# Zoom and fitter take the outer end of a strip and the corner beyond its
+# column. A unit larger than that space is left to the placer, which then
+# fills the room the other regions leave.
+proc box_area {boxes} {
+  set total 0.0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set total [expr {$total + max(0.0, $x1 - $x0) * max(0.0, $y1 - $y0)}]
+  }
+  return $total
+}
+
+proc outer_region {name keys boxes} {
+  set needed [region_area $keys $::util]
+  set room [box_area $boxes]
+  if {$needed > $room} {
+    puts [format "regions: %s needs %.0f um2 and its outer end has %.0f um2, so it is placed freely" \
+      $name $needed $room]
+    return
+  }
+  make_region $name $keys $boxes
+}
+
+outer_region zoom [keys_of u_zoom] [list \
+  [list $west_strip_left $west_y $half $top] \
+  [list $left [expr {$west_column_top + $halo}] $west_strip_left $top]]
+outer_region fit [keys_of u_fit] [list \
+  [list $half $bottom $east_strip_right $east_y] \
+  [list $east_strip_right $bottom $right [expr {$east_column_bottom - $halo}]]]
+
+# Formatter along the west edge under the target pins, register file along
+# the south edge under its port
+set format_width [expr {[region_area [keys_of u_format] $util] / ($quarter - $bottom)}]
+make_region format [keys_of u_format] \
+  [list [list $left $bottom [expr {$left + $format_width}] $quarter]]
+set regs_left [expr {$left + $format_width}]
+set regs_height [expr {[region_area [keys_of u_regs] $util] / ($quarter - $regs_left)}]
+make_region regs [keys_of u_regs] \
+  [list [list $regs_left $bottom $quarter [expr {$bottom + $regs_height}]]]
+
+# ----------------------------------------------------------------------------
+# Channel registers
+# ----------------------------------------------------------------------------
+
+# The wrapper cells of a facing pair stand in the channel between them
+set pairs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set owner [unit_of [$inst getName]]
+  lassign $owner unit index
+  set box [$inst getBBox]
+  set pair [expr {$index / 2}]
+  lappend pair_keys($pair) [join $owner :]
+  lappend pair_boxes($pair) [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+foreach pair [lsort [array names pair_boxes]] {
+  lassign [lindex $pair_boxes($pair) 0] ax0 ay0 ax1 ay1
+  lassign [lindex $pair_boxes($pair) 1] bx0 by0 bx1 by1
+  set low_top   [expr {min($ay1, $by1)}]
+  set high_base [expr {max($ay0, $by0)}]
+  make_region channel_$pair $pair_keys($pair) \
+    [list [list [expr {min($ax0, $bx0)}] $low_top [expr {max($ax1, $bx1)}] $high_base]]
+}
+
+puts "regions: $region_count regions made"

@@ -1,0 +1,143 @@
+# ============================================================================
+# settings.mk - implementation flow settings by stage
+# ============================================================================
+
+export DESIGN        = maglic_prf
+export FLOW_THREADS ?= 6
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+
+# The technology and cell views are the flow platform's copies of the kit's,
+# which sign-off reads too: the kit's own technology LEF names via rules
+# that sign-off's copy lacks, so a DEF made with it cannot be read there.
+export KIT_REF       = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+export PLATFORM_DIR  = $(FLOW_HOME)/platforms/ihp-sg13g2
+export TECH_LEF      = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export CELL_LEF      = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export SRAM_LEF      = $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+export CELL_LIB_SLOW = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export SRAM_LIB_SLOW = $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+export SRAM_MASTER   = RM_IHPSG13_1P_256x32_c2_bm_bist
+export LAYER_RC      = $(PLATFORM_DIR)/setRC.tcl
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+export SDC_FUNC       = constraints/maglic_prf_func.sdc
+export SDC_SOURCE_DIR = /opt/signoff
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# Scan flops are kept out so that every register maps to a plain flop, which
+# the scan swap replaces one for one. The kit's only flop with a set pin is a
+# scan flop that its library bars, so a register that resets to 1 is built
+# as a clear flop holding the complement. Delay cells are left for hold repair.
+# Units that keep their borders, proved one by one
+export SYNTH_UNITS    = prf_ingress prf_bank prf_select prf_lane prf_array_ctrl prf_zoom \
+                        prf_fit prf_format prf_regs
+
+export SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate* \
+                        sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export PLACE_SITE         = CoreSite
+export TARGET_UTIL        = 0.53
+export UTIL_TOLERANCE     = 0.03
+export MACRO_HALO         = 5.0
+# Core margins are whole sites in x and whole rows in y
+export CORE_MARGIN_X      = 3.84
+export CORE_MARGIN_Y      = 3.78
+
+# Area growth from the scan netlist to the routed block (clock tree, scan_en
+# tree, repair buffers and resizing). The scan swap itself is counted exactly.
+export AREA_GROWTH        = 1.15
+
+# Part of that growth still to come after placement (clock tree, hold
+# buffers, repair on routed wires), by which the floorplan check projects the
+# placed utilization to the routed one
+export GROWTH_AFTER_PLACE = 1.10
+
+# Share of the Metal3 and Metal5 tracks across a channel that the nets
+# leaving the channel may take; the rest serves the channel's own cells.
+export CHANNEL_TRACK_USE  = 0.5
+export CHANNEL_DENSITY    = 0.45
+
+export PIN_LAYER_HOR      = Metal3
+export PIN_LAYER_VER      = Metal4
+export SNAP_PIN_REACH     = 200
+# Eight vertical tracks between pins
+export PIN_STEP           = 3.84
+
+# Scan twins, swapped right after the floorplan
+export SCAN_SWAP          = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 \
+                            sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
+export SCAN_READY         = sg13g2_sdfbbp_1
+
+# Tracks on the cells' grid: 0.48 um in x and 0.42 um in y on Metal1 to Metal5
+export TRACK_PITCH_X      = 0.48
+export TRACK_PITCH_Y      = 0.42
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# The rails' drop between straps is far below 1.5% at any pitch that keeps
+# two straps of each net over every bank, so the pitch follows the banks.
+export RAIL_WIDTH         = 0.44
+export STRAP_TM1_WIDTH    = 2.2
+export STRAP_TM1_PITCH    = 151.2
+export STRAP_TM1_OFFSET   = 20.0
+export STRAP_M5_WIDTH     = 2.0
+export STRAP_M5_PITCH     = 20.0
+export STRAP_M5_OFFSET    = 4.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY      = 0.60
+export INGRESS_DENSITY    = 0.45
+export SCAN_CHAINS_CORE   = 7
+export SCAN_CHAINS_REG    = 1
+export SCAN_BAND          = 40.0
+export TIMING_DERATE      = 0.05
+export SETUP_WNS_LIMIT    = -0.375
+export PLACE_SEED         = 1
+export REPAIR_SLEW_MARGIN = 30
+export REPAIR_CAP_MARGIN  = 20
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Capacity held back per layer. More on Metal2 leaves too few vertical tracks
+# for the bank buses that run south beside the west column.
+export ROUTE_LAYERS       = Metal2-Metal5
+export ROUTE_ADJUST_M2    = 0.3
+export ROUTE_ADJUST_M3    = 0.3
+export ROUTE_ADJUST_UPPER = 0.1
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+# Microns per pixel, about 700 pixels across the die
+export PICTURE_RESOLUTION = 2.5
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# Wall-clock budget of each proof in seconds, and the proofs that run side
+# by side within the flow's thread count
+export EQUIV_BUDGET       = 1800
+export EQUIV_JOBS         = 2
+export EQUIV_THREADS      = 3
