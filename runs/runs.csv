@@ -1,0 +1,21 @@
+# ============================================================================
+# runs.csv - implementation runs to global route
+# ============================================================================
+# Overflow is summed over crowded gcell edges; - marks a figure the stage
+# does not measure. The commit is the base of an uncommitted work tree.
+run,id,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+scratch top before tie fix,r01a,4d971f7+,groute,-0.388,-25.9,-0.578,7603,-,136240
+scratch top after tie fix,r01b,4d971f7+,groute,-0.345,-17.8,-0.578,0,-,139148
+first full RTL placement,r03,4d971f7+,place,-2.472,-147.0,-0.574,-,-,732967
+next placement routed at 0.65 and 0.5,r04a,4d971f7+,groute,-3.251,-69.0,-,308,-,-
+next placement routed at 0.5 and 0.4,r04b,4d971f7+,groute,-2.986,-63.1,-,13,-,-
+platform views and early check,r05,4d971f7+,place,-0.068,-0.7,-0.578,-,-,676303
+r05 global route,r05g,4d971f7+,groute,-0.766,-11.5,-0.582,10,-,676303
+whole RTL proof without units,r06,4d971f7+,equiv,-,-,-,-,-,-
+reset chains before the fix,r07a,4d971f7+,place,-2.622,-82.2,-0.571,-,-,676942
+reset chains after the fix,r07b,4d971f7+,place,-0.356,-3.1,-0.571,-,-,676022
+r07b routed at 0.5 and 0.4,r07c,4d971f7+,groute,-0.400,-3.0,-0.579,48,-,676022
+r07b routed at 0.4 and 0.4,r07d,4d971f7+,groute,-0.431,-3.3,-0.579,0,-,676022
+committed RTL placement,r08,7946192+,place,-0.006,-0.006,-0.562,-,-,612503
+r08 routed at 0.4 and 0.4,r08a,7946192+,groute,0.089,0.0,-0.564,150,-,612503
+r08 routed at 0.3 and 0.3,r08g,7946192+,groute,0.055,0.0,-0.564,0,-,612503
