@@ -18,21 +18,22 @@ Peak Refiner Specification*.
 1 Outline and notch
 ===================
 
-The outline is a square of side S with its northeast quadrant removed. The
-first estimate is S = 1,615 um. S is recomputed from the first synthesis and
-frozen with the pins at RTL freeze, and the figures below are replaced then.
-With the origin at the southwest corner, the corners of the outline are given
-in the following table.
+The outline is a square of side S with its northeast quadrant removed. S is
+derived from the synthesized cell area with an assumed growth of 1.15 for
+the clock tree and repair, and is 1,518.72 um for the current RTL. S and the
+pins are frozen at RTL freeze, which has not been reached yet, so the figures
+below can still change. With the origin at the southwest corner, the corners
+of the outline are given in the following table.
 
 ======  ==========  ==========
 Corner  x (um)      y (um)
 ======  ==========  ==========
 1       0           0
-2       1,615.0     0
-3       1,615.0     807.5
-4       807.5       807.5
-5       807.5       1,615.0
-6       0           1,615.0
+2       1,518.72    0
+3       1,518.72    759.36
+4       759.36      759.36
+5       759.36      1,518.72
+6       0           1,518.72
 ======  ==========  ==========
 
 The notch, from corner 4 to the northeast corner of the bounding square,
@@ -44,25 +45,29 @@ of the block stay inside the L.
 ======
 
 Each interface has its own edge. The pins by edge are given in the following
-table. Pins are placed at a step of 4.8 um, on Metal3 on the edges that run
+table, with their current positions. Pins are on Metal3 on the edges that run
 north to south and on Metal4 on the edges that run east to west.
 
-========================  ================================  ====  ==========
-Edge                      Interface                         Pins  Budget
-========================  ================================  ====  ==========
-Notch inner edges         snapshot stream (``snap_*``)      35    3.0 ns
-West                      target stream (``tgt_*``)         67    3.75 ns
-South                     register port (``reg_*``)         76    9.0 ns
-South                     clocks and resets                 4     none
-South                     test (``scan_*``, ``test_mode``)  18    shift only
-========================  ================================  ====  ==========
+==================  ==================================  ====  ============  =============================
+Edge                Pins of                             Pins  Budget        Position
+==================  ==================================  ====  ============  =============================
+Notch inner edges   snapshot stream (``snap_*``)        35    3.0 ns        20 to 190 um from corner 4,
+                                                                            10 um apart, on both edges
+West                target stream (``tgt_*``)           67    3.75 ns       y from 61 to 315 um
+South               register port (``reg_*``),          78    9.0 ns        x from 72 to 368 um
+                    ``clk_reg``, ``rst_reg_n``
+South               ``clk_core``                        1     none          x = 379.68 um
+South               ``rst_core_n``, test (``scan_*``,   19    40% of the    x from 387 to 456 um
+                    ``test_mode``)                            period
+==================  ==================================  ====  ============  =============================
 
-The snapshot pins lie within 200 um of the notch's inner corner (corner 4), on
-both inner edges, because the gather unit abuts the notch. The target budget
-of 3.75 ns allows for a route across the die. ``clk_core`` enters on the south
-edge near the middle of the southwest quadrant. The budgets are external
+The snapshot pins lie close to the notch's inner corner (corner 4) because
+the gather unit abuts the notch. The other pins are 3.84 um apart. The target
+budget of 3.75 ns allows for a route across the die. ``clk_core`` enters at
+the middle of the southwest quadrant's south edge. The budgets are external
 delays counted from the mean clock arrival at the block's port registers, and
-the exact pin positions are in the LEF abstract.
+the clock and reset pins carry none. The exact pin positions are in the LEF
+abstract.
 
 3 Power
 =======
@@ -80,7 +85,9 @@ power, is within 3% of the supply per rail, and its grid is designed for less
 than 1.5%. The chip's TopMetal2 grid and pads add their own drop in front of
 the pins. Where the chip allows 3% from the pads to the cells, the chip may
 spend 3% minus the block's signed-off figure on its own grid, which is at
-least 1.5% when the block meets its design value.
+least 1.5% when the block meets its design value. The block's drop has not
+been measured yet. The estimate in the specification, section 7.5, is about
+0.3% at 100 mW.
 
 4 Clocks and resets
 ===================
@@ -130,7 +137,8 @@ Interface*, section 7.
 
 Full scan uses eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains
 0 to 6 carry the ``clk_core`` flops and chain 7 the ``clk_reg`` flops. The
-chain lengths are reported with each netlist. The test pins are used as given
+chain lengths are reported with each netlist. In the current layout chains 0
+to 6 hold 639 flops each and chain 7 holds 248. The test pins are used as given
 in the following table.
 
 ================  ==========  ==============  ==============
@@ -156,7 +164,8 @@ revision with clip marking, in the same outline and pins. In the changed
 revision, every sample with I or Q at either 16-bit full-scale value is stored
 as zero, and record bit 6 is set in every record of a peak that had such a
 sample. The views delivered for each revision are given in the following
-table.
+table. None of them is built yet, because the flow currently ends at global
+routing.
 
 =================  =============================================================
 View               Contents

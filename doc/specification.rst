@@ -39,11 +39,14 @@ Level                       ``maglic_prf``, flat
 Core clock                  ``clk_core``, 133.3 MHz (7.5 ns)
 Register clock              ``clk_reg``, 50 MHz (20 ns), asynchronous to the core
 Scan shift clock            25 MHz on both clock pins
-Standard cells              about 32,000 at four lanes (estimate)
+Logic cells                 33,560 at four lanes after synthesis (section 2)
+Placed cells                38,470 with buffers, ties and repair (run r08)
 Memories                    8 x RM_IHPSG13_1P_256x32_c2_bm_bist, one per bank
-Correlator lanes            ``LANES`` = 4, set to 3, 4 or 6 at first synthesis
-Throughput                  39,000 four-iteration peaks per second at four lanes
-Outline                     L-shaped, first estimate S = 1,615 um (section 7.1)
+Correlator lanes            ``LANES`` = 4, by the sizing rule of section 2
+Throughput                  39,811 four-iteration peaks per second, measured
+                            (section 3.3)
+Outline                     L-shaped, S = 1,518.72 um, not yet frozen
+                            (section 7.1)
 Supply grid                 Metal5 and TopMetal1, TopMetal2 left to the chip
 ==========================  ====================================================
 
@@ -94,54 +97,75 @@ register access never waits for the core.
 
 The block consists of the five units of the requirements, an array
 controller, a register file, and wrappers for memories, clock gates and
-synchronizers. The units and their cell budgets at four lanes are given in the
-following table. The total is 32,800 cells.
+synchronizers. The units are given in the following table with their cell
+budgets and the logic cells built at four lanes.
 
-===================  ============================================  ============
-Module               Function                                      Cells
-===================  ============================================  ============
-``prf_ingress``      snapshot stream slave, descriptor capture,    1,400
-                     free-bank list, write port, ready queue
-``prf_bank`` (x8)    SRAM wrapper, address and control             1,800 in all
+===================  =========================================  ============  ===========
+Module               Function                                   Budget        Built
+===================  =========================================  ============  ===========
+``prf_ingress``      snapshot stream slave, descriptor          1,400         1,005
+                     capture, free-bank list, write port,
+                     ready queue
+``prf_bank`` (x8)    SRAM wrapper, address and control          1,800 in all  768 in all
                      registers, read data register
-``prf_select``       8:1 select of registered read data,           500
+``prf_select``       8:1 select of registered read data,        500           207
                      broadcast to the lane input registers
-``prf_lane`` (x4)    phasor generator, complex multiplier,         5,000 each
+``prf_lane`` (x4)    phasor generator, complex multiplier,      5,000 each    4,697 each
                      weighting, accumulators
-``prf_array_ctrl``   pass sequencer: bank, read address, lane      700
+``prf_array_ctrl``   pass sequencer: bank, read address, lane   700           804
                      frequencies and weights
-``prf_zoom``         16-point chirp-z schedule, magnitudes,        1,600
+``prf_zoom``         16-point chirp-z schedule, magnitudes,     1,600         2,083
                      two-tone seeds
-``prf_fit``          Newton steps on both tones, 2x2 complex       5,000
+``prf_fit``          Newton steps on both tones, 2x2 complex    5,000         8,269
                      least squares, amplitude and phase
-``prf_format``       record assembly, one-peak record buffer,      700
+``prf_format``       record assembly, one-peak record buffer,   700           664
                      quality code
-``prf_regs``         register file, register port, transfers       1,100
+``prf_regs``         register file, register port, transfers    1,100         959
                      between the clock domains, counters
-===================  ============================================  ============
+Top level            reset synchronizers, test enable           none          12
+Total                                                           32,800        33,560
+===================  =========================================  ============  ===========
+
+Logic cells are counted after synthesis without buffers, tie cells and macros,
+and synthesis keeps every register of the RTL. The fitter (8,269 cells) and
+the zoom unit (2,083) are over their budgets of 5,000 and 1,600, and the array
+controller is 104 cells over its 700. The lanes and the other units are under
+budget, so the total exceeds the budget of 32,800 by 760 cells (2.3%).
 
 The lane budget calls for a lean lane: a complex product with three
 multipliers, weights formed by cascaded running sums instead of multipliers,
 and a phasor taken from a quarter-wave table. ``LANES`` is a parameter of the
 top level and no testbench overrides it. At the first synthesis the logic
-cells (buffers and ties aside) are counted, and ``LANES`` is set to 3, 4 or 6,
-whichever comes nearest to 32,000 cells. Five lanes are never used because
-they need as many passes per peak as four. The throughput target is stated for
-four lanes and follows ``LANES`` if another value is chosen (section 3.3).
+cells were counted for each allowed lane count, and ``LANES`` takes the value
+whose count comes nearest to 32,000 cells. The counts are given in the
+following table.
+
+=========  ===========  ====================
+``LANES``  Logic cells  Difference to 32,000
+=========  ===========  ====================
+3          29,527       -2,473
+4          33,560       +1,560
+6          42,807       +10,807
+=========  ===========  ====================
+
+``LANES`` is therefore 4. Five lanes are never used because they need as
+many passes per peak as four. The throughput target is stated for four lanes
+(section 3.3).
 
 2.1 Snapshot ingress
 --------------------
 
 ``prf_ingress`` registers the snapshot stream at the boundary. At each
 descriptor it takes the lowest-numbered free bank and writes the packet's 256
-samples into it at one sample per cycle. Write data passes through one write
-data register, which is fed from the boundary register through at most two
-logic levels. At the packet's ``snap_tlast`` the bank number, the coarse bin
-and the peak tag enter an eight-entry ready queue. Because the queue has as
-many entries as there are banks, it cannot overflow. The per-bank state (busy
-flags) is kept in one place in this unit. A malformed packet is dropped and its
-bank freed (section 4.1). The unit pulses one event when a packet is queued and
-one when a packet is dropped.
+samples into it at one sample per cycle. A descriptor that is taken while no
+bank is free is held until a bank frees (section 4.1). Write data passes
+through one write data register, which is fed from the boundary register
+through at most two logic levels. At the packet's ``snap_tlast`` the bank
+number, the coarse bin and the peak tag enter an eight-entry ready queue.
+Because the queue has as many entries as there are banks, it cannot overflow.
+The per-bank state (busy flags) is kept in one place in this unit. A malformed
+packet is dropped and its bank freed (section 4.1). The unit pulses one event
+when a packet is queued and one when a packet is dropped.
 
 2.2 Banks and select
 --------------------
@@ -167,6 +191,23 @@ and rounding are given in section 5. The accumulators of a weight that a pass
 does not use, and every lane without a job in a pass, are clock gated. The
 result registers hold the finished correlation until the next pass replaces
 it.
+
+Each lane is built only for the jobs that the pass schedule of section 3.2
+gives it. Every lane takes chirp-z points, of weight C0 on the snapshot, and
+Newton job j runs on lane j mod ``LANES``. The functions
+``lane_max_weight`` and ``lane_takes_unity`` of ``prf_pkg`` derive from the
+schedule the highest weight of each lane and whether it takes the unity
+input, and a lane contains only the accumulators and the input select that
+these need. The lanes at four lanes are given in the following table.
+
+====  ===========  ==============  ===========
+Lane  Newton jobs  Highest weight  Unity input
+====  ===========  ==============  ===========
+0     G0, W1       C1              yes
+1     G1, Y2       C1              yes
+2     G2, W2       C2              yes
+3     Y1           C0              no
+====  ===========  ==============  ===========
 
 2.4 Array controller
 --------------------
@@ -227,7 +268,8 @@ Wrapper                Contents
 =====================  =========================================================
 
 The package ``prf_pkg`` holds the constants that the units share, such as the
-lane latency, the chirp-z offsets and the register reset values.
+lane latency, the chirp-z offsets and the register reset values, and the
+functions that derive the build of each lane from the pass schedule.
 
 3 Array
 =======
@@ -305,41 +347,51 @@ index. An iteration takes ceil(7 / ``LANES``) passes.
 ----------------
 
 The fitter's solve between two iterations (Newton step, 2x2 complex solve and
-stop test) must take at most 64 cycles from the result strobe of the
-iteration's last pass to its next iteration request. Seeds are ready at most
-24 cycles after the result strobe of the last chirp-z pass. The fitter knows by
-its count whether an iteration is the last one, so the array controller can
-take the next peak as soon as the last iteration's passes have been issued.
-The last iteration's fill and solve, the conversion to range, amplitude and
-phase, and the record assembly then run during the next peak's chirp-z passes,
-which take at least 768 cycles.
+stop test) runs from the result strobe of the iteration's last pass to its
+next iteration request. Its budget was 64 cycles. The fitter takes
+at most 78 cycles at four lanes and 74 at three or six (section 5.8), and its
+seeds are ready at most 8 cycles after the result strobe of the last chirp-z
+pass (section 5.3).
+
+The fitter knows by its count whether an iteration is the last one, so the
+array controller takes the next peak as soon as the last iteration's passes
+have been issued. The last iteration's fill and solve, the conversion to
+range, amplitude and phase, and the record assembly then overlap the next
+peak's chirp-z passes. The result is ready at most 268 cycles after the
+result strobe of the last pass, well within the 1,024 cycles of chirp-z
+passes at four lanes (768 at six).
 
 The array time of a four-iteration peak in a steady stream of peaks is
 derived in the following table for each lane count. Each of the first three
-iterations takes ceil(7/LANES) x 256 cycles of passes, 8 cycles of fill and 64
-cycles of solve. The handshakes between the array controller, the zoom unit
-and the fitter are given an allowance of 8 cycles per peak.
+iterations takes ceil(7/LANES) x 256 cycles of passes, 8 cycles of fill and
+the solve. The handshakes between the array controller, the zoom unit and the
+fitter are given an allowance of 8 cycles per peak.
 
 =============================================  =======  =======  =======
 Step (cycles)                                  3 lanes  4 lanes  6 lanes
 =============================================  =======  =======  =======
 Chirp-z passes, ceil(16/LANES) x 256           1,536    1,024    768
 Fill to the last chirp-z result                8        8        8
-Seed selection                                 24       24       24
+Seed selection                                 8        8        8
 Handshakes                                     8        8        8
-Iterations 1 to 3, passes, fill and solve      2,520    1,752    1,752
+Iterations 1 to 3, passes, fill and solve      2,550    1,794    1,782
 Passes of iteration 4                          768      512      512
-Array time per peak                            4,864    3,328    3,072
-Peaks per second at 7.5 ns                     27,410   40,060   43,400
+Array time per peak                            4,878    3,354    3,086
+Peaks per second at 7.5 ns                     27,334   39,754   43,206
 =============================================  =======  =======  =======
 
-At four lanes a peak holds the array for 3,328 cycles, and 40,060 peaks per
-second exceed the target of 39,000. A single peak that arrives at an idle block
-also waits for its last fill and solve (72 cycles), 3,400 cycles in all before
-its conversion. Each cycle by which the solve exceeds 64 costs three cycles
-per four-iteration peak. If the fitter cannot meet the
-allowance, the array controller interleaves the passes of two peaks, which
-hides the solve at the cost of a second fit state.
+At four lanes a peak holds the array for at most 3,354 cycles, within the
+requirement's 3,400, and 39,754 peaks per second exceed the target of 39,000.
+The testbench's workload run (``+test=workload``) measures 3,350 cycles per
+peak and 39,811 peaks per second at 7.5 ns, over ten peaks after four of
+warm-up. Each cycle by which the solve exceeds 64 costs three cycles per
+four-iteration peak, so the measured solve costs 42 cycles. The fallback for a
+slow solve, interleaving the passes of two peaks, is therefore not built.
+
+A single peak that arrives at an idle block has no following peak to overlap
+its last solve and conversion. In the testbench (``+test=banks_full``) such a
+four-iteration peak takes 3,472 cycles from its last sample to its last
+record.
 
 The throughput workload sets the iteration limit to 4 and the threshold to 0,
 so that every peak with a signal runs exactly four iterations.
@@ -355,8 +407,9 @@ A snapshot packet is one descriptor beat followed by 256 sample beats, and
 bin and an 8-bit peak tag. The bit layouts are given in *Maglic-PRF
 Interface*, section 2.
 
-At each descriptor ``prf_ingress`` takes the lowest-numbered free bank. If no
-bank is free, the descriptor is held and the samples wait until a bank frees.
+At each descriptor ``prf_ingress`` takes the lowest-numbered free bank. A
+descriptor that is taken while no bank is free is held, and ``snap_tready``
+stays low after it until a bank frees. Its samples then follow into that bank.
 A packet whose ``snap_tlast`` comes before the 256th sample, or is missing on
 it, is dropped. Its bank is freed, one error is counted, and the following
 beats are discarded up to and including the next ``snap_tlast``.
@@ -367,9 +420,13 @@ accepted on the target stream, when its packet is dropped, or by a core reset.
 A bank therefore identifies its peak until the peak has left the block, and a
 bank is never written while it is read.
 
-``snap_tready`` is high through the samples of a packet. It falls only while
-the next beat may be a descriptor and no bank is free for it, so the packet
-that takes the last bank is never stalled.
+``snap_tready`` comes from a flop, so when it is set for a cycle the block
+cannot know whether the beat of that cycle will be a descriptor or a sample.
+It is high through the samples of a packet and falls only while the next beat
+may be a descriptor and no bank is free for it. This keeps the packet that
+takes the last bank from ever stalling. A descriptor that directly follows
+that packet's ``snap_tlast`` is still taken, because ready was already set
+for its cycle, and it is then held as described above.
 
 4.2 Processing of a peak
 ------------------------
@@ -439,8 +496,9 @@ finished result was still waiting for the formatter.
 Under a long stall, one peak waits in the formatter, one in the fitter and one
 in the zoom unit, and up to five complete packets wait in the ready queue.
 Because banks are freed only at record acceptance, all eight banks are then in
-use and ``snap_tready`` falls at the next descriptor. Throughput recovers as
-soon as ``tgt_tready`` returns.
+use. ``snap_tready`` then falls at the next descriptor, or a ninth
+descriptor is taken and held when it directly follows a ``snap_tlast``
+(section 4.1). Throughput recovers as soon as ``tgt_tready`` returns.
 
 .. include:: numerics.rst
 
@@ -487,6 +545,10 @@ Each crossing path is bounded to 7.5 ns without clock latency, and hold is not
 checked on it, because the receiving flop is the first stage of a synchronizer
 or a word that is stable while it is captured. The bound also keeps the skew
 between the bits of a Gray count below one core period.
+
+The core receives no copy of the register reset state. It needs none, because
+a register reset clears only the request and leaves the hold word as it is
+(section 6.3), so nothing that the core samples changes with that reset.
 
 6.3 Configuration transfer
 --------------------------
@@ -566,6 +628,17 @@ Counters                    hold, no false count               cleared, events d
 The observable behaviour at the ports during and after each reset is given in
 *Maglic-PRF Interface*, section 7.
 
+A register that resets to 1, such as CONFIG bit 3, THRESHOLD bit 4 and their
+copies in the core, is stored inverted by synthesis. It is built as a flop
+that clears to 0 and holds the complement, because the kit's only flop with a
+set input is a scan flop that its library bars from use.
+
+The synchronized core reset drives about five thousand clear pins. It is
+given buffer trees of its own at placement, sized for fanout, slew and load,
+and timing repair leaves them alone. Repair would otherwise treat the net as a
+late data net and string chains of the smallest buffers along it, which
+missed recovery by 2.6 ns in run r07.
+
 6.6 Modes
 ---------
 
@@ -599,14 +672,20 @@ is taken from the first tree. Clock gates stop the lanes, the fitter datapath
 and the read data registers of idle banks. ``clk_reg`` has a small tree of its
 own beside the register file. The insertion delay is a hand-off figure.
 
+The clock tree is not built yet, because the flow currently ends at global
+routing. The lead, the slews and the leaf sizes of this section are therefore
+design values.
+
 6.8 Scan
 --------
 
 Full scan uses eight chains. Chains 0 to 6 carry the ``clk_core`` flops with
 balanced lengths and chain 7 the ``clk_reg`` flops, so no chain mixes clocks.
-The chains are stitched by location after global placement, and no chain ends
-on the first stage of a synchronizer. ``scan_en`` reaches every clock gate's
-test enable through a buffer tree.
+Every flop is replaced by its scan equivalent right after the floorplan, and
+the chains are stitched by location after global placement. No chain ends on
+the first stage of a synchronizer. ``scan_en`` reaches every clock gate's test
+enable through a buffer tree. In run r08 chains 0 to 6 hold 639 flops each
+and chain 7 holds 248.
 
 7 Floorplan
 ===========
@@ -618,24 +697,47 @@ The outline is an L. Its bounding box is a square of side S, from which the
 northeast quadrant is removed for the CFAR block. The notch holds no cell,
 wire, pin or grid shape of the block, and the abstract shows it.
 
-S follows from the cell area. With A\ :sub:`cells` the area of the placed
-cells after growth, u = 0.53 the utilization and A\ :sub:`macro` the area of
-one macro with its 5 um halo, the free area must hold the cells:
+S follows from the cell area. The synthesized cell area A\ :sub:`syn` is
+raised by the exact area that the scan flop swap adds, A\ :sub:`scan`, and
+then by a growth factor g for the clock tree, the ``scan_en`` tree, repair
+buffers and resizing. At the utilization u = 0.53 this area must fit into the
+core beside the eight banks. Each bank stands against an outer core edge, so
+its 5 um halo lies on three sides only, and one bank with its halo takes
+A\ :sub:`bank` = 421.64 x 128.78 = 54,299 um\ :sup:`2`. The core is the L
+inset by a margin m = 3.84 um, which gives
 
-   0.75 S\ :sup:`2` - 8 A\ :sub:`macro` = A\ :sub:`cells` / u
+   (S - 2m)\ :sup:`2` - S\ :sup:`2` / 4 = g (A\ :sub:`syn` + A\ :sub:`scan`) / u + 8 A\ :sub:`bank`
 
-   S = sqrt((4/3) x (A\ :sub:`cells` / u + 8 A\ :sub:`macro`))
+S is then rounded up to a step of 6.72 um, so that half the side is a whole
+number of sites and of horizontal track pitches. The floorplan derives S from
+the synthesized netlist at every run. The figures for the committed RTL at
+four lanes (run r08) are given in the following table.
 
-Each macro measures 416.64 x 118.78 um, so A\ :sub:`macro` = 426.64 x 128.78 =
-54,943 um\ :sup:`2` and the eight macros with halos take 439,500
-um\ :sup:`2`. The first estimate counts 35,000 cells after scan, clock tree,
-repeaters and repair, at 803,000 um\ :sup:`2`. This gives S = 1,614.4 um,
-rounded up to the first estimate S = 1,615 um. The free area is then 1.52
-mm\ :sup:`2`, and 53% of it is 803,800 um\ :sup:`2`.
+==============================  ================
+Quantity                        Value
+==============================  ================
+Synthesized cell area           512,332 um\ :sup:`2`
+Scan flop swap                  +68,526 um\ :sup:`2`
+Growth g (assumed)              1.15
+Area to leave free, at 53%      1,260,400 um\ :sup:`2`
+Banks with halos                434,390 um\ :sup:`2`
+S from the equation             1,513.46 um
+S on the 6.72 um step           1,518.72 um
+Free area                       1.272 mm\ :sup:`2`
+==============================  ================
 
-S is recomputed from the first synthesis's area times the measured growth, and
-the figures of this section are then replaced. S is frozen with the pins at
-RTL freeze.
+The growth of 1.15 is an assumption until the clock tree and the routing are
+built, and S depends on it. Each 0.01 of growth adds about 4.9 um to S before
+rounding.
+
+The placed design of run r08 fills 48.1% of the free area, as the floorplan
+check (``scripts/check_floorplan.py``) counts it. The clock tree, hold buffers
+and repair on routed wires are taken to add another 10%, which projects 53.0%
+after routing against the target of 53%. The check accepts 53% +/- 3% on that
+projection. The 10% is also an assumption until the tree is built.
+
+S and the pins are frozen at RTL freeze, which has not been reached yet.
+Until then S follows the synthesized area at every run.
 
 7.2 Bank columns and channels
 -----------------------------
@@ -663,113 +765,146 @@ Clocks, reset, test and scan nets            about 14
 Total                                        about 130
 ===========================================  ======
 
-These nets run along the channel on the horizontal layers Metal3 and Metal5,
-whose pitch in the PDK's technology LEF is 0.42 um. A channel of width W
-between the macro edges offers 2 W / 0.42 horizontal tracks. Half of them are
-given to the nets that leave the channel, and the other half to the registers'
-own wiring and the pin escapes of the macros:
+The floorplan counts these nets on the netlist at every run, and found 124 to
+128 per channel in run r08. They run along the channel on the horizontal
+layers Metal3 and Metal5, whose pitch in the PDK's technology LEF is 0.42 um.
+A channel of width W between the macro edges offers 2 W / 0.42 horizontal
+tracks. Half of them are given to the nets that leave the channel, and the
+other half to the registers' own wiring and the pin escapes of the macros:
 
-   W = 130 x 0.42 / (2 x 0.5) = 54.6 um, so W = 55 um
+   W = 128 x 0.42 / (2 x 0.5) = 53.8 um
 
-The registers set a second bound. Each bank has 75 flops (32 read data, 32
-write data, 8 address and 3 enables), so a channel holds 150 scan flops of
-63.5 um\ :sup:`2` with their address muxes, gates and ties, about 10,100
-um\ :sup:`2`. The 55 um channel leaves 45 um of rows between the 5 um halos,
-which is 12 rows or 18,900 um\ :sup:`2` along the 416.64 um macro, and the
-registers fill 53% of it. Both bounds agree on 55 um. The channel width is
-confirmed at global routing with no overflow.
+The registers set a second bound, which is the larger one. Each bank has 76
+flops (32 read data, 32 write data, 8 address, 3 enables and the flag that
+opens the read data register's clock), so a channel holds 152 scan flops with
+their address muxes, gates and ties, 10,088 um\ :sup:`2` in run r08. At 45%
+density over the 416.64 um macro width they need 53.8 um of rows, and the two
+5 um halos add 10 um. Rounded up to whole rows of 3.78 um, this gives
+
+   W = 17 x 3.78 = 64.26 um
+
+The density of 45% in the channels leaves room for hold cells and the late
+change, because the wrapper flops alone filled 62% of the rows of a narrower
+first channel (run r01). Global routing of run r08 shows no overflow in any
+channel.
 
 7.3 Regions
 -----------
 
-The units are given regions by area, at 24.5 um\ :sup:`2` of cell area per
-planned cell, which includes the growth to 35,000 cells. Each arm has 432,300
-um\ :sup:`2` free and the southwest quadrant 652,100 um\ :sup:`2`. The regions
-are given in the following table.
+Each unit is given a region by area, sized from its synthesized cell area
+times the growth of 1.15 at 53% density, or at 45% for ``prf_ingress``
+(section 9). The regions of run r08 are given in the following table, with
+the origin at the southwest corner of the bounding square.
 
-====================  =========================================  ======  ======
-Region                Units                                      Cells   Use
-====================  =========================================  ======  ======
-Southwest quadrant    two lanes, ``prf_select``,                 14,100  53%
-                      ``prf_array_ctrl``, ``prf_format``,
-                      ``prf_regs``, part of ``prf_fit``
-Northwest arm         banks 0 to 3, one lane, ``prf_ingress``,   8,900   50%
-                      ``prf_zoom``
-Southeast arm         banks 4 to 7, one lane, rest of            9,800   56%
-                      ``prf_fit``
-Whole block                                                      32,800  53%
-====================  =========================================  ======  ======
+====================  ===========================  ================================
+Region                Units                        Place (um)
+====================  ===========================  ================================
+Ingress               ``prf_ingress``              bands 146 deep along both
+                                                   inner edges at the notch's
+                                                   inner corner
+Array                 ``prf_select``,              square from 406 to 613 in x
+                      ``prf_array_ctrl``           and y, southwest of the ingress
+Lane 0                ``prf_lane`` 0               northwest quarter of the
+                                                   southwest quadrant
+Lane 1                ``prf_lane`` 1               southeast quarter of the
+                                                   southwest quadrant
+Lane 2                ``prf_lane`` 2               inner end of the northwest
+                                                   strip, y from 905 to 1,447
+Lane 3                ``prf_lane`` 3               inner end of the southeast
+                                                   strip, x from 759 to 1,093
+Zoom                  ``prf_zoom``                 outer end of the northwest
+                                                   strip and the corner north of
+                                                   the west column
+Formatter             ``prf_format``               west edge, y from 4 to 380,
+                                                   95 wide
+Register file         ``prf_regs``                 south edge, x from 99 to 380,
+                                                   190 deep
+Channels              bank wrappers of each pair   the channel between the pair
+====================  ===========================  ================================
 
-``prf_ingress`` sits at the notch's inner corner beside the snapshot pins, at a
-density below 45% (section 9). ``prf_select`` and ``prf_array_ctrl`` sit just
-southwest of it, where the read buses of the two arms meet. Two lanes sit in the
-southwest quadrant beside the select, and one lane at the inner end of each
-strip. The farthest bank is then about 1.9 mm of wire from a lane input, about
-1 ns at the slow corner. ``prf_format`` sits by the west edge under its pins
-and ``prf_regs`` by the south edge. ``prf_zoom`` and ``prf_fit``, which exchange
-only a few words per pass with the lanes, take the outer ends of the strips,
-and ``prf_fit`` extends from the southeast strip into the southeast corner of
-the southwest quadrant.
+``prf_ingress`` sits at the notch's inner corner beside the snapshot pins, and
+a density blockage keeps it below 45% (section 9). ``prf_select`` and
+``prf_array_ctrl`` sit just southwest of it, where the read buses of the two
+arms meet. Two lanes sit in the southwest quadrant and one at the inner end of
+each strip. The farthest bank is then about 1.9 mm of wire from a lane input,
+about 1 ns at the slow corner. ``prf_format`` sits by the west edge beside its
+pins and ``prf_regs`` by the south edge. ``prf_zoom`` and ``prf_fit``
+exchange only a few words per pass with the lanes, so they are meant for the
+outer ends of the strips.
+
+``prf_fit`` has no region. At 53% with growth its cells need 313,200
+um\ :sup:`2`, but the outer end of the southeast strip with the corner south
+of the east column offers 120,200 um\ :sup:`2`. The fitter is therefore placed
+freely and takes the room that the other regions leave.
 
 7.4 Pins
 --------
 
 Each interface has one prefix and one edge. The pins by edge are given in the
-following table.
+following table, with their positions in run r08.
 
-========================  ===================  ====  ===========================
-Edge                      Interface            Pins  Placement
-========================  ===================  ====  ===========================
-Notch inner edges         snapshot stream      35    within 200 um of the notch's
-                                                     inner corner, on both edges
-West                      target stream        67    beside ``prf_format``
-South                     register port        76    beside ``prf_regs``
-South                     clocks and resets    4     ``clk_core`` near the middle
-                                                     of the southwest quadrant
-South                     test                 18    beside the register port
-========================  ===================  ====  ===========================
+=================  ================================  ====  ================================
+Edge               Pins of                           Pins  Position
+=================  ================================  ====  ================================
+Notch south edge   snapshot stream                   18    20 to 190 um east of the
+                                                           notch's inner corner
+Notch west edge    snapshot stream                   17    20 to 180 um north of the
+                                                           notch's inner corner
+West               target stream                     67    61 to 315 um from the south
+                                                           edge, beside ``prf_format``
+South              register port, ``clk_reg``,       78    72 to 368 um from the west
+                   ``rst_reg_n``                           edge, beside ``prf_regs``
+South              ``clk_core``                      1     at S/4 (379.68 um), the middle
+                                                           of the southwest quadrant
+South              ``rst_core_n``, test              19    387 to 456 um from the west
+                                                           edge
+=================  ================================  ====  ================================
 
-The south edge carries 98 pins over 1,615 um and the snapshot pins have 400 um
-of edge, so every group fits at a pin step of 4.8 um. Pins on the west edge and
-the notch's west edge are on Metal3, and pins on the south edge and the notch's
-south edge on Metal4.
+The snapshot pins are placed every 10 um within 200 um of the notch's inner
+corner. The other pins are placed every 3.84 um, which is eight vertical
+tracks, so the 98 pins of the south edge take 376 um. Pins on the west edge
+and the notch's west edge are on Metal3, and pins on the south edge and the
+notch's south edge on Metal4. The positions are derived from S and move with
+it until RTL freeze.
 
 7.5 Power grid
 --------------
 
 Standard cells are fed by Metal1 rails, 0.44 um wide, which connect to
-vertical TopMetal1 stripes. The stripes are also the block's supply pins.
-Metal5 stripes run horizontally over each macro across its Metal4 supply pins
-(``VDD!`` and ``VDDARRAY!`` on VDD, ``VSS!`` on VSS) and connect to the
-TopMetal1 stripes that cross the macro. No signal uses TopMetal1, and
-TopMetal2 is left to the chip.
+vertical TopMetal1 stripes, 2.2 um wide. The stripes of each net repeat every
+151.2 um (40 rows) and are also the block's supply pins. Metal5 stripes, 2.0
+um wide at a pitch of 20 um, run horizontally over each macro across its
+Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` on VDD, ``VSS!`` on VSS) and
+connect to the TopMetal1 stripes that cross the macro. No signal uses
+TopMetal1, and TopMetal2 is left to the chip.
 
 The limit of 3% per rail is the block's own share, measured from its TopMetal1
 pins at the workload's power. The chip's TopMetal2 grid adds its own drop, so
 the block's grid is sized for less than 1.5%, which is 18 mV at 1.2 V. The
 grid is sized for 100 mW at the typical corner, about twice the power that the
-flop count, the clock and the SRAM read energy of 26 pJ suggest, and the lanes
-are taken at twice the average current density. Each VDD rail, which feeds two
-rows (7.56 um), then draws 0.85 uA per um. The drop has two parts:
+flop count, the clock and the SRAM read energy of 26 pJ suggest, spread over
+the free area of 1.272 mm\ :sup:`2`, and the lanes are taken at twice the
+average current density. Each VDD rail, which feeds two rows (7.56 um), then
+draws 0.99 uA per um. The drop has two parts:
 
 - Along a rail between two stripes of one net at pitch P, the drop at the
   middle is i r P\ :sup:`2` / 8, with r = 0.135 / 0.44 = 0.31 ohm/um.
 - Through the via stack at each crossing, the current i P flows through about
-  18 ohm (Via1 to Via4 at 20 ohm per cut and TopVia1 at 4 ohm per cut, under a
-  2.2 um stripe).
+  18 ohm. Under a 2.2 um stripe each of Via1 to Via4 has five cuts of 20 ohm
+  and TopVia1 has two cuts of 4 ohm.
 
-With stripes of each net 2.2 um wide at a pitch of 151.2 um (40 rows), the
-rail drop is 0.8 mV and the via drop 2.3 mV, about 0.3% of the supply in all.
-The pitch is set by the macros rather than by the drop, so that at least two
-stripes of each net cross every 416.64 um macro and every channel. The
-sign-off drop figure at the workload's power replaces this estimate.
+At the pitch of 151.2 um the rail drop is 0.9 mV and the via drop 2.7 mV,
+about 0.3% of the supply in all. The pitch is set by the macros rather than by
+the drop, so that at least two stripes of each net cross every 416.64 um
+macro and every channel. The sign-off drop figure at the workload's power
+replaces this estimate. It has not been measured yet, because the flow ends
+at global routing.
 
 8 Timing budgets
 ================
 
 The budgets at the slow corner, with 5% OCV and 0.22 ns uncertainty on
-``clk_core``, are given in the following table. Long paths are fixed in the
-RTL before the first placement passes within 5% of the period.
+``clk_core``, are given in the following table.
 
 =================================  =============================================
 Path                               Budget
@@ -779,8 +914,7 @@ SRAM clock to read data register   7.5 + 0.85 derated lead - 5.71 derated access
 Read data register to lane input   one cycle through the 8:1 select and up to
                                    1.9 mm of buffered wire
 Lane complex multiply              one stage for partial products and
-                                   reduction, about 1.7 ns margin, the least in
-                                   the block
+                                   reduction, about 1.7 ns margin planned
 Address and write data to SRAM     more than 4.5 ns after the 1.2 ns that the
                                    clock lead costs
 Snapshot inputs                    7.5 - 3.0 = 4.5 ns inside, straight into the
@@ -791,6 +925,8 @@ Target outputs                     3.75 ns outside, straight from the output
 ``tgt_tready``                     7.5 - 3.75 - 0.22 = 3.5 ns inside, into the
                                    output register's load enable
 Register port                      9.0 ns outside each way, of 20 ns
+Scan pins                          40% of the period outside each way, in both
+                                   modes
 Clock-domain crossings             7.5 ns without clock latency, hold not
                                    checked
 Reset inputs                       7.5 ns to the reset synchronizer, removal not
@@ -798,8 +934,28 @@ Reset inputs                       7.5 ns to the reset synchronizer, removal not
 =================================  =============================================
 
 The read path has 2.0 ns for wire, because the lead is derated and the
-capturing flop is a scan flop. The lane multiply, not the broadcast, has the
-least margin.
+capturing flop is a scan flop. The lane multiply, not the broadcast, was
+planned to have the least margin.
+
+Placement must reach a worst slack of -0.375 ns (5% of the period) with ideal
+clocks, and long paths are fixed in the RTL until it does. The worst slack by
+unit at the placement of run r08 is given in the following table.
+
+=====================  ==============  ======================================
+Unit                   Worst slack     Endpoint
+=====================  ==============  ======================================
+``prf_zoom``           -0.006 ns       magnitude register, bit 17
+``prf_fit``            +0.08 ns        multiplier product register
+``prf_lane``           +0.77 ns        running sum register
+``prf_array_ctrl``     +0.80 ns        frequency difference register
+``prf_format``         +1.48 ns        output register
+``prf_bank``           +1.50 ns        read data register
+``prf_ingress``        +2.28 ns        ready queue
+=====================  ==============  ======================================
+
+The zoom unit and the fitter, not the lanes, now have the least margin. The
+read data registers are timed here without the clock lead, which comes with
+the clock tree.
 
 Every stream and register input goes straight into a flop and every stream
 and register output comes straight from one, with one exception.
