@@ -193,7 +193,7 @@ ci-flow: place equiv check-floorplan
 # ----------------------------------------------------------------------------
 
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan-selftest
 	$(MAKE) early
