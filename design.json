@@ -66,7 +66,8 @@
       "+test=reg_reset +reg_period_ns=20.11 +reg_phase_ns=11.313",
       "+test=limits",
       "+test=malformed +seed=11",
-      "+test=workload"
+      "+test=workload",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

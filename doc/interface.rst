@@ -400,10 +400,12 @@ previous word or takes the whole word that was being sent, and never a mixed
 word or the reset values at that point.
 
 After ``rst_reg_n`` rises, the port opens after the reset synchronizer and two
-more cycles. An access that the host starts in the first cycle after the rise
-is held by the host as usual and acknowledged within seven ``clk_reg`` cycles
-of the rise. The register side then sends its reset values (limit 8, threshold
-16) to the core, and the peaks that start after that transfer run with them.
+more cycles. A request that is high at the fourth rising edge of ``clk_reg``
+after the rise, including one that the host held through the reset, is
+registered at that edge, and ``reg_ack`` rises at the fifth edge and is high
+until the sixth. A request presented later is answered as in section 4.1. The
+register side then sends its reset values (limit 8, threshold 16) to the core,
+and the peaks that start after that transfer run with them.
 
 Core events that occur while ``rst_reg_n`` is low are not counted, and events
 that occur more than ten ``clk_reg`` cycles after it rises are counted. For
@@ -488,6 +490,7 @@ Resets            functional              held high by the tester
 
 With ``test_mode`` at 1, every clock gate is open and each reset synchronizer
 passes its reset pin straight through, so the tester controls both resets.
+Every release time of section 7 is then two edges shorter.
 In the RTL ``scan_in`` is unread and ``scan_out`` is 0, and scan stitching
 connects them to the chains. The chain lengths are reported with each
 netlist.

@@ -98,6 +98,25 @@ def case_list():
     add('weak second tone', tones_to_samples([(110.1, 8000, 0.2), (110.6, 200, 0.5)],
                                              noise=2.0, seed=84), 110)
     add('weak signal near the floor', tones_to_samples([(20.3, 12, 0.4)], noise=1.0, seed=85), 20)
+
+    # Decision edges
+    # Points 11 and 12 of the chirp-z grid nearly tie, so a shift of point 11
+    # by 1/256 bin moves the seed.
+    add('tone between chirp-z points 11 and 12, near tie',
+        tones_to_samples([(150.5424, 3000, 0.3)], noise=4.0, seed=91), 150)
+    add('two tones, the upper one leaves the window',
+        tones_to_samples([(119.1, 3000, 0.2), (121.6, 3000, 0.7)], noise=4.0, seed=95), 120)
+    # Tones of a few LSB leave amplitudes below 1 in the fitter's registers.
+    for amplitude, phase in ((3, 0.2585), (5, 0.663)):
+        add('faint tones 1.0 bin apart, amplitude %d' % amplitude,
+            tones_to_samples([(39.75, amplitude, phase), (40.8, 0.9 * amplitude, 0.3 + phase)]), 40)
+    for limit in (2, 3):
+        add('two tones 0.5 bin apart, limit %d' % limit, pair, 200, (limit, 0))
+    # The first amplitude lies at exactly atan(3) in the number format, so the
+    # second CORDIC rotation cancels to zero, and its phase ends next to a
+    # rounding edge, where the sign taken for that zero shows.
+    add('two tones 1.1 bin apart, exact zero in the CORDIC, limit 1',
+        tones_to_samples([(229.71432, 2500, 0.18379046), (230.8, 2000, 0.3)]), 230, (1, 0))
     return cases
 
 

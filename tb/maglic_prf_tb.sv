@@ -38,8 +38,9 @@ module maglic_prf_tb;
   localparam int READY_RELEASE_CYCLES    = 4;
   localparam int READY_LOW_AFTER_RESET   = 32;
   localparam int READY_HIGH_AFTER_RESET  = 41;
+  localparam int RESET_SYNC_EDGES        = 2;
   localparam int REG_ACK_CYCLE           = 2;
-  localparam int REG_OPEN_AFTER_RESET    = 8;
+  localparam int REG_PORT_OPEN_EDGE      = 4;
   localparam int CONFIG_SEND_REG_CYCLES  = 32;
   localparam int CORE_STARTUP_CYCLES     = 40;
 
@@ -161,9 +162,8 @@ module maglic_prf_tb;
     forever #(reg_period_ns / 2.0) clk_reg = ~clk_reg;
   end
 
-  assign scan_en   = 1'b0;
-  assign test_mode = 1'b0;
-  assign scan_in   = 8'h00;
+  assign scan_en = 1'b0;
+  assign scan_in = 8'h00;
 
   maglic_prf dut (
     .clk_core    (clk_core),
@@ -702,7 +702,9 @@ module maglic_prf_tb;
   // taken just after a tlast, until its first sample. It may lag a release
   // of a place by a few cycles.
   function automatic void check_snap_ready();
-    if (!rst_core_n || cycles_since_core_release <= READY_LOW_AFTER_RESET) begin
+    // In test mode the reset pin bypasses the synchronizer's two edges.
+    int low_after_reset = test_mode ? READY_LOW_AFTER_RESET - RESET_SYNC_EDGES : READY_LOW_AFTER_RESET;
+    if (!rst_core_n || cycles_since_core_release <= low_after_reset) begin
       if (snap_tready !== 1'b0)
         fail($sformatf("snap_tready high %0s", rst_core_n ? $sformatf("%0d cycles after core reset",
                        cycles_since_core_release) : "in core reset"));
@@ -935,7 +937,7 @@ module maglic_prf_tb;
       if (reg_idle_cycles >= reg_queue[0].gap) begin
         reg_current = reg_queue.pop_front();
         reg_open = 1;
-        reg_open_early = !rst_reg_n || cycles_since_reg_release < REG_OPEN_AFTER_RESET - 2;
+        reg_open_early = !rst_reg_n || cycles_since_reg_release < port_open_edge() - 1;
         reg_open_cycles = 0;
         if (reg_idle_cycles == 0)
           back_to_back_accesses++;
@@ -958,10 +960,14 @@ module maglic_prf_tb;
     end
   end
 
+  function automatic int port_open_edge();
+    return test_mode ? REG_PORT_OPEN_EDGE - RESET_SYNC_EDGES : REG_PORT_OPEN_EDGE;
+  endfunction
+
   // Checked in every cycle. Each access gets one acknowledge, in its third
-  // cycle, and read data is zero outside the acknowledge. An access opened
-  // before the port opens after a register reset is acknowledged within a
-  // fixed time of the release instead.
+  // cycle, and read data is zero outside the acknowledge. A request held
+  // through a register reset is registered at the fourth rising edge after
+  // the release, so its acknowledge is seen at the sixth.
   always @(posedge clk_reg) begin
     if (cycles_since_reg_release < 1_000_000)
       cycles_since_reg_release++;
@@ -978,8 +984,9 @@ module maglic_prf_tb;
         else begin
           if (!reg_open_early && reg_open_cycles != REG_ACK_CYCLE)
             fail($sformatf("reg_ack in cycle %0d of an access", reg_open_cycles));
-          if (reg_open_early && reg_open_cycles < REG_ACK_CYCLE)
-            fail($sformatf("reg_ack in cycle %0d of an access after register reset", reg_open_cycles));
+          if (reg_open_early && cycles_since_reg_release != port_open_edge() + REG_ACK_CYCLE)
+            fail($sformatf("reg_ack seen at edge %0d after register reset, expected edge %0d",
+                           cycles_since_reg_release, port_open_edge() + REG_ACK_CYCLE));
           if (reg_current.write) begin
             if (reg_rdata !== 32'd0)
               fail($sformatf("reg_rdata %08h on a write acknowledge", reg_rdata));
@@ -1002,8 +1009,8 @@ module maglic_prf_tb;
         if (!reg_open_early && reg_open_cycles == REG_ACK_CYCLE + 1)
           fail($sformatf("no acknowledge in cycle %0d of %0s of %02h", REG_ACK_CYCLE,
                          reg_current.write ? "a write" : "a read", reg_current.addr));
-        if (reg_open_early && cycles_since_reg_release == REG_OPEN_AFTER_RESET)
-          fail($sformatf("no acknowledge %0d cycles after register reset", REG_OPEN_AFTER_RESET));
+        if (reg_open_early && cycles_since_reg_release == port_open_edge() + REG_ACK_CYCLE)
+          fail($sformatf("no acknowledge at edge %0d after register reset", cycles_since_reg_release));
         if (reg_open_cycles == 50) begin
           fail("register access never acknowledged");
           finish_run();
@@ -1912,6 +1919,40 @@ module maglic_prf_tb;
   endtask
 
   // ==========================================================================
+  // Test: resets with test_mode held at 1
+  // ==========================================================================
+
+  // Every clock gate is open in this mode, so no packet is sent. Each reset
+  // must still reach its domain straight from its pin: the stream opens
+  // after the core's start-up and the register port answers.
+  task automatic test_test_mode();
+    logic [31:0] data;
+    int          id;
+    for (int round = 0; round < 3; round++) begin
+      core_cycles(READY_HIGH_AFTER_RESET + 20);
+      if (snap_tready !== 1'b1)
+        fail($sformatf("snap_tready low %0d cycles after core reset in test mode", cycles_since_core_release));
+      reg_read(ADDR_ID, data);
+      reg_read(ADDR_STATUS, data);
+      if (data[0] !== 1'b0)
+        fail("STATUS bit 0 set with the core running in test mode");
+      assert_core_reset();
+      core_cycles(5 + round);
+      reg_read(ADDR_STATUS, data);
+      release_core_reset();
+      assert_reg_reset();
+      id = reg_post(0, ADDR_ID, 32'd0, 0);
+      reg_cycles(3);
+      release_reg_reset();
+      reg_wait(id);
+      if (reg_results[id] !== ID_VALUE)
+        fail($sformatf("ID read %08h after a register reset in test mode", reg_results[id]));
+    end
+    core_cycles(READY_HIGH_AFTER_RESET + 20);
+    read_all_counters();
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -1931,6 +1972,7 @@ module maglic_prf_tb;
       test_name = "cases";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    test_mode = test_name == "test_mode";
     void'($urandom(seed));
     #(0.001);
 
@@ -1966,6 +2008,8 @@ module maglic_prf_tb;
       test_malformed();
     else if (test_name == "workload")
       test_workload();
+    else if (test_name == "test_mode")
+      test_test_mode();
     else
       fail($sformatf("unknown test %0s", test_name));
 
