@@ -28,3 +28,12 @@ PNR_ALLOW :=
 # RTL unit by unit, $(call run_equiv,netlists,golden,candidate,work_dir) one
 # netlist against another register by register
 run_equiv = tools/equiv.sh $(1) $(2) $(3) $(4)
+
+# Simulation of a netlist or the RTL: $(call run_sim,work_dir,top,plusargs)
+# reads work_dir/files.f, finds the testbench's includes in work_dir and
+# writes work_dir/sim.log. Timing checks and specify paths are off, and
+# FUNCTIONAL selects the SRAM model's plain behaviour.
+SIM_TOOL    := poppy
+SIM_THREADS ?= 3
+run_sim = $(SIM_TOOL) sim -nospecify --threads $(SIM_THREADS) -DFUNCTIONAL -I $(1) -f $(1)/files.f \
+	--top $(2) $(3) > $(1)/sim.log 2>&1
