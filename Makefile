@@ -201,3 +201,98 @@ ci:
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/groute \
 		$(BUILD)/equiv $(BUILD)/picture
+
+# ----------------------------------------------------------------------------
+# Scan shift and reset simulations
+# ----------------------------------------------------------------------------
+
+# The placed netlist is tested until the router's is built. Give
+# SCAN_NETLIST and SCAN_CHAINS on the command line for a later one.
+SCAN_NETLIST   ?= $(BUILD)/place/$(DESIGN).v
+SCAN_CHAINS    ?= $(BUILD)/place/scan_chains.txt
+XSIM_NETLIST   ?= $(SCAN_NETLIST)
+SCAN_CUT_CHAIN := 3
+SCAN_DIR       := $(BUILD)/scan_sim
+XSIM_DIR       := $(BUILD)/xsim
+
+$(BUILD)/place/$(DESIGN).v $(BUILD)/place/scan_chains.txt: $(PLACE_DB)
+
+# Cell models are written from the kit's at run time
+SIM_MODELS     := $(BUILD)/sim_models/cells.v
+SIM_KIT_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                  $(KIT_REF)/sg13g2_sram/verilog/$(SRAM_MASTER).v \
+                  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+$(SIM_MODELS): tests/scan/cell_models.py
+	@mkdir -p $(@D)
+	python3 tests/scan/cell_models.py --kit $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v --out $@
+
+# File list of a run: $(call sim_files,work_dir,testbench,design_files)
+sim_files = printf '%s\n' $(2) $(3) $(SIM_MODELS) $(SIM_KIT_MODELS) > $(1)/files.f
+
+# Shift through every chain and compare each scan output with its input
+scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SIM_MODELS)
+	@rm -rf $(SCAN_DIR)/shift && mkdir -p $(SCAN_DIR)/shift
+	python3 tests/scan/scan_prepare.py trace --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+		--out $(SCAN_DIR)/shift
+	@$(call sim_files,$(SCAN_DIR)/shift,tests/scan/scan_shift_tb.sv,$(SCAN_NETLIST))
+	$(call run_sim,$(SCAN_DIR)/shift,scan_shift_tb,) || { tail -20 $(SCAN_DIR)/shift/sim.log; exit 1; }
+	@grep -E '^(scan|SCAN)' $(SCAN_DIR)/shift/sim.log
+	@grep -q '^SCAN PASS' $(SCAN_DIR)/shift/sim.log
+
+# Passes only when the shift fails on a chain that skips one flop, and on
+# the intact chains with test_mode low, where the reset synchronizers then
+# reset their domains
+scan-sim-selftest: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SIM_MODELS)
+	@rm -rf $(SCAN_DIR)/cut $(SCAN_DIR)/test_mode_low
+	@mkdir -p $(SCAN_DIR)/cut $(SCAN_DIR)/test_mode_low
+	python3 tests/scan/scan_prepare.py cut --netlist $(SCAN_NETLIST) --chain $(SCAN_CUT_CHAIN) \
+		--out $(SCAN_DIR)/cut/$(DESIGN)_cut.v
+	python3 tests/scan/scan_prepare.py trace --netlist $(SCAN_DIR)/cut/$(DESIGN)_cut.v \
+		--chains $(SCAN_CHAINS) --out $(SCAN_DIR)/cut
+	@$(call sim_files,$(SCAN_DIR)/cut,tests/scan/scan_shift_tb.sv,$(SCAN_DIR)/cut/$(DESIGN)_cut.v)
+	! $(call run_sim,$(SCAN_DIR)/cut,scan_shift_tb,)
+	grep -E '^scan: chain $(SCAN_CUT_CHAIN) .* [1-9][0-9]* mismatches' $(SCAN_DIR)/cut/sim.log
+	! grep -q 'SCAN PASS' $(SCAN_DIR)/cut/sim.log
+	python3 tests/scan/scan_prepare.py trace --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+		--out $(SCAN_DIR)/test_mode_low
+	@$(call sim_files,$(SCAN_DIR)/test_mode_low,tests/scan/scan_shift_tb.sv,$(SCAN_NETLIST))
+	! $(call run_sim,$(SCAN_DIR)/test_mode_low,scan_shift_tb,+test_mode=0)
+	grep -E '^scan: at .* [1-9][0-9]* flop reset pins low' $(SCAN_DIR)/test_mode_low/sim.log | head -1
+	! grep -q 'SCAN PASS' $(SCAN_DIR)/test_mode_low/sim.log
+	@echo "scan-sim-selftest: both broken runs failed as required"
+
+# Four-state start: no control output and, in the RTL, no register with a
+# reset is unknown once both resets have acted
+xsim: $(SYNTH_NETLIST) $(XSIM_NETLIST) $(SIM_MODELS)
+	@rm -rf $(XSIM_DIR)/rtl $(XSIM_DIR)/netlist && mkdir -p $(XSIM_DIR)/rtl $(XSIM_DIR)/netlist
+	python3 tests/scan/reset_x_prepare.py registers --netlist $(SYNTH_NETLIST) --mode rtl \
+		--out $(XSIM_DIR)/rtl/reset_registers.svh
+	@$(call sim_files,$(XSIM_DIR)/rtl,tests/scan/reset_x_tb.sv,$(RTL_FILES))
+	$(call run_sim,$(XSIM_DIR)/rtl,reset_x_tb,) || { tail -20 $(XSIM_DIR)/rtl/sim.log; exit 1; }
+	@grep -E '^(xsim|XSIM)' $(XSIM_DIR)/rtl/sim.log
+	@grep -q '^XSIM PASS' $(XSIM_DIR)/rtl/sim.log
+	python3 tests/scan/reset_x_prepare.py registers --netlist $(XSIM_NETLIST) --mode netlist \
+		--out $(XSIM_DIR)/netlist/reset_registers.svh
+	@$(call sim_files,$(XSIM_DIR)/netlist,tests/scan/reset_x_tb.sv,$(XSIM_NETLIST))
+	$(call run_sim,$(XSIM_DIR)/netlist,reset_x_tb,) || { tail -20 $(XSIM_DIR)/netlist/sim.log; exit 1; }
+	@grep -E '^(xsim|XSIM)' $(XSIM_DIR)/netlist/sim.log
+	@grep -q '^XSIM PASS' $(XSIM_DIR)/netlist/sim.log
+
+# Passes only when the RTL without the reset of tgt_tvalid fails
+XSIM_BROKEN := $(XSIM_DIR)/broken/prf_format.sv
+
+xsim-selftest: $(SYNTH_NETLIST) $(SIM_MODELS)
+	@rm -rf $(XSIM_DIR)/broken && mkdir -p $(XSIM_DIR)/broken
+	python3 tests/scan/reset_x_prepare.py registers --netlist $(SYNTH_NETLIST) --mode rtl \
+		--out $(XSIM_DIR)/broken/reset_registers.svh
+	python3 tests/scan/reset_x_prepare.py drop-reset --source rtl/prf_format.sv --register tgt_tvalid \
+		--out $(XSIM_BROKEN)
+	@$(call sim_files,$(XSIM_DIR)/broken,tests/scan/reset_x_tb.sv,$(subst rtl/prf_format.sv,$(XSIM_BROKEN),$(RTL_FILES)))
+	! $(call run_sim,$(XSIM_DIR)/broken,reset_x_tb,)
+	grep -E '^xsim: register u_format.tgt_tvalid is x in reset' $(XSIM_DIR)/broken/sim.log
+	grep -E '^xsim: at .* tgt_tvalid x' $(XSIM_DIR)/broken/sim.log | head -1
+	! grep -q 'XSIM PASS' $(XSIM_DIR)/broken/sim.log
+	@echo "xsim-selftest: the broken RTL failed as required"
+
+.PHONY: scan-sim scan-sim-selftest xsim xsim-selftest
