@@ -20,8 +20,10 @@ run_count = COUNT_NETLIST=$(1) COUNT_REPORT=$(2) COUNT_LANES=$(3) \
 # Layout stage: $(call run_pnr,script,in,out_dir)
 # Under --no-guess a constraint that matches nothing, or any value the tool
 # would otherwise guess, stops the stage.
-run_pnr = mkdir -p $(3) && STAGE_IN=$(2) STAGE_OUT=$(3) $(PNR_TOOL) --no-guess --run-record $(3)/run.json \
-	$(PNR_ALLOW) -exit $(1) > $(3)/stage.log 2>&1 || { tail -40 $(3)/stage.log; exit 1; }
+# tools/stage.tcl names the checks by which each stage ends, and runs it.
+run_pnr = mkdir -p $(3) && STAGE_SCRIPT=$(1) STAGE_IN=$(2) STAGE_OUT=$(3) $(PNR_TOOL) --no-guess \
+	--run-record $(3)/run.json $(PNR_ALLOW) -exit tools/stage.tcl > $(3)/stage.log 2>&1 \
+	|| { tail -40 $(3)/stage.log; exit 1; }
 PNR_ALLOW :=
 
 # Equivalence: $(call run_equiv,rtl,units_netlist,stages,work_dir) proves the
