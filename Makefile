@@ -13,7 +13,7 @@ SCRATCH     := /var/cache/maglic_prf/flow
 RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export SYNTH_FILES ?= $(RTL_FILES)
 
-.PHONY: synth count floorplan pdn place groute picture equiv early check-floorplan \
+.PHONY: synth count floorplan pdn place cts groute droute picture equiv early check-floorplan \
 	check-floorplan-selftest ci-flow ci clean-flow FORCE
 
 # ----------------------------------------------------------------------------
@@ -35,7 +35,12 @@ PDN_SETTINGS       := RAIL_WIDTH STRAP_TM1_WIDTH STRAP_TM1_PITCH STRAP_TM1_OFFSE
 PLACE_SETTINGS     := PLACE_DENSITY INGRESS_DENSITY SCAN_CHAINS_CORE SCAN_CHAINS_REG SCAN_BAND \
                       TIMING_DERATE SETUP_WNS_LIMIT PLACE_SEED ROUTE_LAYERS REPAIR_SLEW_MARGIN \
                       REPAIR_CAP_MARGIN
+CTS_SETTINGS       := CELL_LIB_FAST SRAM_LIB_FAST CTS_LEAF_SINKS CTS_LEAF_DIAMETER CTS_BUFFERS \
+                      CTS_ROOT_BUFFER CTS_NDR CTS_SRAM_BUFFER CTS_SETUP_MARGIN \
+                      CTS_HOLD_MARGIN
 GROUTE_SETTINGS    := ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER
+DROUTE_SETTINGS    := ANTENNA_DIODE ANTENNA_MARGIN DROUTE_BOTTOM_LAYER DROUTE_TOP_LAYER DROUTE_END_ITER \
+                      FILL_CELLS RCX_RULES
 
 define stamp
 	@mkdir -p $(dir $(1))
@@ -81,9 +86,11 @@ FLOORPLAN_DB := $(BUILD)/floorplan/$(DESIGN).odb
 PDN_DB       := $(BUILD)/pdn/$(DESIGN).odb
 PLACE_DB     := $(BUILD)/place/$(DESIGN).odb
 PLACE_DEF    := $(BUILD)/place/$(DESIGN).def
+CTS_DB       := $(BUILD)/cts/$(DESIGN).odb
 GROUTE_DB    := $(BUILD)/groute/$(DESIGN).odb
+DROUTE_DB    := $(BUILD)/droute/$(DESIGN).odb
 
-STAGE_COMMON := flow/load.tcl
+STAGE_COMMON := flow/load.tcl tools/stage.tcl
 
 $(BUILD)/floorplan/inputs.sha: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$@,$< $(SDC_FUNC) flow/floorplan.tcl flow/scan_swap.tcl $(STAGE_COMMON),\
@@ -114,18 +121,37 @@ $(PLACE_DB): $(BUILD)/place/inputs.sha
 
 $(PLACE_DEF): $(PLACE_DB)
 
-$(BUILD)/groute/inputs.sha: $(PLACE_DB) FORCE
-	$(call stamp,$@,$< $(SDC_FUNC) flow/groute.tcl $(STAGE_COMMON),\
-		$(KIT_SETTINGS) $(GROUTE_SETTINGS) ROUTE_LAYERS TIMING_DERATE MACRO_HALO)
+$(BUILD)/cts/inputs.sha: $(PLACE_DB) FORCE
+	$(call stamp,$@,$< $(SDC_FUNC) flow/cts.tcl flow/load_corners.tcl flow/supply_check.tcl flow/check_endpoints.tcl tools/stage.tcl,\
+		$(KIT_SETTINGS) $(CTS_SETTINGS) ROUTE_LAYERS MACRO_HALO)
+
+$(CTS_DB): $(BUILD)/cts/inputs.sha
+	@echo "clock tree: $(@D)"
+	$(call run_pnr,flow/cts.tcl,$(PLACE_DB),$(@D))
+
+$(BUILD)/groute/inputs.sha: $(CTS_DB) FORCE
+	$(call stamp,$@,$< $(SDC_FUNC) flow/groute.tcl flow/load_corners.tcl flow/check_endpoints.tcl $(STAGE_COMMON),\
+		$(KIT_SETTINGS) $(GROUTE_SETTINGS) CELL_LIB_FAST SRAM_LIB_FAST ROUTE_LAYERS TIMING_DERATE MACRO_HALO)
 
 $(GROUTE_DB): $(BUILD)/groute/inputs.sha
 	@echo "global route: $(@D)"
-	$(call run_pnr,flow/groute.tcl,$(PLACE_DB),$(@D))
+	$(call run_pnr,flow/groute.tcl,$(CTS_DB),$(@D))
+
+$(BUILD)/droute/inputs.sha: $(GROUTE_DB) FORCE
+	$(call stamp,$@,$< $(SDC_FUNC) flow/droute.tcl flow/load_corners.tcl flow/check_endpoints.tcl \
+		flow/supply_check.tcl $(STAGE_COMMON),\
+		$(KIT_SETTINGS) $(GROUTE_SETTINGS) $(DROUTE_SETTINGS) CELL_LIB_FAST SRAM_LIB_FAST ROUTE_LAYERS)
+
+$(DROUTE_DB): $(BUILD)/droute/inputs.sha
+	@echo "detailed route: $(@D)"
+	$(call run_pnr,flow/droute.tcl,$(GROUTE_DB),$(@D))
 
 floorplan: $(FLOORPLAN_DB)
 pdn: $(PDN_DB)
 place: $(PLACE_DB)
+cts: $(CTS_DB)
 groute: $(GROUTE_DB)
+droute: $(DROUTE_DB)
 
 # ----------------------------------------------------------------------------
 # Picture

@@ -3,7 +3,6 @@
 # ============================================================================
 
 # No end checks: this session holds no constraints
-check_run {}
 
 source flow/load.tcl
 if {[file extension $::env(STAGE_IN)] eq ".v"} {

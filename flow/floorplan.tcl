@@ -4,8 +4,6 @@
 
 source flow/load.tcl
 
-# Checks by which the stage ends; timing is judged in its own reports
-check_run clocked
 read_verilog $::env(STAGE_IN)
 link_design $::env(DESIGN)
 read_sdc $::env(SDC_FUNC)

@@ -2,12 +2,10 @@
 # groute.tcl - global route and channel overflow
 # ============================================================================
 
-source flow/load.tcl
-
-# Checks by which the stage ends; timing is judged in its own reports
-check_run {clocked timed placement power_grid}
+source flow/load_corners.tcl
 
 read_db $::env(STAGE_IN)
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 source $::env(LAYER_RC)
 
@@ -96,10 +94,13 @@ set derate $::env(TIMING_DERATE)
 set_timing_derate -early [expr {1.0 - $derate}]
 set_timing_derate -late [expr {1.0 + $derate}]
 estimate_parasitics -global_routing
-report_checks -path_delay max -group_path_count 20 > $out/setup_paths.txt
-set wns [worst_slack -max]
-set tns [total_negative_slack -max]
-set hold [worst_slack -min]
+report_checks -path_delay max -group_path_count 20 -scenes slow > $out/setup_paths.txt
+report_checks -path_delay min -group_path_count 20 -scenes fast > $out/hold_paths_fast.txt
+report_checks -path_delay min -group_path_count 20 -scenes slow > $out/hold_paths_slow.txt
+set wns  [worst_slack -max -corner slow]
+set tns  [total_negative_slack -max -corner slow]
+set hold [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
+source flow/check_endpoints.tcl
 
 set summary [open $out/groute.txt w]
 puts $summary [format "overflow          %d" $total_overflow]

@@ -4,8 +4,6 @@
 
 source flow/load.tcl
 
-# Checks by which the stage ends; timing is judged in its own reports
-check_run power_grid
 read_db $::env(STAGE_IN)
 
 set block [ord::get_db_block]

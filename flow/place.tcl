@@ -4,8 +4,6 @@
 
 source flow/load.tcl
 
-# Checks by which the stage ends; timing is judged in its own reports
-check_run {clocked timed placement power_grid}
 read_db $::env(STAGE_IN)
 read_sdc $::env(SDC_FUNC)
 source $::env(LAYER_RC)

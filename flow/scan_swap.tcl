@@ -4,7 +4,6 @@
 
 source flow/load.tcl
 # No end checks: this session holds no constraints
-check_run {}
 read_db $::env(STAGE_IN)
 
 set db    [ord::get_db]

@@ -19,6 +19,11 @@ export CELL_LEF      = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export SRAM_LEF      = $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 export CELL_LIB_SLOW = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export SRAM_LIB_SLOW = $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+export CELL_LIB_TYP  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export SRAM_LIB_TYP  = $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+# The SRAM has no view at -40 C: its -55 C view stands in at the fast corner
+export CELL_LIB_FAST = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export SRAM_LIB_FAST = $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
 export SRAM_MASTER   = RM_IHPSG13_1P_256x32_c2_bm_bist
 export LAYER_RC      = $(PLATFORM_DIR)/setRC.tcl
 
@@ -115,6 +120,25 @@ export REPAIR_SLEW_MARGIN = 30
 export REPAIR_CAP_MARGIN  = 20
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Leaves of at most 6 sinks, two under the library's fanout limit of 8
+export CTS_LEAF_SINKS    = 6
+export CTS_LEAF_DIAMETER = 60
+export CTS_BUFFERS       = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_ROOT_BUFFER   = sg13g2_buf_16
+# Clock nets keep the default width and spacing: the channel mouths have no
+# tracks to spare for wider rules
+export CTS_NDR           = none
+# The SRAM branch: two levels of strong buffers
+export CTS_SRAM_BUFFER   = sg13g2_buf_16
+# The SRAM's input hold (0.85 to 1.38 ns by clock slew) is met with 0.1 ns
+# in hand (plan, memories)
+export CTS_SETUP_MARGIN  = 0.0
+export CTS_HOLD_MARGIN   = 0.1
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 
@@ -124,6 +148,19 @@ export ROUTE_LAYERS       = Metal2-Metal5
 export ROUTE_ADJUST_M2    = 0.3
 export ROUTE_ADJUST_M3    = 0.3
 export ROUTE_ADJUST_UPPER = 0.1
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+export ANTENNA_DIODE       = sg13g2_antennanp
+export ANTENNA_MARGIN      = 10
+export DROUTE_BOTTOM_LAYER = Metal1
+export DROUTE_TOP_LAYER    = Metal5
+export DROUTE_END_ITER     = 64
+# Fill cells only: the kit's decap cells break Metal1 spacing beside wires
+export FILL_CELLS          = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export RCX_RULES           = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
 # Picture

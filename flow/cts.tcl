@@ -1,0 +1,192 @@
+# ============================================================================
+# cts.tcl - register clock trees, SRAM clock branch, repair
+# ============================================================================
+
+source flow/load_corners.tcl
+
+read_db $::env(STAGE_IN)
+read_sdc $::env(SDC_FUNC)
+source $::env(LAYER_RC)
+set_routing_layers -signal $::env(ROUTE_LAYERS)
+
+set out   $::env(STAGE_OUT)
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins leave the register tree
+# ----------------------------------------------------------------------------
+
+# The banks' clock pins get a branch of their own, built after the register
+# tree so that it can lead the register leaves (plan, clock tree and scan)
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} {
+    continue
+  }
+  set iterm [$inst findITerm A_CLK]
+  if {[[$iterm getNet] getName] ne "clk_core"} {
+    error "cts: [$inst getName] is clocked by [[$iterm getNet] getName], not clk_core"
+  }
+  lappend sram_pins $iterm
+  $iterm disconnect
+}
+if {[llength $sram_pins] != 8} {
+  error "cts: expected 8 SRAM clock pins, found [llength $sram_pins]"
+}
+
+# ----------------------------------------------------------------------------
+# Register trees
+# ----------------------------------------------------------------------------
+
+# Leaves of at most 6 sinks leave two places under the library's fanout
+# limit of 8 for flops added later
+clock_tree_synthesis -sink_clustering_size $::env(CTS_LEAF_SINKS) \
+  -sink_clustering_max_diameter $::env(CTS_LEAF_DIAMETER) \
+  -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -apply_ndr $::env(CTS_NDR)
+
+# ----------------------------------------------------------------------------
+# SRAM clock branch
+# ----------------------------------------------------------------------------
+
+# The branch starts at the clock port, so that it is not delayed by the
+# register tree's root: a buffer there drives one buffer beside each bank
+# column, in the logic strip that the column faces, and that buffer drives
+# the column's four clock pins in its two channels. Two levels keep the
+# branch about 1 ns ahead of the register leaves.
+set port_net [[$block findBTerm clk_core] getNet]
+foreach iterm $sram_pins {
+  $iterm connect $port_net
+}
+
+proc pin_xy {iterm} {
+  set bbox [$iterm getBBox]
+  return [list [um [expr {([$bbox xMin] + [$bbox xMax]) / 2}]] \
+    [um [expr {([$bbox yMin] + [$bbox yMax]) / 2}]]]
+}
+
+set die      [$block getDieArea]
+set die_mid  [um [expr {([$die xMin] + [$die xMax]) / 2}]]
+set buffer   $::env(CTS_SRAM_BUFFER)
+set side_gap [expr {$::env(MACRO_HALO) + 8.0}]
+set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set port_x   [um [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set port_y   [um [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+
+# Columns by side of the die
+set columns {}
+foreach iterm $sram_pins {
+  lassign [pin_xy $iterm] x y
+  dict lappend columns [expr {$x < $die_mid ? "west" : "east"}] $iterm
+}
+if {[dict size $columns] != 2 || [llength [dict get $columns west]] != 4} {
+  error "cts: expected two bank columns of four clock pins"
+}
+
+set branch    {}
+set root_loads {}
+foreach side {west east} {
+  set pins [dict get $columns $side]
+  set names {}
+  set y_sum 0.0
+  foreach iterm $pins {
+    lappend names "[[$iterm getInst] getName]/A_CLK"
+    set y_sum [expr {$y_sum + [lindex [pin_xy $iterm] 1]}]
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$side eq "west" ? [um [$box xMax]] + $side_gap : [um [$box xMin]] - $side_gap}]
+  }
+  set y [expr {$y_sum / [llength $pins]}]
+  set inst [insert_buffer -buffer_cell $buffer -load_pins [get_pins $names] \
+    -location [list $x $y] -buffer_name sram_clk_$side -net_name sram_clk_${side}_net]
+  set planned([get_full_name $inst]) [list $x $y]
+  lappend branch $inst
+  lappend root_loads "[get_full_name $inst]/A"
+}
+set inst [insert_buffer -buffer_cell $buffer -load_pins [get_pins $root_loads] \
+  -location [list $port_x [expr {$port_y + 10.0}]] -buffer_name sram_clk_root \
+  -net_name sram_clk_root_net]
+set planned([get_full_name $inst]) [list $port_x [expr {$port_y + 10.0}]]
+lappend branch $inst
+
+# The branch is built by hand: each buffer goes where it was planned, and
+# once legal it stays there through the later repair
+foreach inst $branch {
+  set name [get_full_name $inst]
+  set_dont_touch $inst
+  set db_inst [$block findInst $name]
+  lassign $planned($name) x y
+  set x [expr {round($x * $dbu)}]
+  set y [expr {round($y * $dbu)}]
+  $db_inst setLocation $x $y
+  $db_inst setPlacementStatus PLACED
+  # Cells of no region are kept out of the regions, as the channels are
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $region addInst $db_inst
+      }
+    }
+  }
+}
+detailed_placement
+check_placement -verbose
+foreach inst $branch {
+  [$block findInst [get_full_name $inst]] setPlacementStatus FIRM
+}
+
+proc report_branch {title} {
+  foreach inst [get_cells sram_clk_*] {
+    set location [[[ord::get_db_block] findInst [get_full_name $inst]] getLocation]
+    puts [format "%s: %-32s at %8.1f %8.1f" $title [get_full_name $inst] \
+      [um [lindex $location 0]] [um [lindex $location 1]]]
+  }
+}
+report_branch "sram branch placed"
+
+# ----------------------------------------------------------------------------
+# Repair on the built tree
+# ----------------------------------------------------------------------------
+
+# Port budgets now count from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -placement
+
+report_clock_latency -include_internal_latency > $out/latency_before_repair.txt
+
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+report_branch "sram branch repaired"
+
+set supply_check_options {}
+source flow/supply_check.tcl
+source flow/check_endpoints.tcl
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_clock_latency -include_internal_latency > $out/latency.txt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} \
+  -format full_clock_expanded > $out/setup_paths.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $out/hold_paths.txt
+
+set summary [open $out/cts.txt w]
+foreach corner {slow fast} {
+  puts $summary [format "%-5s wns_ns   %.3f" $corner [worst_slack -max -corner $corner]]
+  puts $summary [format "%-5s tns_ns   %.3f" $corner [total_negative_slack -max -corner $corner]]
+  puts $summary [format "%-5s hold_ns  %.3f" $corner [worst_slack -min -corner $corner]]
+}
+close $summary
+puts "clock tree: [read [open $out/cts.txt]]"
+
+write_db $out/$::env(DESIGN).odb
+write_def $out/$::env(DESIGN).def
+write_verilog $out/$::env(DESIGN).v
