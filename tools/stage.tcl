@@ -11,9 +11,11 @@ set stage_checks [dict create \
   place.tcl      {clocked timed placement power_grid} \
   cts.tcl        {clocked placement power_grid} \
   groute.tcl     {clocked placement power_grid} \
-  droute.tcl     {clocked placement power_grid routed route_violations antennas} \
-  final.tcl      {} \
+  droute.tcl     {clocked placement power_grid routed antennas} \
+  eco.tcl        {clocked placement power_grid routed antennas} \
   views.tcl      {} \
+  abstract.tcl   {} \
+  mode_sdc.tcl   {} \
   equiv_copy.tcl {}]
 
 # From the clock tree on, two corners are loaded, and the unread register
@@ -25,11 +27,23 @@ set stage_checks [dict create \
 # STA-1556  stages that load the slow and fast corners name the corner in
 #           each report that depends on it; the end checks name none.
 # STA-9764  the message that lists the unread inputs above.
+# DRT-9890  the router names the technology's rules that none of its steps
+#           keeps: via enclosure preferences, metal density (the GDS fill's
+#           concern) and current density (not judged).
+# DRT-9950, DRT-9910
+#           the router counts the die's notch as an obstruction, so each pin
+#           on a notch edge leaves a marker. flow/droute.tcl then checks
+#           every marker itself (flow/check_route.tcl) and stops on any
+#           other, in place of the check 'route_violations'.
+# LPN-0006  the timing model leaves out exceptions that end inside the block
+#           (the crossing bounds into the synchronizers); none reaches a
+#           port, so the model's port arcs are unchanged by them.
 set stage_allow [dict create \
+  views.tcl  {LPN-0006} \
   cts.tcl    {STA-1556 STA-9764} \
   groute.tcl {STA-1556 STA-9764} \
-  droute.tcl {STA-1556 STA-9764} \
-  final.tcl  {STA-1556 STA-9764}]
+  droute.tcl {STA-1556 STA-9764 DRT-9890 DRT-9950 DRT-9910} \
+  eco.tcl    {STA-1556 STA-9764 DRT-9890 DRT-9950 DRT-9910}]
 
 set stage_name [file tail $::env(STAGE_SCRIPT)]
 if {![dict exists $stage_checks $stage_name]} {
