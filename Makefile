@@ -13,7 +13,7 @@ SCRATCH     := /var/cache/maglic_prf/flow
 RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export SYNTH_FILES ?= $(RTL_FILES)
 
-.PHONY: synth count floorplan pdn place cts groute droute picture equiv early check-floorplan \
+.PHONY: synth count floorplan pdn place cts groute droute eco final views picture equiv early check-floorplan \
 	check-floorplan-selftest ci-flow ci clean-flow FORCE
 
 # ----------------------------------------------------------------------------
@@ -34,13 +34,14 @@ PDN_SETTINGS       := RAIL_WIDTH STRAP_TM1_WIDTH STRAP_TM1_PITCH STRAP_TM1_OFFSE
                       STRAP_M5_PITCH STRAP_M5_OFFSET
 PLACE_SETTINGS     := PLACE_DENSITY INGRESS_DENSITY SCAN_CHAINS_CORE SCAN_CHAINS_REG SCAN_BAND \
                       TIMING_DERATE SETUP_WNS_LIMIT PLACE_SEED ROUTE_LAYERS REPAIR_SLEW_MARGIN \
-                      REPAIR_CAP_MARGIN
+                      REPAIR_CAP_MARGIN PORT_BUFFER
 CTS_SETTINGS       := CELL_LIB_FAST SRAM_LIB_FAST CTS_LEAF_SINKS CTS_LEAF_DIAMETER CTS_BUFFERS \
-                      CTS_ROOT_BUFFER CTS_NDR CTS_SRAM_BUFFER CTS_SETUP_MARGIN \
+                      CTS_ROOT_BUFFER CTS_NDR CTS_SRAM_BUFFER CTS_CLOCK_SLEW CTS_SETUP_MARGIN \
                       CTS_HOLD_MARGIN
 GROUTE_SETTINGS    := ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER
 DROUTE_SETTINGS    := ANTENNA_DIODE ANTENNA_MARGIN DROUTE_BOTTOM_LAYER DROUTE_TOP_LAYER DROUTE_END_ITER \
                       FILL_CELLS RCX_RULES
+ECO_SETTINGS       := ECO_HOLD_MARGIN ECO_SETUP_MARGIN REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN ECO_CLOCK_SLEW
 
 define stamp
 	@mkdir -p $(dir $(1))
@@ -89,6 +90,7 @@ PLACE_DEF    := $(BUILD)/place/$(DESIGN).def
 CTS_DB       := $(BUILD)/cts/$(DESIGN).odb
 GROUTE_DB    := $(BUILD)/groute/$(DESIGN).odb
 DROUTE_DB    := $(BUILD)/droute/$(DESIGN).odb
+ECO_DB       := $(BUILD)/eco/$(DESIGN).odb
 
 STAGE_COMMON := flow/load.tcl tools/stage.tcl
 
@@ -139,12 +141,88 @@ $(GROUTE_DB): $(BUILD)/groute/inputs.sha
 
 $(BUILD)/droute/inputs.sha: $(GROUTE_DB) FORCE
 	$(call stamp,$@,$< $(SDC_FUNC) flow/droute.tcl flow/load_corners.tcl flow/check_endpoints.tcl \
-		flow/supply_check.tcl $(STAGE_COMMON),\
+		flow/check_route.tcl flow/supply_check.tcl $(STAGE_COMMON),\
 		$(KIT_SETTINGS) $(GROUTE_SETTINGS) $(DROUTE_SETTINGS) CELL_LIB_FAST SRAM_LIB_FAST ROUTE_LAYERS)
 
 $(DROUTE_DB): $(BUILD)/droute/inputs.sha
 	@echo "detailed route: $(@D)"
 	$(call run_pnr,flow/droute.tcl,$(GROUTE_DB),$(@D))
+
+$(BUILD)/eco/inputs.sha: $(DROUTE_DB) FORCE
+	$(call stamp,$@,$< $(SDC_FUNC) flow/eco.tcl flow/load_corners.tcl flow/check_endpoints.tcl \
+		flow/check_route.tcl flow/supply_check.tcl $(STAGE_COMMON),\
+		$(KIT_SETTINGS) $(GROUTE_SETTINGS) $(DROUTE_SETTINGS) $(ECO_SETTINGS) CELL_LIB_FAST SRAM_LIB_FAST \
+		ROUTE_LAYERS)
+
+$(ECO_DB): $(BUILD)/eco/inputs.sha
+	@echo "timing repair on the routed layout: $(@D)"
+	$(call run_pnr,flow/eco.tcl,$(DROUTE_DB),$(@D))
+
+eco: $(ECO_DB)
+
+# ----------------------------------------------------------------------------
+# Final layout and hand-off views
+# ----------------------------------------------------------------------------
+
+FINAL     := $(BUILD)/final
+FINAL_DB  := $(FINAL)/$(DESIGN).odb
+FINAL_DEF := $(FINAL)/$(DESIGN).def
+FINAL_V   := $(FINAL)/$(DESIGN).v
+FINAL_GDS := $(FINAL)/$(DESIGN).gds
+VIEWS     := $(BUILD)/views
+CORNERS   := slow typ fast
+
+$(FINAL_DB): $(ECO_DB)
+	@mkdir -p $(@D)
+	cp $(BUILD)/eco/$(DESIGN).odb $(BUILD)/eco/$(DESIGN).def $(BUILD)/eco/$(DESIGN).v $(@D)/
+
+$(FINAL_DEF) $(FINAL_V): $(FINAL_DB)
+
+$(FINAL_GDS): $(FINAL_DEF) scripts/gds_merge.py
+	python3 scripts/gds_merge.py --def $(FINAL_DEF) --lyt $(LAYOUT_TECH) \
+		--lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
+		--gds $(CELL_GDS) --gds $(SRAM_GDS) --top $(DESIGN) --out $@
+
+final: $(FINAL_GDS) $(FINAL_V)
+
+# Parasitics at each corner, each in a session of its own
+$(VIEWS)/$(DESIGN)_%.spef: $(FINAL_DEF) flow/spef.tcl
+	@mkdir -p $(@D)
+	SPEF_DEF=$(FINAL_DEF) SPEF_CORNER=$* SPEF_FACTOR=$(SPEF_FACTOR_$*) SPEF_OUT=$@ \
+		openroad -no_init -no_splash -exit flow/spef.tcl > $(VIEWS)/spef_$*.log 2>&1 \
+		|| { tail -20 $(VIEWS)/spef_$*.log; exit 1; }
+
+# Timing models, each corner in a session of its own, from constraints
+# without driving cells
+$(VIEWS)/views_func.sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/$(DESIGN)_%.lib: $(FINAL_DB) $(VIEWS)/$(DESIGN)_%.spef $(VIEWS)/views_func.sdc flow/views.tcl
+	export VIEW_CORNER=$* VIEW_SPEF=$(VIEWS)/$(DESIGN)_$*.spef VIEW_SDC=$(VIEWS)/views_func.sdc \
+		VIEW_CELL_LIB=$(CELL_LIB_$(call upper,$*)) VIEW_SRAM_LIB=$(SRAM_LIB_$(call upper,$*)); \
+		$(call run_pnr,flow/views.tcl,$(FINAL_DB),$(VIEWS)/lib_$*)
+	mv $(VIEWS)/lib_$*/$(DESIGN)_$*.lib $@
+
+$(VIEWS)/$(DESIGN).lef: $(FINAL_DB) flow/abstract.tcl
+	$(call run_pnr,flow/abstract.tcl,$(FINAL_DB),$(VIEWS)/abstract)
+	mv $(VIEWS)/abstract/$(DESIGN).lef $@
+
+# Constraints of each mode, each in a session of its own
+$(VIEWS)/$(DESIGN)_func.sdc: $(SDC_FUNC)
+$(VIEWS)/$(DESIGN)_shift.sdc: $(SDC_SHIFT)
+$(VIEWS)/$(DESIGN)_%.sdc: $(FINAL_DB) flow/mode_sdc.tcl
+	export VIEW_MODE=$* VIEW_SDC=$(SDC_$(call mode_upper,$*)); \
+		$(call run_pnr,flow/mode_sdc.tcl,$(FINAL_DB),$(VIEWS)/sdc_$*)
+	mv $(VIEWS)/sdc_$*/$(DESIGN)_$*.sdc $@
+
+mode_upper = $(if $(filter func,$(1)),FUNC,SHIFT)
+
+upper = $(if $(filter slow,$(1)),SLOW,$(if $(filter typ,$(1)),TYP,FAST))
+
+views: $(FINAL_GDS) $(FINAL_V) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc \
+	$(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef $(VIEWS)/$(DESIGN)_$(corner).lib)
+	@ls -l $(FINAL_GDS) $(FINAL_V) $(VIEWS)/*.lef $(VIEWS)/*.lib $(VIEWS)/*.spef $(VIEWS)/$(DESIGN)_*.sdc
 
 floorplan: $(FLOORPLAN_DB)
 pdn: $(PDN_DB)
@@ -215,11 +293,69 @@ check-floorplan-selftest:
 ci-flow: place equiv check-floorplan
 
 # ----------------------------------------------------------------------------
+# Clock tree report and the targets that sign-off does not judge
+# ----------------------------------------------------------------------------
+
+CLOCK_DIR := $(BUILD)/clock
+
+# Skew, insertion delay, SRAM lead and leaf sizes at each corner of the
+# routed layout, from its extracted parasitics
+clock-report: $(FINAL_DEF) $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
+	@mkdir -p $(CLOCK_DIR)
+	@status=0; for corner in $(CORNERS); do \
+		CLOCK_DEF=$(FINAL_DEF) CLOCK_CORNER=$$corner CLOCK_SDC=$(SDC_FUNC) \
+		CLOCK_SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef CLOCK_REPORT=$(CLOCK_DIR)/clock_$$corner.txt \
+		openroad -no_init -no_splash -exit scripts/clock_report.tcl > $(CLOCK_DIR)/clock_$$corner.log 2>&1 \
+		|| status=1; \
+		sed -n '/^Targets/,$$p' $(CLOCK_DIR)/clock_$$corner.txt; \
+	done; exit $$status
+
+# Passes only when the report fails the placed layout, which has no tree
+clock-report-selftest: $(PLACE_DEF)
+	@mkdir -p $(CLOCK_DIR)
+	CLOCK_DEF=$(PLACE_DEF) CLOCK_CORNER=slow CLOCK_SDC=$(SDC_FUNC) \
+		CLOCK_REPORT=$(CLOCK_DIR)/clock_selftest.txt CLOCK_SELFTEST="leaf_sinks sram_lead sram_slew" \
+		openroad -no_init -no_splash -exit scripts/clock_report.tcl > $(CLOCK_DIR)/clock_selftest.log 2>&1 \
+		|| { tail -8 $(CLOCK_DIR)/clock_selftest.txt; exit 1; }
+	@tail -1 $(CLOCK_DIR)/clock_selftest.txt
+
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+
+check-targets:
+	python3 scripts/check_targets.py --signoff-report $(SIGNOFF_OUT)/report.json \
+		$(foreach corner,$(CORNERS),--clock-report $(CLOCK_DIR)/clock_$(corner).txt) \
+		--groute $(BUILD)/groute/groute.txt --def $(FINAL_DEF) --settings flow/settings.mk \
+		--out $(BUILD)/final/targets.txt
+
+check-targets-selftest:
+	python3 scripts/check_targets.py --selftest
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Rebuilds the layout and its views, runs the sign-off command in full and
+# the project's own checks on the routed netlist, and fails if any fails
+signoff: views
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_V) || status=1; \
+	$(MAKE) xsim XSIM_NETLIST=$(FINAL_V) || status=1; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) check-targets || status=1; \
+	exit $$status
+
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures
+SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan-selftest
 	$(MAKE) early
@@ -321,4 +457,5 @@ xsim-selftest: $(SYNTH_NETLIST) $(SIM_MODELS)
 	! grep -q 'XSIM PASS' $(XSIM_DIR)/broken/sim.log
 	@echo "xsim-selftest: the broken RTL failed as required"
 
-.PHONY: scan-sim scan-sim-selftest xsim xsim-selftest
+.PHONY: scan-sim scan-sim-selftest xsim xsim-selftest clock-report clock-report-selftest \
+	check-targets check-targets-selftest signoff

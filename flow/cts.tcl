@@ -43,11 +43,64 @@ if {[llength $sram_pins] != 8} {
 # Register trees
 # ----------------------------------------------------------------------------
 
+# Clock slew at the registers: 0.2 ns at the slow corner keeps the typical
+# corner under sign-off's 150 ps
+set_max_transition $::env(CTS_CLOCK_SLEW) -clock_path [all_clocks]
+
 # Leaves of at most 6 sinks leave two places under the library's fanout
 # limit of 8 for flops added later
 clock_tree_synthesis -sink_clustering_size $::env(CTS_LEAF_SINKS) \
   -sink_clustering_max_diameter $::env(CTS_LEAF_DIAMETER) \
   -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -apply_ndr $::env(CTS_NDR)
+
+# The builder clusters register clock pins, but a net that drives clock
+# gates, or gates and buffers together, can hold more loads. Such a net's
+# loads are split, by position, into groups within the limit, each behind a
+# copy of the net's driver, so that every leaf can take two more flops.
+set split_nets 0
+set limit $::env(CTS_LEAF_SINKS)
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  set driver {}
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getIoType] eq "OUTPUT"} {
+      set driver $iterm
+      continue
+    }
+    lappend loads $iterm
+    if {[[$iterm getMTerm] getName] in {CLK A_CLK}} {
+      incr sinks
+    }
+  }
+  if {$sinks == 0 || [llength $loads] <= $limit || $driver eq ""} {
+    continue
+  }
+  set cell [[[$driver getInst] getMaster] getName]
+  set ordered {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend ordered [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  set ordered [lsort -real -index 0 $ordered]
+  set groups [expr {int(ceil([llength $ordered] / double($limit)))}]
+  set size [expr {int(ceil([llength $ordered] / double($groups)))}]
+  set name [$net getName]
+  for {set group 0} {$group < $groups} {incr group} {
+    set pins {}
+    foreach load [lrange $ordered [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+      lappend pins [lindex $load 2]
+    }
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] \
+      -buffer_name ${name}_split$group -net_name ${name}_split$group
+  }
+  incr split_nets
+  puts "cts: $name drove [llength $loads] loads, $sinks of them clock sinks; now $groups copies of $cell"
+}
+puts "cts: $split_nets clock nets split to at most $::env(CTS_LEAF_SINKS) sinks"
 
 # ----------------------------------------------------------------------------
 # SRAM clock branch
@@ -154,6 +207,7 @@ report_branch "sram branch placed"
 # Port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
+set_max_transition $::env(CTS_CLOCK_SLEW) -clock_path [all_clocks]
 estimate_parasitics -placement
 
 report_clock_latency -include_internal_latency > $out/latency_before_repair.txt

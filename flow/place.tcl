@@ -83,6 +83,36 @@ if {$unconstrained ne ""} {
 }
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every port that switches meets a buffer first, so the chip's wires see one
+# known cell and the block's loads stay behind it. buffer_ports leaves out
+# the clocks, and inputs under case analysis (scan_en, test_mode), which get
+# theirs here.
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $name in {clk_core clk_reg}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [$net getName]] \
+      -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+    incr port_buffers
+  }
+}
+puts "placement: $port_buffers ports buffered beside buffer_ports"
+
+# ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
 

@@ -73,7 +73,10 @@ export GROWTH_AFTER_PLACE = 1.10
 # Share of the Metal3 and Metal5 tracks across a channel that the nets
 # leaving the channel may take; the rest serves the channel's own cells.
 export CHANNEL_TRACK_USE  = 0.5
-export CHANNEL_DENSITY    = 0.45
+# Cell density in the channels. At 0.45 (64.26 um) the mouth of each channel
+# overflowed by one or two tracks once the tree and hold cells were in; 0.40
+# gives 71.82 um and S stays 1,518.72 um (runs, r09).
+export CHANNEL_DENSITY    = 0.40
 
 export PIN_LAYER_HOR      = Metal3
 export PIN_LAYER_VER      = Metal4
@@ -118,6 +121,8 @@ export SETUP_WNS_LIMIT    = -0.375
 export PLACE_SEED         = 1
 export REPAIR_SLEW_MARGIN = 30
 export REPAIR_CAP_MARGIN  = 20
+# Each switching port meets one of these first
+export PORT_BUFFER        = sg13g2_buf_4
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -133,10 +138,14 @@ export CTS_ROOT_BUFFER   = sg13g2_buf_16
 export CTS_NDR           = none
 # The SRAM branch: two levels of strong buffers
 export CTS_SRAM_BUFFER   = sg13g2_buf_16
-# The SRAM's input hold (0.85 to 1.38 ns by clock slew) is met with 0.1 ns
-# in hand (plan, memories)
+# Clock slew at register pins at the slow corner; 0.272 ns there gave
+# 189 ps at the typical corner, over sign-off's 150 ps (runs, r10)
+export CTS_CLOCK_SLEW    = 0.2
+# Hold is repaired with 0.03 ns in hand. A margin of 0.1 ns everywhere
+# doubled the hold cells, most of them on scan paths in the channels, and
+# overflowed the channel mouths (runs, r09).
 export CTS_SETUP_MARGIN  = 0.0
-export CTS_HOLD_MARGIN   = 0.1
+export CTS_HOLD_MARGIN   = 0.03
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -161,6 +170,34 @@ export DROUTE_END_ITER     = 64
 # Fill cells only: the kit's decap cells break Metal1 spacing beside wires
 export FILL_CELLS          = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export RCX_RULES           = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Timing repair on the routed layout
+# ----------------------------------------------------------------------------
+
+# Sign-off's fast corner takes the minimum RC, under the flow's nominal one,
+# and found inputs 0.024 ns short of hold after a margin of 0.03 (runs, r10)
+export ECO_HOLD_MARGIN  = 0.08
+export ECO_SETUP_MARGIN = 0.0
+# Register clock pins over this slew at the slow corner get a stronger leaf
+# driver; 0.205 ns there read 0.160 ns at the typical corner (runs, r10)
+export ECO_CLOCK_SLEW   = 0.17
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+export SDC_SHIFT        = constraints/maglic_prf_shift.sdc
+export LAYOUT_TECH      = $(PLATFORM_DIR)/sg13g2.lyt
+export CELL_GDS         = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+export SRAM_GDS         = $(KIT_REF)/sg13g2_sram/gds/$(SRAM_MASTER).gds
+
+# The flow's extraction rules hold one process model. The slow and fast
+# corners scale its resistance and capacitance by the spread of the
+# sign-off's maximum and minimum RC, about 11% from nominal.
+export SPEF_FACTOR_slow = 1.11
+export SPEF_FACTOR_typ  = 1.00
+export SPEF_FACTOR_fast = 0.89
 
 # ----------------------------------------------------------------------------
 # Picture

@@ -131,6 +131,20 @@ from   = ["scan_en", "test_mode"]
 reason = "tester controls, constant within each mode"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register field reaches above bit 15 (interface, register map); the upper write data bits are ignored"
+
+[[allow]]
+what   = "constant_output"
+names  = ["tgt_tdata[6]"]
+reason = "record bit 6 is reserved and reads 0 in the base revision; the clip-marking change sets it (interface, record format)"
+
+# ----------------------------------------------------------------------------
 # Inserted logic
 # ----------------------------------------------------------------------------
 
