@@ -172,11 +172,9 @@ FINAL_GDS := $(FINAL)/$(DESIGN).gds
 VIEWS     := $(BUILD)/views
 CORNERS   := slow typ fast
 
-$(FINAL_DB): $(ECO_DB)
-	@mkdir -p $(@D)
-	cp $(BUILD)/eco/$(DESIGN).odb $(BUILD)/eco/$(DESIGN).def $(BUILD)/eco/$(DESIGN).v $(@D)/
-
-$(FINAL_DEF) $(FINAL_V): $(FINAL_DB)
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_V) &: $(ECO_DB)
+	@mkdir -p $(FINAL)
+	cp $(BUILD)/eco/$(DESIGN).odb $(BUILD)/eco/$(DESIGN).def $(BUILD)/eco/$(DESIGN).v $(FINAL)/
 
 $(FINAL_GDS): $(FINAL_DEF) scripts/gds_merge.py
 	python3 scripts/gds_merge.py --def $(FINAL_DEF) --lyt $(LAYOUT_TECH) \
@@ -248,6 +246,38 @@ picture: $(PICTURE)
 	cp $(PICTURE) runs/$(DESIGN)_placed.png
 	@ls -l runs/$(DESIGN)_placed.png
 
+# The routed layout, with the same layers shown
+ROUTED_PICTURE := $(BUILD)/picture/$(DESIGN)_routed.png
+
+$(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(@D)/routed_full.png \
+		openroad -no_init -no_splash -exit flow/picture.tcl > $(@D)/routed_picture.log 2>&1 \
+		|| { tail -20 $(@D)/routed_picture.log; exit 1; }
+	magick $(@D)/routed_full.png -colors 32 $@
+
+picture-routed: $(ROUTED_PICTURE)
+	cp $(ROUTED_PICTURE) runs/$(DESIGN)_routed.png
+	@ls -l runs/$(DESIGN)_routed.png
+
+# ----------------------------------------------------------------------------
+# Frozen outline and pins
+# ----------------------------------------------------------------------------
+
+FROZEN_OUTLINE := flow/frozen_outline.txt
+
+# Written once, at RTL freeze, from the routed layout
+freeze-outline: $(FINAL_DEF)
+	python3 scripts/outline.py write --def $(FINAL_DEF) --out $(FROZEN_OUTLINE)
+
+# The placed layout keeps the frozen die, rows and pins
+check-outline: $(PLACE_DEF)
+	python3 scripts/outline.py check --def $(PLACE_DEF) --frozen $(FROZEN_OUTLINE)
+
+# Passes only when the check refuses a copy with one pin moved
+check-outline-selftest: $(PLACE_DEF)
+	python3 scripts/outline.py selftest --def $(PLACE_DEF) --frozen $(FROZEN_OUTLINE)
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -290,7 +320,7 @@ check-floorplan-selftest:
 	python3 scripts/check_floorplan.py --selftest tests/cases/floorplan_broken.def \
 		--settings flow/settings.mk
 
-ci-flow: place equiv check-floorplan
+ci-flow: place equiv check-floorplan check-outline
 
 # ----------------------------------------------------------------------------
 # Clock tree report and the targets that sign-off does not judge
@@ -358,6 +388,9 @@ ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan-selftest
+	$(MAKE) check-outline-selftest
+	$(MAKE) clock-report-selftest
+	$(MAKE) check-targets-selftest
 	$(MAKE) early
 
 clean-flow:
@@ -458,4 +491,5 @@ xsim-selftest: $(SYNTH_NETLIST) $(SIM_MODELS)
 	@echo "xsim-selftest: the broken RTL failed as required"
 
 .PHONY: scan-sim scan-sim-selftest xsim xsim-selftest clock-report clock-report-selftest \
+	picture-routed freeze-outline check-outline check-outline-selftest \
 	check-targets check-targets-selftest signoff

@@ -38,6 +38,10 @@ repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 
+# Hold cells can stand on a port's net, far from the pin: the slew and
+# load limits are repaired again after them
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+
 # A register clock pin over the slew aim gets a stronger leaf driver, one
 # size up at a time, until the largest buffer
 set stronger [dict create sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 \
@@ -61,6 +65,38 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 puts "eco: [llength $resized] clock leaf drivers sized up for slew"
+
+# A leaf driver that is still too slow at its largest size stands too far
+# from its loads: it moves to their centre, and its input wire, driven by a
+# level of the tree above, takes the length
+set moved {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max_rise] <= $::env(ECO_CLOCK_SLEW)} {
+    continue
+  }
+  set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+  set x_sum 0
+  set y_sum 0
+  set loads 0
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    incr x_sum $x
+    incr y_sum $y
+    incr loads
+  }
+  if {$driver eq "" || $loads == 0 || [$driver getName] in $moved} {
+    continue
+  }
+  $driver setLocation [expr {$x_sum / $loads}] [expr {$y_sum / $loads}]
+  $driver setPlacementStatus PLACED
+  lappend moved [$driver getName]
+}
+puts "eco: [llength $moved] clock leaf drivers moved to their loads for slew"
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -guide_file $out/$::env(DESIGN).guide

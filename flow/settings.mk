@@ -179,9 +179,10 @@ export RCX_RULES           = $(PLATFORM_DIR)/rcx_patterns.rules
 # and found inputs 0.024 ns short of hold after a margin of 0.03 (runs, r10)
 export ECO_HOLD_MARGIN  = 0.08
 export ECO_SETUP_MARGIN = 0.0
-# Register clock pins over this slew at the slow corner get a stronger leaf
-# driver; 0.205 ns there read 0.160 ns at the typical corner (runs, r10)
-export ECO_CLOCK_SLEW   = 0.17
+# Register clock pins over this slew at the slow corner (nominal RC) get a
+# stronger or nearer leaf driver; 0.205 ns there read 0.160 ns at the
+# typical corner (runs, r10)
+export ECO_CLOCK_SLEW   = 0.15
 
 # ----------------------------------------------------------------------------
 # Hand-off views
