@@ -12,6 +12,7 @@
 # a DEF or frozen file that it cannot read in full.
 
 import argparse
+import os
 import re
 import sys
 import tempfile
@@ -100,15 +101,30 @@ def main():
     # Self-test: the check must refuse a copy of the DEF with one pin moved
     with open(args.def_path) as handle:
         text = handle.read()
-    moved, count = re.subn(r"(\+ FIXED \( )(-?\d+)( -?\d+ \) \S+ ;)",
-                           lambda m: f"{m.group(1)}{int(m.group(2)) + 480}{m.group(3)}", text, count=1)
+    start = text.find("\nPINS ")
+    if start < 0:
+        print("outline: selftest found no PINS section")
+        return 1
+    # The first signal pin moves one site along x
+    blocks = text[start:].split("\n    - ")
+    count = 0
+    for index, block in enumerate(blocks[1:], 1):
+        if "+ USE POWER" in block or "+ USE GROUND" in block:
+            continue
+        blocks[index], count = re.subn(r"(\+ (?:FIXED|PLACED) \( )(-?\d+)( -?\d+ \) \S+ ;)",
+                                       lambda m: f"{m.group(1)}{int(m.group(2)) + 480}{m.group(3)}",
+                                       block, count=1)
+        break
+    moved = text[:start] + "\n    - ".join(blocks)
     if count != 1:
         print("outline: selftest found no pin to move")
         return 1
     with tempfile.NamedTemporaryFile("w", suffix=".def", delete=False) as handle:
         handle.write(moved)
         broken = handle.name
-    if check(broken, args.frozen) == 0:
+    refused = check(broken, args.frozen) != 0
+    os.unlink(broken)
+    if not refused:
         print("outline: selftest FAIL, a moved pin passed")
         return 1
     print("outline: selftest PASS, a moved pin was refused")
