@@ -58,7 +58,7 @@ R6    Lane estimates of 5,700 to 8,400 cells      serious   Lean lane budget of 
 R7    S = 1,560 um holds 32,000 cells at 53%,     serious   S is derived at every run from the    Floorplan check
       but the plan's own 33,500 cells come to               synthesized area, the scan swap and   (scripts/check_floorplan.py) on
       55.5% before scan, clock tree and                     an assumed growth of 1.15 (1,518.72   run r08: 48.1% placed, 53.0%
-      repeaters and to about 59% after.                     um for the committed RTL), and        projected
+      repeaters and to about 59% after.                     um for the committed RTL), and        projected; run r11 routed: 51.0%
                                                             frozen at RTL freeze.
 
 R8    The southwest quadrant was given 20,700     serious   Regions are allocated by area, with   Run r08: regions by area and slack
@@ -79,22 +79,28 @@ R10   One tone gives seeds 0.133 bin apart and a  moderate  Seed rule, determina
       and at 0.01 bin the 2x2 system has a                  gives one no-signal record.           bin apart, all zero and full
       condition number of about 12,000.                                                           scale)
 
-R11   A capture with test_mode low lets a 0       moderate  test_mode stays 1 through shift and   Not built yet: scan shift
-      shifted into a reset synchronizer reset               capture, and both resets are held     simulation through every chain
-      its domain before the capture edge.                   inactive in shift.                    with 0 in the reset synchronizers
+R11   A capture with test_mode low lets a 0       moderate  test_mode stays 1 through shift and   make scan-sim on the routed netlist
+      shifted into a reset synchronizer reset               capture, and both resets are held     of run r11: 0 loaded into the reset
+      its domain before the capture edge.                   inactive in shift.                    synchronizers, 8 chains, 0
+                                                                                                  mismatches; fails with test_mode
+                                                                                                  low (make scan-sim-selftest)
 
 R12   A core reset between a peak's two records   moderate  None in the block. The interface and  +test=core_reset (reset between
       leaves the target packet open, and the                integration notes state it, and the   the two records, then a clean
       consumer joins it to the next peak.                   record index and tag let the          packet)
                                                             consumer close the packet.
 
-R13   SRAM input hold is 0.85 to 1.38 ns with     moderate  Clock slew at each macro pin at most  Not built yet: sign-off hold at
-      clock slew. With a 1 ns lead and 0.4 ns               0.2 ns, 0.1 ns hold margin, and the   slow and fast on the SRAM inputs
-      clock slew at the macro, hold at the slow             SRAM's fast_1p32V_m55C view paired    after the clock tree
-      corner goes negative.                                 with the fast corner.
+R13   SRAM input hold is 0.85 to 1.38 ns with     moderate  Clock slew at each macro pin at most  Run r11: sign-off hold met at the
+      clock slew. With a 1 ns lead and 0.4 ns               0.2 ns, 0.1 ns hold margin, and the   slow, typical and fast corners,
+      clock slew at the macro, hold at the slow             SRAM's fast_1p32V_m55C view paired    SRAM lead 1.13 to 1.17 ns and
+      corner goes negative.                                 with the fast corner. The flow's      macro pin slew at most 0.121 ns at
+                                                            hold margin is 0.03 ns at the tree    the slow corner (make
+                                                            and 0.08 ns on routed wires (run      clock-report)
+                                                            r09).                                 
 
-R14   The whole 3% drop was given to the block,   moderate  3% is the block's share from its      Not built yet: sign-off drop
-      but the chip's TopMetal2 drop adds to it.             TopMetal1 pins, the stripes are       figure for each rail
+R14   The whole 3% drop was given to the block,   moderate  3% is the block's share from its      Run r11: sign-off drop 0.54% on
+      but the chip's TopMetal2 drop adds to it.             TopMetal1 pins, the stripes are       the worst rail (one figure for
+                                                                                                  both rails)
                                                             sized for under 1.5%, and the
                                                             integration notes state the rest.
 
@@ -121,8 +127,9 @@ R18   The change's 19 new flops in one chain      low       New flops are spread
 
 R19   The read path margin was stated as 2.5 ns,  low       Restated. The lane multiply, not the  Run r08 placement at the slow
       but with the derated lead and the scan                broadcast, has the least margin.      corner, ideal clocks (read data
-      flop's setup it is 2.0 ns.                                                                  registers +1.50 ns). With the
-                                                                                                  clock lead: not built yet
+      flop's setup it is 2.0 ns.                                                                  registers +1.50 ns). Run r11
+                                                                                                  routed, with the lead: setup met
+                                                                                                  at every corner
 
 R20   With the target stream stalled, the next    serious   A second stall point. A peak's first  +test=banks_full (stall across the
       peak's chirp-z passes overlap the previous            Newton pass waits until the           last iteration of one peak while

@@ -19,11 +19,9 @@ Peak Refiner Specification*.
 ===================
 
 The outline is a square of side S with its northeast quadrant removed. S is
-derived from the synthesized cell area with an assumed growth of 1.15 for
-the clock tree and repair, and is 1,518.72 um for the current RTL. S and the
-pins are frozen at RTL freeze, which has not been reached yet, so the figures
-below can still change. With the origin at the southwest corner, the corners
-of the outline are given in the following table.
+1,518.72 um, and S and the pins are frozen at RTL freeze (*Maglic-PRF Range
+Peak Refiner Specification*, section 7.6). With the origin at the southwest
+corner, the corners of the outline are given in the following table.
 
 ======  ==========  ==========
 Corner  x (um)      y (um)
@@ -85,9 +83,9 @@ power, is within 3% of the supply per rail, and its grid is designed for less
 than 1.5%. The chip's TopMetal2 grid and pads add their own drop in front of
 the pins. Where the chip allows 3% from the pads to the cells, the chip may
 spend 3% minus the block's signed-off figure on its own grid, which is at
-least 1.5% when the block meets its design value. The block's drop has not
-been measured yet. The estimate in the specification, section 7.5, is about
-0.3% at 100 mW.
+least 1.5% when the block meets its design value. The sign-off run r11
+measured 0.54% (6.5 mV) on the worst rail at the workload's 39.4 mW, so the
+chip may spend up to 2.46% on its own grid.
 
 4 Clocks and resets
 ===================
@@ -110,7 +108,9 @@ between them, so no phase relation is needed. The register port is timed on
 clock, that clock, or its phase, must be the one delivered to ``clk_reg``. The
 clock insertion delay of each clock at each corner is given in the Liberty
 views and must be balanced by the chip's tree toward the gather unit, the
-interconnect and the host.
+interconnect and the host. In run r11 the mean insertion delay of
+``clk_core`` at its registers is 1.70, 1.10 and 0.74 ns at the slow, typical
+and fast corners, and that of ``clk_reg`` 0.52, 0.34 and 0.23 ns.
 
 4.2 Resets
 ----------
@@ -164,8 +164,8 @@ revision with clip marking, in the same outline and pins. In the changed
 revision, every sample with I or Q at either 16-bit full-scale value is stored
 as zero, and record bit 6 is set in every record of a peak that had such a
 sample. The views delivered for each revision are given in the following
-table. None of them is built yet, because the flow currently ends at global
-routing.
+table. ``make views`` builds those of the base revision from the routed
+layout; the changed revision is not built yet.
 
 =================  =============================================================
 View               Contents

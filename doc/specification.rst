@@ -672,9 +672,39 @@ is taken from the first tree. Clock gates stop the lanes, the fitter datapath
 and the read data registers of idle banks. ``clk_reg`` has a small tree of its
 own beside the register file. The insertion delay is a hand-off figure.
 
-The clock tree is not built yet, because the flow currently ends at global
-routing. The lead, the slews and the leaf sizes of this section are therefore
-design values.
+The flow's clock tree stage builds the trees as follows. The eight SRAM clock
+pins are taken off ``clk_core`` before the register trees are built and hang
+on a branch of their own: an sg13g2_buf_16 at the clock port drives one
+sg13g2_buf_16 beside each bank column, in the logic strip that the column
+faces, and that buffer drives the column's four clock pins in its two
+channels. The register trees are built with leaf clusters of at most 6
+sinks; a clock net that drives gates, or gates and buffers, with more than 6
+loads is then split into groups of at most 6, each behind a copy of its
+driver. The tree aims at a clock slew of 0.2 ns at the slow corner, and the
+routed repair sizes up a leaf driver whose register pin is over 0.15 ns.
+
+The tree of run r11, on extracted wires, is given in the following table
+(arrivals without derates, at the register clock pins after the gates).
+
+==============================  ===========  ===========  ===========
+Figure                          slow         typical      fast
+==============================  ===========  ===========  ===========
+``clk_core`` insertion, mean    1.70 ns      1.10 ns      0.74 ns
+``clk_core`` spread             0.86 ns      0.56 ns      0.38 ns
+SRAM pin arrival                0.53-0.58    -            -
+SRAM lead over the mean         1.13-1.17    0.70-0.73    0.45-0.48
+SRAM pin slew, largest          0.121 ns     0.089 ns     0.068 ns
+Register pin slew, largest      0.161 ns     0.134 ns     0.113 ns
+``clk_reg`` insertion, mean     0.52 ns      0.34 ns      0.23 ns
+Loads of a leaf, largest        6            6            6
+==============================  ===========  ===========  ===========
+
+The lead is judged at the slow corner, where the read path and the macro's
+hold bind. The spread of ``clk_core`` comes from the gated branches (read
+data registers, lanes and fitter words), which the tree balances coarsely;
+hold on the scan paths between branches is repaired with cells. The
+project's own report (``scripts/clock_report.tcl``, ``make clock-report``)
+gives these figures at each corner.
 
 6.8 Scan
 --------
@@ -736,8 +766,10 @@ and repair on routed wires are taken to add another 10%, which projects 53.0%
 after routing against the target of 53%. The check accepts 53% +/- 3% on that
 projection. The 10% is also an assumption until the tree is built.
 
-S and the pins are frozen at RTL freeze, which has not been reached yet.
-Until then S follows the synthesized area at every run.
+S and the pins are frozen at RTL freeze (section 7.6). The routed layout of
+run r11 fills 51.0% of the free area, as the target check counts it on the
+final DEF, against the target of 53%: the growth after placement came to
+about 6%, below the 10% assumed.
 
 7.2 Bank columns and channels
 -----------------------------
@@ -777,16 +809,18 @@ other half to the registers' own wiring and the pin escapes of the macros:
 The registers set a second bound, which is the larger one. Each bank has 76
 flops (32 read data, 32 write data, 8 address, 3 enables and the flag that
 opens the read data register's clock), so a channel holds 152 scan flops with
-their address muxes, gates and ties, 10,088 um\ :sup:`2` in run r08. At 45%
-density over the 416.64 um macro width they need 53.8 um of rows, and the two
+their address muxes, gates and ties, 10,088 um\ :sup:`2` in run r08. At 40%
+density over the 416.64 um macro width they need 60.5 um of rows, and the two
 5 um halos add 10 um. Rounded up to whole rows of 3.78 um, this gives
 
-   W = 17 x 3.78 = 64.26 um
+   W = 19 x 3.78 = 71.82 um
 
-The density of 45% in the channels leaves room for hold cells and the late
-change, because the wrapper flops alone filled 62% of the rows of a narrower
-first channel (run r01). Global routing of run r08 shows no overflow in any
-channel.
+The density of 40% in the channels leaves room for the clock leaves, hold
+cells and the late change. The wrapper flops alone filled 62% of the rows of
+a narrower first channel (run r01), and at 45% (64.26 um) the channel mouths
+overflowed by one or two tracks per gcell once the clock tree and its hold
+cells were in (run r09). Global routing of runs r09 and r11 shows no overflow
+in any channel.
 
 7.3 Regions
 -----------
@@ -864,8 +898,8 @@ The snapshot pins are placed every 10 um within 200 um of the notch's inner
 corner. The other pins are placed every 3.84 um, which is eight vertical
 tracks, so the 98 pins of the south edge take 376 um. Pins on the west edge
 and the notch's west edge are on Metal3, and pins on the south edge and the
-notch's south edge on Metal4. The positions are derived from S and move with
-it until RTL freeze.
+notch's south edge on Metal4. The positions are derived from S and are frozen
+with it (section 7.6).
 
 7.5 Power grid
 --------------
@@ -896,9 +930,44 @@ draws 0.99 uA per um. The drop has two parts:
 At the pitch of 151.2 um the rail drop is 0.9 mV and the via drop 2.7 mV,
 about 0.3% of the supply in all. The pitch is set by the macros rather than by
 the drop, so that at least two stripes of each net cross every 416.64 um
-macro and every channel. The sign-off drop figure at the workload's power
-replaces this estimate. It has not been measured yet, because the flow ends
-at global routing.
+macro and every channel. The sign-off command measures the drop on the
+routed layout at the workload's power (39.4 mW at the typical corner, run
+r11), fed at the TopMetal1 pins: 0.54% (6.5 mV) on the worst rail, under the
+design value of 1.5% and the limit of 3%. The sign-off report gives one
+figure, the worst rail's.
+
+7.6 RTL freeze
+--------------
+
+The RTL is frozen from the routed layout of run r11, which passed every
+sign-off check in both modes but those listed in ``signoff/pending``. The
+frozen outline and pins are given in the following table.
+
+==============================  ==============================================
+Item                            Frozen value
+==============================  ==============================================
+Outline                         L: square of side S with the northeast
+                                quadrant removed
+S                               1,518.72 um
+Die                             2.3065 mm\ :sup:`2`, corners as in the
+                                integration notes, section 1
+Core                            the L inset by 3.84 um in x and 3.78 um in y,
+                                2.2790 mm\ :sup:`2`
+Free area (core less banks      1.272 mm\ :sup:`2`
+and halos)
+Utilization at freeze           51.0% of the free area, target 53%
+Pins                            200 signal pins, each with its layer, shape
+                                and place
+==============================  ==============================================
+
+``flow/frozen_outline.txt`` holds the die's polygon, the rows and every pin.
+It is written by ``scripts/outline.py`` from the routed DEF (``make
+freeze-outline``) and checked against every placed layout in CI (``make
+check-outline``), which fails on any moved, added or missing pin. The
+floorplan still derives S and the pins from the netlist, so an RTL change
+that moved them would fail that check. After the freeze an RTL change needs
+a reason from a report, a review finding or a failing test, and is recorded
+in ``runs/``.
 
 8 Timing budgets
 ================

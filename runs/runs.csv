@@ -1,5 +1,5 @@
 # ============================================================================
-# runs.csv - implementation runs to global route
+# runs.csv - implementation runs, placement to sign-off
 # ============================================================================
 # Overflow is summed over crowded gcell edges; - marks a figure the stage
 # does not measure. The commit is the base of an uncommitted work tree.
@@ -19,3 +19,10 @@ r07b routed at 0.4 and 0.4,r07d,4d971f7+,groute,-0.431,-3.3,-0.579,0,-,676022
 committed RTL placement,r08,7946192+,place,-0.006,-0.006,-0.562,-,-,612503
 r08 routed at 0.4 and 0.4,r08a,7946192+,groute,0.089,0.0,-0.564,150,-,612503
 r08 routed at 0.3 and 0.3,r08g,7946192+,groute,0.055,0.0,-0.564,0,-,612503
+tree without repair (channel 64.26 um),r09a,8a00c20+,groute,-1.159,-20.7,-0.743,910,-,-
+tree and repair at hold margin 0.1,r09b,8a00c20,groute,-0.374,-1.7,-0.252,4300,-,-
+hold margin 0.03 and capacity 0.15/0.2/0.05,r09c,8a00c20+,groute,-0.156,-0.4,-0.303,193,-,-
+channel 71.82 um and hold margin 0.03,r09d,8a00c20+,groute,0.267,0.0,-0.058,0,-,-
+first whole sign-off run,r10,8a00c20+,signoff,0.231,0.0,-0.024,0,0,643805
+port buffers and clock slew repair,r11a,1126820+,signoff,0.306,0.0,0.050,0,0,649110
+routed repair of slew after hold, RTL freeze,r11,1459d01,signoff,0.306,0.0,0.050,0,0,649201
