@@ -99,8 +99,7 @@ R13   SRAM input hold is 0.85 to 1.38 ns with     moderate  Clock slew at each m
                                                             r09).                                 
 
 R14   The whole 3% drop was given to the block,   moderate  3% is the block's share from its      Run r11: sign-off drop 0.54% on
-      but the chip's TopMetal2 drop adds to it.             TopMetal1 pins, the stripes are       the worst rail (one figure for
-                                                                                                  both rails)
+      but the chip's TopMetal2 drop adds to it.             TopMetal1 pins, the stripes are       VDD and 0.43% on VSS
                                                             sized for under 1.5%, and the
                                                             integration notes state the rest.
 

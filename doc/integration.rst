@@ -84,8 +84,8 @@ than 1.5%. The chip's TopMetal2 grid and pads add their own drop in front of
 the pins. Where the chip allows 3% from the pads to the cells, the chip may
 spend 3% minus the block's signed-off figure on its own grid, which is at
 least 1.5% when the block meets its design value. The sign-off run r11
-measured 0.54% (6.5 mV) on the worst rail at the workload's 39.4 mW, so the
-chip may spend up to 2.46% on its own grid.
+measured 0.54% (6.44 mV) on VDD and 0.43% (5.21 mV) on VSS at the workload's
+39.4 mW, so the chip may spend up to 2.46% on its own grid.
 
 4 Clocks and resets
 ===================

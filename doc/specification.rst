@@ -932,9 +932,8 @@ about 0.3% of the supply in all. The pitch is set by the macros rather than by
 the drop, so that at least two stripes of each net cross every 416.64 um
 macro and every channel. The sign-off command measures the drop on the
 routed layout at the workload's power (39.4 mW at the typical corner, run
-r11), fed at the TopMetal1 pins: 0.54% (6.5 mV) on the worst rail, under the
-design value of 1.5% and the limit of 3%. The sign-off report gives one
-figure, the worst rail's.
+r11), fed at the TopMetal1 pins: 0.54% (6.44 mV) on VDD and 0.43% (5.21 mV)
+on VSS, under the design value of 1.5% and the limit of 3%.
 
 7.6 RTL freeze
 --------------

@@ -50,7 +50,8 @@ Port registers' clock skew      0.225 ns (limit 0.5 ns of the mean)
 DRC, LVS                        0 markers; 10 of 10 items
 Router markers, antennas        0, 0
 Power on the workload           39.38 mW (clock 11.13 mW, SRAMs 0.65 mW)
-Static IR drop, worst rail      0.54%, 6.4 mV (limit 3%, design value 1.5%)
+Static IR drop by rail          VDD 0.54% (6.44 mV), VSS 0.43% (5.21 mV);
+                                limit 3%, design value 1.5%
 Cells, area                     41,227 placed, 649,201 um2; 33,560 logic
 Wire                            2.69 m, 317,314 vias, Metal1 to Metal5
 Bench, coverage, mutants        14 of 14; 99.4% lines, 99.1% branches;
@@ -65,11 +66,12 @@ mismatches, with 0 in the reset synchronizers), the four-state reset
 simulation on the RTL and the routed netlist (2,727 reset register bits
 known, no unknown control output), the clock report at each corner and the
 target check (utilization 51.0% of the free area, no channel overflow, drop
-0.54% against 1.5%, SRAM lead 1.127 to 1.173 ns, SRAM pin slew at most
+0.54% on VDD and 0.43% on VSS against 1.5%, SRAM lead 1.127 to 1.173 ns, SRAM pin slew at most
 0.121 ns, leaves of at most 6 loads).
 
-The sign-off command gives one drop figure, which the target check takes as
-the worst rail; the drop of each rail separately is not reported. The rtl
+The target check reads each rail's drop from the sign-off report's items;
+in the run itself it printed the worst rail's figure only, and was then
+changed to read the items. The rtl
 check's proof is incomplete on 322 points of the fitter's multiplier, which
 rest on random cycles; eqcheck proves the placed netlist equal to the RTL
 in CI. Density rules were not asked of the DRC deck, and no metal fill is

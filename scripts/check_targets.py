@@ -96,7 +96,18 @@ def ir_drops(text, path):
     check = report.get("checks", {}).get("ir")
     if check is None:
         raise InputError(f"{path} has no static drop check")
+    # Each rail's item reads "drop/NET": "P % (at most L), ..."
     drops = {}
+    for item in check.get("items", []):
+        name = item.get("name", "")
+        if not name.startswith("drop/"):
+            continue
+        match = re.match(r"\s*([\d.]+) %", item.get("text", ""))
+        if not match:
+            raise InputError(f"{path}: item {name} has no drop figure ({item.get('text')!r})")
+        drops[name] = float(match.group(1))
+    if drops:
+        return drops
     for name, entry in check.get("figures", {}).items():
         if re.match(r"ir_drop\w*pct", name):
             value = entry.get("value") if isinstance(entry, dict) else entry
@@ -318,10 +329,17 @@ def selftest_inputs(folder, case):
         else:
             handle.write("overflow          0\nchannel overflow  unknown\n")
     figures = {} if drop is None else {"ir_drop_pct": {"value": drop, "recorded": False, "scale": None}}
+    # The bad set gives the drop by rail, the others as one figure
+    items = []
+    if case == "bad":
+        items = [{"name": "drop/VDD", "status": "pass", "text": f"{drop} % (at most 3), 25 mV at x"},
+                 {"name": "drop/VSS", "status": "pass", "text": "1.9 % (at most 3), 23 mV at y"}]
+    elif case == "broken":
+        items = [{"name": "drop/VDD", "status": "pass", "text": "unknown"}]
     with open(options.signoff_report, "w") as handle:
         json.dump({"verdict": "FAIL", "not_run": [], "figures": {},
                    "checks": {"ir": {"status": "pass" if case == "good" else "fail",
-                                     "items": [], "figures": figures, "notes": []}}}, handle)
+                                     "items": items, "figures": figures, "notes": []}}}, handle)
     options.clock_report = []
     for corner in CORNERS:
         if case == "broken" and corner == "typ":
