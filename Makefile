@@ -14,7 +14,7 @@ RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 export SYNTH_FILES ?= $(RTL_FILES)
 
 .PHONY: synth count floorplan pdn place cts groute droute eco final views picture equiv early check-floorplan \
-	check-floorplan-selftest ci-flow ci clean-flow FORCE
+	check-floorplan-selftest ci-flow ci clean-flow antenna-strict antenna-strict-selftest FORCE
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -360,6 +360,17 @@ check-targets:
 check-targets-selftest:
 	python3 scripts/check_targets.py --selftest
 
+# Antenna rules that credit a diode only at the metal levels that reach it.
+# The sign-off command reads the SRAMs as black boxes and the kit's deck
+# credits a diode that only a higher metal joins.
+ANTENNA_DIR := $(BUILD)/antenna
+
+antenna-strict: $(FINAL_GDS)
+	python3 scripts/antenna_strict.py --gds $(FINAL_GDS) --top $(DESIGN) --out $(ANTENNA_DIR)
+
+antenna-strict-selftest:
+	python3 scripts/antenna_strict.py --selftest --out $(ANTENNA_DIR)/selftest
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
@@ -373,6 +384,7 @@ signoff: views
 	$(MAKE) xsim XSIM_NETLIST=$(FINAL_V) || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) check-targets || status=1; \
+	$(MAKE) antenna-strict || status=1; \
 	exit $$status
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
@@ -391,6 +403,7 @@ ci:
 	$(MAKE) check-outline-selftest
 	$(MAKE) clock-report-selftest
 	$(MAKE) check-targets-selftest
+	$(MAKE) antenna-strict-selftest
 	$(MAKE) early
 
 clean-flow:
