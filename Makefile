@@ -14,7 +14,8 @@ RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 export SYNTH_FILES ?= $(RTL_FILES)
 
 .PHONY: synth count floorplan pdn place cts groute droute eco final views picture equiv early check-floorplan \
-	check-floorplan-selftest ci-flow ci clean-flow antenna-strict antenna-strict-selftest FORCE
+	check-floorplan-selftest ci-flow ci clean-flow antenna-strict antenna-strict-selftest \
+	late-change-report late-change-report-selftest FORCE
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -360,6 +361,27 @@ check-targets:
 check-targets-selftest:
 	python3 scripts/check_targets.py --selftest
 
+# Room left in the base revision for the clip-marking change: write data
+# slack and depth, density in the ingress region and the ingress leaves
+LATE_DIR := $(BUILD)/late_change
+
+late-change-report: $(FINAL_DEF) $(VIEWS)/$(DESIGN)_slow.spef
+	@mkdir -p $(LATE_DIR)
+	LATE_DEF=$(FINAL_DEF) LATE_SDC=$(SDC_FUNC) LATE_SPEF=$(VIEWS)/$(DESIGN)_slow.spef \
+		LATE_REPORT=$(LATE_DIR)/late_change.txt \
+		openroad -no_init -no_splash -exit scripts/late_change_report.tcl > $(LATE_DIR)/late_change.log 2>&1 \
+		|| { tail -12 $(LATE_DIR)/late_change.txt; exit 1; }
+	@sed -n '/^Targets/,$$p' $(LATE_DIR)/late_change.txt
+
+# Passes only when every target fails its unreachable self-test limit
+late-change-report-selftest: $(PLACE_DEF)
+	@mkdir -p $(LATE_DIR)
+	LATE_DEF=$(PLACE_DEF) LATE_SDC=$(SDC_FUNC) LATE_SELFTEST=1 \
+		LATE_REPORT=$(LATE_DIR)/late_change_selftest.txt \
+		openroad -no_init -no_splash -exit scripts/late_change_report.tcl > $(LATE_DIR)/late_change_selftest.log 2>&1 \
+		|| { tail -12 $(LATE_DIR)/late_change_selftest.txt; exit 1; }
+	@tail -1 $(LATE_DIR)/late_change_selftest.txt
+
 # Antenna rules that credit a diode only at the metal levels that reach it.
 # The sign-off command reads the SRAMs as black boxes and the kit's deck
 # credits a diode that only a higher metal joins.
@@ -384,6 +406,7 @@ signoff: views
 	$(MAKE) xsim XSIM_NETLIST=$(FINAL_V) || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) check-targets || status=1; \
+	$(MAKE) late-change-report || status=1; \
 	$(MAKE) antenna-strict || status=1; \
 	exit $$status
 
@@ -404,6 +427,7 @@ ci:
 	$(MAKE) clock-report-selftest
 	$(MAKE) check-targets-selftest
 	$(MAKE) antenna-strict-selftest
+	$(MAKE) late-change-report-selftest
 	$(MAKE) early
 
 clean-flow:

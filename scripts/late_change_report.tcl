@@ -1,0 +1,387 @@
+# ============================================================================
+# late_change_report.tcl - room left for the clip-marking change
+# ============================================================================
+#
+#   LATE_DEF=final.def LATE_SDC=constraints/maglic_prf_func.sdc \
+#   LATE_SPEF=maglic_prf_slow.spef LATE_REPORT=late_change.txt \
+#     openroad -no_init -no_splash -exit scripts/late_change_report.tcl
+#
+# Without LATE_SPEF the wires are estimated from placement. Self-test: with
+# LATE_SELFTEST=1 every limit is set out of reach, and the run passes only
+# when each target then fails.
+
+set_thread_count 2
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+set data_slack_min_ns 2.0
+set data_levels_max   2
+set density_max       0.45
+set leaf_loads_max    6
+
+set data_source   u_ingress.in_data_q
+set data_register u_ingress.wr_data
+set region_name   ingress
+set unit_prefix   u_ingress.
+set clock_name    clk_core
+
+set selftest [expr {[info exists ::env(LATE_SELFTEST)] && $::env(LATE_SELFTEST) eq "1"}]
+if {$selftest} {
+  set data_slack_min_ns 100.0
+  set data_levels_max   0
+  set density_max       0.01
+  set leaf_loads_max    1
+}
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+set problems {}
+set lines {}
+
+proc emit {text} {
+  lappend ::lines $text
+  puts $text
+}
+
+proc finish {code} {
+  if {[info exists ::env(LATE_REPORT)] && $::env(LATE_REPORT) ne ""} {
+    set out [open $::env(LATE_REPORT) w]
+    puts $out [join $::lines "\n"]
+    close $out
+  }
+  exit $code
+}
+
+proc give_up {text} {
+  emit "ERROR  $text"
+  emit "Result  ERROR"
+  finish 1
+}
+
+foreach name {LATE_DEF LATE_SDC LATE_REPORT FLOW_HOME PDK_ROOT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    give_up "environment variable $name is not set"
+  }
+}
+set spef [expr {[info exists ::env(LATE_SPEF)] ? $::env(LATE_SPEF) : ""}]
+foreach file [list $::env(LATE_DEF) $::env(LATE_SDC) $spef] {
+  if {$file ne "" && ![file readable $file]} {
+    give_up "$file cannot be read"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Views and layout, slow corner
+# ----------------------------------------------------------------------------
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $sram_ref/lef/$sram_master.lef
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $sram_ref/lib/${sram_master}_slow_1p08V_125C.lib
+read_def $::env(LATE_DEF)
+
+set ::clock_tree_built 1
+read_sdc $::env(LATE_SDC)
+if {$spef ne ""} {
+  read_spef $spef
+  set parasitics "extracted, $spef"
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+
+# ----------------------------------------------------------------------------
+# Write data paths
+# ----------------------------------------------------------------------------
+
+# Each bit's path from the boundary register, where the detector and the
+# zeroing gates will go. The path's pins run from the endpoint back through
+# the launching register into the clock tree, so the count stops at the
+# first register. Buffers and delay cells are not logic levels.
+set register_cells [dict create]
+foreach cell [all_registers -cells] {
+  dict set register_cells [get_full_name $cell] 1
+}
+
+proc logic_levels {path} {
+  set levels 0
+  set seen [dict create]
+  set first 1
+  foreach pin [$path pins] {
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    set lib_cell [get_lib_cells -of_objects $cell]
+    if {[dict exists $::register_cells $name] || [get_property $lib_cell is_memory]} {
+      if {$first} {
+        set first 0
+        continue
+      }
+      return $levels
+    }
+    set first 0
+    if {[get_property $lib_cell is_buffer] || [string match sg13g2_dlygate* [get_property $cell ref_name]]} {
+      continue
+    }
+    incr levels
+  }
+  lappend ::problems "a write data path has no launching register"
+  return $levels
+}
+
+# Registers by bit, from their flat names such as u_ingress.wr_data[5]$_DFFE_PN0P_
+proc by_bit {prefix} {
+  set found [dict create]
+  foreach cell [get_cells -quiet -filter "full_name =~ ${prefix}*" *] {
+    set name [get_full_name $cell]
+    set tail [string range $name [string length $prefix] end]
+    if {[regexp {^\[([0-9]+)\]} $tail -> bit]} {
+      dict lappend found $bit $cell
+    }
+  }
+  return $found
+}
+set targets [by_bit $data_register]
+set sources [by_bit $data_source]
+
+set data_rows {}
+set data_slack_worst ""
+set data_levels_worst ""
+set any_slack_worst ""
+for {set bit 0} {$bit < 32} {incr bit} {
+  set target [expr {[dict exists $targets $bit] ? [dict get $targets $bit] : {}}]
+  set source [expr {[dict exists $sources $bit] ? [dict get $sources $bit] : {}}]
+  if {[llength $target] != 1 || [llength $source] != 1} {
+    lappend problems "bit $bit: [llength $source] source and [llength $target] write data registers found, one each expected"
+    continue
+  }
+  set d_pin [get_pins -quiet "[get_full_name $target]/D"]
+  if {$d_pin eq ""} {
+    lappend problems "[get_full_name $target] has no D pin"
+    continue
+  }
+  set ends [find_timing_paths -from $source -to $d_pin -path_delay max -group_path_count 1]
+  if {[llength $ends] != 1} {
+    lappend problems "bit $bit: no timed path from [get_full_name $source] to its write data register"
+    continue
+  }
+  set end [lindex $ends 0]
+  set slack [expr {[$end slack] * 1e9}]
+  set levels [logic_levels [$end path]]
+  set any_slack [get_property $d_pin slack_max]
+  if {![string is double -strict $any_slack] || abs($any_slack) > 1e6} {
+    lappend problems "[get_full_name $d_pin] is not timed ($any_slack)"
+    continue
+  }
+  lappend data_rows [list $bit $slack $levels $any_slack]
+  if {$data_slack_worst eq "" || $slack < $data_slack_worst} {
+    set data_slack_worst $slack
+  }
+  if {$data_levels_worst eq "" || $levels > $data_levels_worst} {
+    set data_levels_worst $levels
+  }
+  if {$any_slack_worst eq "" || $any_slack < $any_slack_worst} {
+    set any_slack_worst $any_slack
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Density in the ingress region
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set region [$block findRegion $region_name]
+set boxes {}
+if {$region eq "NULL" || $region eq ""} {
+  lappend problems "region $region_name is not in the layout"
+} else {
+  foreach box [$region getBoundaries] {
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {[llength $boxes] == 0} {
+    lappend problems "region $region_name has no boxes"
+  }
+}
+
+proc overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set width [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+  set height [expr {min($ay1, $by1) - max($ay0, $by0)}]
+  if {$width <= 0 || $height <= 0} {
+    return 0.0
+  }
+  return [expr {double($width) * $height}]
+}
+
+# Fill cells are counted free, since the change takes their place
+set region_area 0.0
+foreach box $boxes {
+  set region_area [expr {$region_area + [overlap $box $box]}]
+}
+set cell_area 0.0
+set macro_area 0.0
+set unit_cells 0
+set unit_inside 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
+  set bbox [$inst getBBox]
+  set rect [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+  set inside 0.0
+  foreach box $boxes {
+    set inside [expr {$inside + [overlap $rect $box]}]
+  }
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $inside}]
+  } else {
+    set cell_area [expr {$cell_area + $inside}]
+  }
+  if {[string match $unit_prefix* [$inst getName]]} {
+    incr unit_cells
+    if {$inside > 0} {
+      incr unit_inside
+    }
+  }
+}
+set free_area [expr {$region_area - $macro_area}]
+set density ""
+if {$free_area > 0} {
+  set density [expr {$cell_area / $free_area}]
+} elseif {$boxes ne ""} {
+  lappend problems "region $region_name has no free area"
+}
+
+# ----------------------------------------------------------------------------
+# Clock leaves of the ingress registers
+# ----------------------------------------------------------------------------
+
+set leaf_nets [dict create]
+foreach pin [all_registers -clock $clock_name -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {![string match $unit_prefix* [get_full_name $cell]]} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    lappend problems "[get_full_name $pin] has no clock net"
+    continue
+  }
+  dict set leaf_nets [get_full_name $net] [llength [get_pins -of_objects $net -filter "direction == input"]]
+}
+set leaf_loads_worst ""
+set leaf_room 0
+dict for {net loads} $leaf_nets {
+  if {$leaf_loads_worst eq "" || $loads > $leaf_loads_worst} {
+    set leaf_loads_worst $loads
+  }
+  if {$loads <= $leaf_loads_max} {
+    incr leaf_room [expr {8 - $loads}]
+  }
+}
+if {[dict size $leaf_nets] == 0} {
+  lappend problems "no $clock_name register of $unit_prefix found"
+}
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+proc ns {value} {
+  if {$value eq ""} {
+    return "-"
+  }
+  return [format %.3f $value]
+}
+
+emit "Late-change provisions, generated by scripts/late_change_report.tcl"
+emit [format "%-12s %s" layout $::env(LATE_DEF)]
+emit [format "%-12s %s" parasitics $parasitics]
+emit [format "%-12s %s" corner "slow, setup, with the constraints' derates"]
+if {$selftest} {
+  emit [format "%-12s %s" mode "self-test, every limit out of reach"]
+}
+emit ""
+
+emit "Write data paths from ${data_source} to ${data_register}"
+emit [format "%-6s %14s %8s %16s" Bit "Data slack ns" Levels "Pin slack ns"]
+foreach row $data_rows {
+  lassign $row bit slack levels any_slack
+  emit [format "%-6s %14s %8s %16s" $bit [ns $slack] $levels [ns $any_slack]]
+}
+emit ""
+emit [format "Region %s: %.0f um2, macros %.0f um2, cells %.0f um2; %d of %d %s cells inside" \
+  $region_name [expr {$region_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}] \
+  [expr {$cell_area / $dbu / $dbu}] $unit_inside $unit_cells [string trimright $unit_prefix .]]
+emit [format "Clock leaves of %s registers: %d nets, room for %d flops below the fanout limit of 8" \
+  [string trimright $unit_prefix .] [dict size $leaf_nets] $leaf_room]
+emit ""
+
+set failed {}
+set results {}
+proc judge {name figure limit passed} {
+  lappend ::results [format "%-14s %-22s %-14s %s" $name $figure $limit [expr {$passed ? "PASS" : "FAIL"}]]
+  if {!$passed} {
+    lappend ::failed $name
+  }
+}
+
+if {$data_slack_worst ne ""} {
+  judge data_slack "[ns $data_slack_worst] ns" ">= $data_slack_min_ns ns" \
+    [expr {$data_slack_worst >= $data_slack_min_ns}]
+  judge data_levels $data_levels_worst "<= $data_levels_max" [expr {$data_levels_worst <= $data_levels_max}]
+} else {
+  lappend problems "no write data path was timed"
+}
+if {$density ne ""} {
+  judge density [format "%.1f%%" [expr {100.0 * $density}]] [format "< %.0f%%" [expr {100.0 * $density_max}]] \
+    [expr {$density < $density_max}]
+}
+if {$leaf_loads_worst ne ""} {
+  judge leaf_loads $leaf_loads_worst "<= $leaf_loads_max" [expr {$leaf_loads_worst <= $leaf_loads_max}]
+}
+
+emit "Targets"
+emit [format "%-14s %-22s %-14s %s" Target Figure Limit Result]
+foreach row $results {
+  emit $row
+}
+foreach problem $problems {
+  emit "ERROR  $problem"
+}
+
+set expected {data_slack data_levels density leaf_loads}
+if {[llength $problems] > 0} {
+  emit "Result  ERROR"
+  finish 1
+}
+if {$selftest} {
+  if {[lsort $failed] eq [lsort $expected]} {
+    emit "Result  PASS (self-test: every target failed its unreachable limit)"
+    finish 0
+  }
+  emit "Result  FAIL (self-test: only [join $failed {, }] failed)"
+  finish 1
+}
+if {[llength $failed] > 0} {
+  emit "Result  FAIL ([join $failed {, }])"
+  finish 1
+}
+emit "Result  PASS"
+finish 0
