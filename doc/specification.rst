@@ -1065,3 +1065,20 @@ The change is a script on the routed database that adds or moves at most 250
 cells, about 150 expected. Macros, grid, clock tree and pins stay frozen, and
 new flops join existing clock leaves and scan chains. The changed revision is
 proved equivalent to the patched RTL and signed off with the same limits.
+
+``make late-change-report`` measures these provisions on the routed layout
+at the slow corner with extracted wires. The figures of the signed-off base
+revision (run r12) are given in the following table.
+
+=====================================  ==============  ====================
+Provision                              Limit           Run r12
+=====================================  ==============  ====================
+Write data slack from the boundary     >= 2 ns         6.093 ns
+register, worst bit
+Logic levels on that path, worst bit   <= 2            2
+Setup slack at the write data          none            2.992 ns (enable)
+registers, any path
+Cell density in the ingress region     < 45%           40.4% of 63,923 um2
+Loads of an ingress clock leaf         <= 6            6 (53 leaves, room
+                                                       for 141 flops)
+=====================================  ==============  ====================

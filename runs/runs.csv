@@ -26,3 +26,4 @@ channel 71.82 um and hold margin 0.03,r09d,8a00c20+,groute,0.267,0.0,-0.058,0,-,
 first whole sign-off run,r10,8a00c20+,signoff,0.231,0.0,-0.024,0,0,643805
 port buffers and clock slew repair,r11a,1126820+,signoff,0.306,0.0,0.050,0,0,649110
 routed repair of slew after hold, RTL freeze,r11,1459d01,signoff,0.306,0.0,0.050,0,0,649201
+sign-off repeated with strict antennas and late-change report,r12,0fc3201,signoff,0.306,0.0,0.050,0,0,649201
