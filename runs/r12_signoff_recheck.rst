@@ -2,9 +2,9 @@
 .. r12_signoff_recheck.rst - sign-off repeated with the new own checks
 .. ============================================================================
 
-==================================================
+====================================================
 r12: Sign-off repeated, strict antennas, late change
-==================================================
+====================================================
 
 ``make signoff`` was run again on commit 0fc3201, with sign-off command
 version 1.6d, after two checks of the project's own had joined it: the
