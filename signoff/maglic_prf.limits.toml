@@ -62,3 +62,11 @@ uncertainty_ns = [0.05, 0.6]
 [[goal]]
 figure = "bench_peaks_per_s"
 min    = 39000
+
+# Outline at 53% utilization of the area free of macros and halos. For a
+# routed cell area of 0.649 mm2 the window is 52.3% to 53.9%.
+
+[[goal]]
+figure = "die_area_um2"
+min    = 2220000
+max    = 2270000
