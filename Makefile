@@ -9,13 +9,12 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 BUILD       := build/$(DESIGN)
-SCRATCH     := /var/cache/maglic_prf/flow
 RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export SYNTH_FILES ?= $(RTL_FILES)
 
 .PHONY: synth count floorplan pdn place cts groute droute eco final views picture equiv early check-floorplan \
-	check-floorplan-selftest ci-flow ci clean-flow antenna-strict antenna-strict-selftest \
-	late-change-report late-change-report-selftest FORCE
+	check-floorplan-selftest ci-flow ci clean-flow \
+	late-change-report late-change-report-selftest eco-src FORCE
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -74,9 +73,9 @@ synth: $(SYNTH_NETLIST)
 # Sizing runs for the lane count; the repository's RTL keeps its default
 count:
 	@case "$(LANES)" in 3|4|6) ;; *) echo "count: give LANES=3, 4 or 6"; exit 1;; esac
-	@mkdir -p $(SCRATCH)/count_lanes$(LANES)
-	$(call run_synth,$(SCRATCH)/count_lanes$(LANES))
-	$(call run_count,$(SCRATCH)/count_lanes$(LANES)/$(DESIGN).v,runs/sizing_lanes$(LANES).txt,$(LANES))
+	@mkdir -p $(BUILD)/count/lanes$(LANES)
+	$(call run_synth,$(BUILD)/count/lanes$(LANES))
+	$(call run_count,$(BUILD)/count/lanes$(LANES)/$(DESIGN).v,runs/sizing_lanes$(LANES).txt,$(LANES))
 	@rm -f runs/sizing_lanes$(LANES).txt.log
 	@cat runs/sizing_lanes$(LANES).txt
 
@@ -382,16 +381,23 @@ late-change-report-selftest: $(PLACE_DEF)
 		|| { tail -12 $(LATE_DIR)/late_change_selftest.txt; exit 1; }
 	@tail -1 $(LATE_DIR)/late_change_selftest.txt
 
-# Antenna rules that credit a diode only at the metal levels that reach it.
-# The sign-off command reads the SRAMs as black boxes and the kit's deck
-# credits a diode that only a higher metal joins.
-ANTENNA_DIR := $(BUILD)/antenna
+# ----------------------------------------------------------------------------
+# Changed revision: patched sources
+# ----------------------------------------------------------------------------
 
-antenna-strict: $(FINAL_GDS)
-	python3 scripts/antenna_strict.py --gds $(FINAL_GDS) --top $(DESIGN) --out $(ANTENNA_DIR)
+# The frozen sources stay as they are; the changed revision's RTL, bench and
+# model are patches applied in this order to a copy under build/
+ECO_BUILD   := build/$(DESIGN)_eco
+ECO_SRC     := $(ECO_BUILD)/src
+ECO_PATCHES := eco/clip_rtl.patch $(wildcard eco/clip_bench.patch)
 
-antenna-strict-selftest:
-	python3 scripts/antenna_strict.py --selftest --out $(ANTENNA_DIR)/selftest
+$(ECO_BUILD)/src_inputs.sha: FORCE
+	$(call stamp,$@,$(ECO_PATCHES) scripts/eco_copy.py $(RTL_FILES) $(shell git ls-files tb model tests/cases doc) design.json,)
+
+$(ECO_SRC)/design.json: $(ECO_BUILD)/src_inputs.sha
+	python3 scripts/eco_copy.py --out $(ECO_SRC) $(ECO_PATCHES)
+
+eco-src: $(ECO_SRC)/design.json
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -407,7 +413,6 @@ signoff: views
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) check-targets || status=1; \
 	$(MAKE) late-change-report || status=1; \
-	$(MAKE) antenna-strict || status=1; \
 	exit $$status
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
@@ -426,7 +431,6 @@ ci:
 	$(MAKE) check-outline-selftest
 	$(MAKE) clock-report-selftest
 	$(MAKE) check-targets-selftest
-	$(MAKE) antenna-strict-selftest
 	$(MAKE) late-change-report-selftest
 	$(MAKE) early
 

@@ -73,7 +73,7 @@ The target check reads each rail's drop from the sign-off report's items;
 in the run itself it printed the worst rail's figure only, and was then
 changed to read the items. The rtl
 check's proof is incomplete on 322 points of the fitter's multiplier, which
-rest on random cycles; eqcheck proves the placed netlist equal to the RTL
+rest on random cycles; the equivalence checker proves the placed netlist equal to the RTL
 in CI. Density rules were not asked of the DRC deck, and no metal fill is
 added.
 
