@@ -162,7 +162,8 @@ Bits   Field        Content
 21:10  phase        phase of the target at sample 0, unsigned, in units of
                     1/4096 cycle
 9:7    quality      quality code of the peak (section 3.3)
-6      reserved     reads 0 (clip flag of the changed revision)
+6      clip         1 when a sample of the peak was clipped (section 3.5),
+                    0 in the base revision
 5      index        0 for the first record of the peak, 1 for the second
 4      two          1 when the peak has two records
 3:0    iterations   Newton iterations run, 0 to 8
@@ -200,6 +201,29 @@ peak, so every peak is one packet on the target stream.
 
 A peak with no signal, such as an all-zero snapshot, gives one record with
 quality 4, range b x 1,024, amplitude 0, phase 0 and iterations 0.
+
+3.5 Clip marking
+----------------
+
+The block is delivered in two revisions, which differ only in clip marking.
+The base revision writes every sample to its bank as received and sends 0 in
+record bit 6. The changed revision marks peaks whose snapshot was clipped by
+the receiver, as follows.
+
+- A sample is clipped when its I or its Q equals either 16-bit full-scale
+  value, +32767 (0x7FFF) or -32768 (0x8000). Only sample beats are examined,
+  never the descriptor or a discarded beat.
+- A clipped sample is written to its bank as zero, I and Q both, and takes
+  part in the fit as a zero sample. A sample whose I or Q is one count inside
+  full scale (+32766 or -32767) is written unchanged.
+- Every record of a peak with at least one clipped sample carries 1 in bit 6,
+  and every record of a peak without one carries 0. The other fields are
+  those of the fit over the zeroed snapshot.
+- A snapshot whose samples are all clipped is all zero and gives one record
+  with quality code 4 (no signal) and bit 6 set.
+
+The chip tells the revisions apart by the ID register (section 5.1), whose
+bits 7:0 give the revision.
 
 4 Register port
 ===============
@@ -267,7 +291,9 @@ written to a bit clears it and a 0 leaves it.
 =======  ==========  ======  ============  =====  =============================
 Address  Name        Access  Reset         Bits   Field
 =======  ==========  ======  ============  =====  =============================
-0x00     ID          RO      0x5052_4601   31:0   block identification
+0x00     ID          RO      0x5052_4601   31:8   block identification
+                                           7:0    revision, 0x01 base and
+                                                  0x02 with clip marking
 0x04     CONFIG      RW      0x0000_0008   3:0    iteration limit
 0x08     THRESHOLD   RW      0x0000_0010   15:0   step threshold
 0x0C     STATUS      RO      see 5.2       0      core domain in reset
@@ -377,6 +403,9 @@ While ``rst_core_n`` is low, the following holds:
   is counted. Events in the last two ``clk_reg`` cycles before the reset may be
   missed by the counters.
 - The core's configuration returns to limit 8 and threshold 16.
+- In the changed revision every clip flag is cleared with its packet, so the
+  first peak after the reset carries bit 6 only if its own snapshot is
+  clipped.
 
 After ``rst_core_n`` rises, the core runs a start-up of about 30 cycles. In
 this time the register side resends the values of CONFIG and THRESHOLD, and
@@ -406,6 +435,9 @@ registered at that edge, and ``reg_ack`` rises at the fifth edge and is high
 until the sixth. A request presented later is answered as in section 4.1. The
 register side then sends its reset values (limit 8, threshold 16) to the core,
 and the peaks that start after that transfer run with them.
+
+A register reset does not touch clip marking. A peak that was clipped before
+or during the register reset gives its records with bit 6 set.
 
 Core events that occur while ``rst_reg_n`` is low are not counted, and events
 that occur more than ten ``clk_reg`` cycles after it rises are counted. For
@@ -468,6 +500,15 @@ the following table.
 +--------------------------------------+------------------------------------------+
 | Descriptor and the release of a      | Order free. The descriptor is accepted   |
 | packet's place in the same cycle     | at once or after ``snap_tready`` rises.  |
++--------------------------------------+------------------------------------------+
+| Clipped sample in the last beat of a | The packet is dropped and gives no       |
+| malformed packet, and the next       | record. Its place is taken anew, and the |
+| packet taking the same place         | next packet's records carry bit 6 only   |
+|                                      | if its own samples are clipped.          |
++--------------------------------------+------------------------------------------+
+| Clipped peak whose records wait      | The records keep bit 6 however long they |
+| under ``tgt_tready`` low             | wait, since the place stays held until   |
+|                                      | the last record is accepted.             |
 +--------------------------------------+------------------------------------------+
 
 9 Test ports

@@ -1037,13 +1037,20 @@ any hold failure. The reset inputs reach only their synchronizers, which assert
 at once and release two edges later, so a late first stage is absorbed by the
 second.
 
-9 Late change provisions
-========================
+9 Late change
+=============
 
 The late change (clip marking) replaces every sample with I or Q at either
 16-bit full-scale value by zero on the bank write path, sets a per-bank clip
-flag and marks every record of the peak with it. The base revision ships
-without it and leaves room for it as follows:
+flag and marks every record of the peak with it. The block is delivered in
+two revisions, the base revision without the change and the changed revision
+with it, in one outline with the same pins. What is seen at the ports is
+given in *Maglic-PRF Interface*, section 3.5.
+
+9.1 Provisions in the base revision
+-----------------------------------
+
+The base revision leaves room for the change as follows:
 
 - One record quality bit is reserved and reads 0.
 - The write data passes through one write data register in ``prf_ingress``,
@@ -1082,3 +1089,51 @@ Cell density in the ingress region     < 45%           40.4% of 63,923 um2
 Loads of an ingress clock leaf         <= 6            6 (53 leaves, room
                                                        for 141 flops)
 =====================================  ==============  ====================
+
+9.2 Changed revision
+--------------------
+
+The change touches ``prf_ingress``, ``prf_format`` and the ID value in
+``prf_regs``, and adds one port between the first two. It is given as a patch
+to the frozen RTL, which make applies to a copy. The logic of the change is
+as follows.
+
+- A sample beat is clipped when I (bits 15:0) or Q (bits 31:16) of the
+  boundary register equals 0x7FFF or 0x8000. The detector reads the boundary
+  register, so it adds two to three logic levels in front of the write data
+  register, and a clipped sample loads that register with zero.
+- ``prf_ingress`` holds eight clip flags beside the busy flags, one per bank.
+  The flag of the bank that the packet holds sets at the edge at which a
+  clipped sample's write is registered. A bank's flag clears at the edge at
+  which the bank is allocated, and all flags clear with ``rst_core_n``. A
+  release leaves the flag as it is, since nothing reads a free bank's flag.
+- The flags leave ``prf_ingress`` on the new port ``clip_flags[7:0]``.
+  ``prf_format`` loads the flag of the buffered peak's bank into a new output
+  flop with each record, and that flop drives ``tgt_tdata[6]``. The flop
+  clears with ``rst_core_n``, so ``tgt_tdata`` is 0 in reset as before.
+- The ID value becomes 0x5052_4602.
+
+A bank's flag is final from its packet's last sample and stays so until the
+bank is allocated again. That allocation follows the release, which follows
+the acceptance of the peak's last record, so every record of the peak sees
+the same flag however long ``tgt_tready`` stays low.
+
+Set and clear never name one bank in the same cycle. A bank is allocated only
+while it is free, and written only while its packet holds it, and both come
+from the one packet sequence, which either takes a descriptor or writes a
+sample in a cycle. The closest approach is a malformed packet whose early
+``snap_tlast`` falls on a clipped sample. That write sets the flag at the
+edge that frees the bank. A descriptor on the next beat can allocate the same
+bank one edge later at the earliest, which clears the flag, so the next peak
+starts unmarked. An assertion in ``prf_ingress`` checks that set and clear
+never meet.
+
+A core reset during a clipped peak drops the peak and clears every flag. A
+register reset does not reach the core, so the peak's records keep bit 6.
+
+The change adds nine flops, eight flags in ``prf_ingress`` and one output
+flop in ``prf_format``, and about 150 cells with the detector, the zeroing
+gates, the flag logic and the flag select. The flags join clock leaves in
+the ingress region and the output flop one beside the formatter's output
+register. The new flops join the scan chains that pass their regions.
+
