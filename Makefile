@@ -32,10 +32,10 @@ FLOORPLAN_SETTINGS := PLACE_SITE TARGET_UTIL MACRO_HALO CORE_MARGIN_X CORE_MARGI
                       PIN_STEP SCAN_SWAP SCAN_READY TRACK_PITCH_X TRACK_PITCH_Y
 PDN_SETTINGS       := RAIL_WIDTH STRAP_TM1_WIDTH STRAP_TM1_PITCH STRAP_TM1_OFFSET STRAP_M5_WIDTH \
                       STRAP_M5_PITCH STRAP_M5_OFFSET
-PLACE_SETTINGS     := PLACE_DENSITY INGRESS_DENSITY SCAN_CHAINS_CORE SCAN_CHAINS_REG SCAN_BAND \
+PLACE_SETTINGS     := PLACE_DENSITY INGRESS_DENSITY CHANNEL_MOUTH_DEPTH CHANNEL_MOUTH_DENSITY SCAN_CHAINS_CORE SCAN_CHAINS_REG SCAN_BAND \
                       TIMING_DERATE SETUP_WNS_LIMIT PLACE_SEED ROUTE_LAYERS REPAIR_SLEW_MARGIN \
                       REPAIR_CAP_MARGIN PORT_BUFFER
-CTS_SETTINGS       := CELL_LIB_FAST SRAM_LIB_FAST CTS_LEAF_SINKS CTS_LEAF_DIAMETER CTS_BUFFERS \
+CTS_SETTINGS       := CELL_LIB_FAST SRAM_LIB_FAST CTS_LEAF_SINKS CTS_SPARE_UNITS CTS_SPARE_LEAF_SINKS CTS_LEAF_DIAMETER CTS_BUFFERS \
                       CTS_ROOT_BUFFER CTS_NDR CTS_SRAM_BUFFER CTS_CLOCK_SLEW CTS_SETUP_MARGIN \
                       CTS_HOLD_MARGIN
 GROUTE_SETTINGS    := ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER
@@ -279,6 +279,21 @@ check-outline-selftest: $(PLACE_DEF)
 	python3 scripts/outline.py selftest --def $(PLACE_DEF) --frozen $(FROZEN_OUTLINE)
 
 # ----------------------------------------------------------------------------
+# Supply feed points
+# ----------------------------------------------------------------------------
+
+# The sign-off's drop analysis feeds each rail only where the chip's
+# TopMetal2 stripes cross the block's TopMetal1 straps. The points follow the
+# frozen outline and grid, so they are written once and checked at sign-off.
+SUPPLY_POINTS := signoff/$(DESIGN)_supply.toml
+
+supply-points: $(FINAL_DEF)
+	python3 scripts/chip_grid.py write --def $(FINAL_DEF) --settings flow/settings.mk --out $(SUPPLY_POINTS)
+
+check-supply-points: $(FINAL_DEF)
+	python3 scripts/chip_grid.py check --def $(FINAL_DEF) --settings flow/settings.mk --file $(SUPPLY_POINTS)
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -407,6 +422,7 @@ eco-src: $(ECO_SRC)/design.json
 # the project's own checks on the routed netlist, and fails if any fails
 signoff: views
 	@status=0; \
+	$(MAKE) check-supply-points || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_V) || status=1; \
 	$(MAKE) xsim XSIM_NETLIST=$(FINAL_V) || status=1; \
@@ -532,5 +548,5 @@ xsim-selftest: $(SYNTH_NETLIST) $(SIM_MODELS)
 	@echo "xsim-selftest: the broken RTL failed as required"
 
 .PHONY: scan-sim scan-sim-selftest xsim xsim-selftest clock-report clock-report-selftest \
-	picture-routed freeze-outline check-outline check-outline-selftest \
+	picture-routed freeze-outline check-outline check-outline-selftest supply-points check-supply-points \
 	check-targets check-targets-selftest signoff

@@ -264,6 +264,23 @@ foreach pair [lsort [array names pair_boxes]] {
   set high_base [expr {max($ay0, $by0)}]
   make_region channel_$pair $pair_keys($pair) \
     [list [list [expr {min($ax0, $bx0)}] $low_top [expr {max($ax1, $bx1)}] $high_base]]
+  lappend channel_mouths [list [expr {min($ax0, $bx0)}] $low_top [expr {max($ax1, $bx1)}] $high_base]
+}
+
+# Channel mouths: every net of the channel turns into the strip there, on the
+# horizontal layers that the cells in front of the mouth also need. A band of
+# low density in front of each mouth leaves those tracks to the channel.
+set mouth_share [expr {round(100.0 * $::env(CHANNEL_MOUTH_DENSITY) / $::env(PLACE_DENSITY))}]
+set mouth_depth $::env(CHANNEL_MOUTH_DEPTH)
+foreach mouth $channel_mouths {
+  lassign $mouth x0 y0 x1 y1
+  if {$x0 - $left < $right - $x1} {
+    set band [list [expr {$x1 + $halo}] $y0 [expr {$x1 + $halo + $mouth_depth}] $y1]
+  } else {
+    set band [list [expr {$x0 - $halo - $mouth_depth}] $y0 [expr {$x0 - $halo}] $y1]
+  }
+  lappend density_blockages [create_blockage -region $band -max_density $mouth_share]
+  puts [format "regions: mouth band     %8.1f %8.1f %8.1f %8.1f at %d%%" {*}$band $mouth_share]
 }
 
 puts "regions: $region_count regions made"

@@ -55,20 +55,26 @@ export SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlyga
 
 export PLACE_SITE         = CoreSite
 export TARGET_UTIL        = 0.53
-export UTIL_TOLERANCE     = 0.03
+# The side moves in steps of 6.72 um, about 0.65 points of utilization, and
+# snaps up, so the routed figure lands up to 0.65 points under the target.
+# The tolerance covers that step, no wider than the outline goal's window.
+export UTIL_TOLERANCE     = 0.007
 export MACRO_HALO         = 5.0
 # Core margins are whole sites in x and whole rows in y
 export CORE_MARGIN_X      = 3.84
 export CORE_MARGIN_Y      = 3.78
 
 # Area growth from the scan netlist to the routed block (clock tree, scan_en
-# tree, repair buffers and resizing). The scan swap itself is counted exactly.
-export AREA_GROWTH        = 1.15
+# tree, repair buffers and resizing), as measured in run r11: 649,201 um2
+# routed over 580,858 um2 synthesized with scan flops. The scan swap itself
+# is counted exactly.
+export AREA_GROWTH        = 1.118
 
 # Part of that growth still to come after placement (clock tree, hold
 # buffers, repair on routed wires), by which the floorplan check projects the
-# placed utilization to the routed one
-export GROWTH_AFTER_PLACE = 1.10
+# placed utilization to the routed one. Measured: 50.3% placed and 53.3%
+# routed in run r13, about the same in run r11.
+export GROWTH_AFTER_PLACE = 1.06
 
 # Share of the Metal3 and Metal5 tracks across a channel that the nets
 # leaving the channel may take; the rest serves the channel's own cells.
@@ -107,12 +113,23 @@ export STRAP_M5_WIDTH     = 2.0
 export STRAP_M5_PITCH     = 20.0
 export STRAP_M5_OFFSET    = 4.0
 
+# The chip's grid, which the block assumes: TopMetal2 stripes east-west,
+# 10 um wide, VDD and VSS alternating 50.4 um apart, each net every 100.8 um
+# from the block's origin. TopVia2 joins them to the TopMetal1 straps where
+# a stripe crosses a strap of its own net, and only there is the block fed.
+export CHIP_TM2_WIDTH      = 10.0
+export CHIP_TM2_PITCH      = 100.8
+export CHIP_TM2_VDD_OFFSET = 25.2
+export CHIP_TM2_VSS_OFFSET = 75.6
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY      = 0.60
 export INGRESS_DENSITY    = 0.45
+export CHANNEL_MOUTH_DEPTH   = 36.0
+export CHANNEL_MOUTH_DENSITY = 0.30
 export SCAN_CHAINS_CORE   = 7
 export SCAN_CHAINS_REG    = 1
 export SCAN_BAND          = 40.0
@@ -130,6 +147,10 @@ export PORT_BUFFER        = sg13g2_buf_4
 
 # Leaves of at most 6 sinks, two under the library's fanout limit of 8
 export CTS_LEAF_SINKS    = 6
+# Leaves of the units that the clip-marking change touches keep two more
+# places, so that its flops join them and they stay at 6
+export CTS_SPARE_UNITS      = u_ingress u_format
+export CTS_SPARE_LEAF_SINKS = 4
 export CTS_LEAF_DIAMETER = 60
 export CTS_BUFFERS       = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUFFER   = sg13g2_buf_16

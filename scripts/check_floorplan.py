@@ -216,7 +216,7 @@ class Checker:
         self.result("utilization", abs(routed - target) <= tolerance,
                     f"{100 * placed:.1f}% of {free / 1e6:.3f} mm2 free area placed, "
                     f"{100 * routed:.1f}% with the tree and repair to come "
-                    f"(target {100 * target:.0f} +- {100 * tolerance:.0f}%)")
+                    f"(target {100 * target:.0f} +- {100 * tolerance:.1f}%)")
 
     def keepouts(self):
         boxes = {name: box_of(c, self.sizes) for name, c in self.macros.items()}

@@ -12,7 +12,7 @@ import sys
 import tempfile
 
 UTIL_TARGET_PCT      = 53.0
-UTIL_TOLERANCE_PCT   = 3.0
+UTIL_TOLERANCE_PCT   = 0.7
 CHANNEL_OVERFLOW_MAX = 0
 IR_DROP_MAX_PCT      = 1.5
 LEAD_MIN_NS          = 0.8
@@ -320,7 +320,7 @@ def selftest_inputs(folder, case):
     with open(options.floorplan_output, "w") as handle:
         if utilization is not None:
             handle.write(f"pass  utilization    {utilization:.1f}% of 1.272 mm2 free area placed, "
-                         f"{utilization * 1.1:.1f}% with the tree and repair to come (target 53 +- 3%)\n")
+                         f"{utilization * 1.1:.1f}% with the tree and repair to come (target 53 +- 0.7%)\n")
         else:
             handle.write("Traceback (most recent call last):\nKeyError: 'sg13g2_fill_1'\n")
     with open(options.groute, "w") as handle:

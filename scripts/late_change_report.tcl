@@ -20,11 +20,14 @@ set data_slack_min_ns 2.0
 set data_levels_max   2
 set density_max       0.45
 set leaf_loads_max    6
+# The change's new flops: eight clip flags and the record bit's flop
+set leaf_room_min     9
 
 set data_source   u_ingress.in_data_q
 set data_register u_ingress.wr_data
 set region_name   ingress
 set unit_prefix   u_ingress.
+set leaf_units    {u_ingress. u_format.}
 set clock_name    clk_core
 
 set selftest [expr {[info exists ::env(LATE_SELFTEST)] && $::env(LATE_SELFTEST) eq "1"}]
@@ -33,6 +36,7 @@ if {$selftest} {
   set data_levels_max   0
   set density_max       0.01
   set leaf_loads_max    1
+  set leaf_room_min     100000
 }
 
 # ----------------------------------------------------------------------------
@@ -269,13 +273,21 @@ if {$free_area > 0} {
 }
 
 # ----------------------------------------------------------------------------
-# Clock leaves of the ingress registers
+# Clock leaves of the ingress and formatter registers
 # ----------------------------------------------------------------------------
 
+# Room is counted up to the plan's six sinks a leaf, not the library's
+# fanout limit of 8
 set leaf_nets [dict create]
 foreach pin [all_registers -clock $clock_name -clock_pins] {
   set cell [get_cells -of_objects $pin]
-  if {![string match $unit_prefix* [get_full_name $cell]]} {
+  set owned 0
+  foreach prefix $leaf_units {
+    if {[string match $prefix* [get_full_name $cell]]} {
+      set owned 1
+    }
+  }
+  if {!$owned} {
     continue
   }
   set net [get_nets -quiet -of_objects $pin]
@@ -292,11 +304,11 @@ dict for {net loads} $leaf_nets {
     set leaf_loads_worst $loads
   }
   if {$loads <= $leaf_loads_max} {
-    incr leaf_room [expr {8 - $loads}]
+    incr leaf_room [expr {$leaf_loads_max - $loads}]
   }
 }
 if {[dict size $leaf_nets] == 0} {
-  lappend problems "no $clock_name register of $unit_prefix found"
+  lappend problems "no $clock_name register of $leaf_units found"
 }
 
 # ----------------------------------------------------------------------------
@@ -329,8 +341,9 @@ emit ""
 emit [format "Region %s: %.0f um2, macros %.0f um2, cells %.0f um2; %d of %d %s cells inside" \
   $region_name [expr {$region_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}] \
   [expr {$cell_area / $dbu / $dbu}] $unit_inside $unit_cells [string trimright $unit_prefix .]]
-emit [format "Clock leaves of %s registers: %d nets, room for %d flops below the fanout limit of 8" \
-  [string trimright $unit_prefix .] [dict size $leaf_nets] $leaf_room]
+emit [format "Clock leaves of %s registers: %d nets, room for %d flops up to %d sinks a leaf" \
+  [join [lmap prefix $leaf_units {string trimright $prefix .}] " and "] [dict size $leaf_nets] $leaf_room \
+  $leaf_loads_max]
 emit ""
 
 set failed {}
@@ -355,6 +368,7 @@ if {$density ne ""} {
 }
 if {$leaf_loads_worst ne ""} {
   judge leaf_loads $leaf_loads_worst "<= $leaf_loads_max" [expr {$leaf_loads_worst <= $leaf_loads_max}]
+  judge leaf_room "$leaf_room flops" ">= $leaf_room_min flops" [expr {$leaf_room >= $leaf_room_min}]
 }
 
 emit "Targets"
@@ -366,7 +380,7 @@ foreach problem $problems {
   emit "ERROR  $problem"
 }
 
-set expected {data_slack data_levels density leaf_loads}
+set expected {data_slack data_levels density leaf_loads leaf_room}
 if {[llength $problems] > 0} {
   emit "Result  ERROR"
   finish 1

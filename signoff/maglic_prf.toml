@@ -2,7 +2,7 @@
 # maglic_prf.toml - sign-off configuration of the peak refiner
 # ============================================================================
 
-include = "signoff/maglic_prf.limits.toml"
+include = ["signoff/maglic_prf.limits.toml", "signoff/maglic_prf_supply.toml"]
 design  = "design.json"
 
 [files]

@@ -2,7 +2,7 @@
 # maglic_prf_eco.toml - sign-off configuration of the clip-marking revision
 # ============================================================================
 
-include = "signoff/maglic_prf.limits.toml"
+include = ["signoff/maglic_prf.limits.toml", "signoff/maglic_prf_supply.toml"]
 name    = "maglic_prf_eco"
 design  = "build/maglic_prf_eco/src/design.json"
 
