@@ -442,6 +442,8 @@ SIGNOFF_FLAGS ?=
 
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
+	$(MAKE) eco-src
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out $(ECO_BUILD)/signoff_bench
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan-selftest
 	$(MAKE) check-outline-selftest
