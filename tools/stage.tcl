@@ -13,6 +13,7 @@ set stage_checks [dict create \
   groute.tcl     {clocked placement power_grid} \
   droute.tcl     {clocked placement power_grid routed antennas} \
   eco.tcl        {clocked placement power_grid routed antennas} \
+  clip_eco.tcl   {clocked placement power_grid routed antennas} \
   views.tcl      {} \
   abstract.tcl   {} \
   mode_sdc.tcl   {} \
@@ -35,15 +36,18 @@ set stage_checks [dict create \
 #           on a notch edge leaves a marker. flow/droute.tcl then checks
 #           every marker itself (flow/check_route.tcl) and stops on any
 #           other, in place of the check 'route_violations'.
+# STA-3192  the clip-marking patch joins new pins to nets whose extracted
+#           parasitics lack them; those nets are routed and extracted anew.
 # LPN-0006  the timing model leaves out exceptions that end inside the block
 #           (the crossing bounds into the synchronizers); none reaches a
 #           port, so the model's port arcs are unchanged by them.
 set stage_allow [dict create \
-  views.tcl  {LPN-0006} \
-  cts.tcl    {STA-1556 STA-9764} \
-  groute.tcl {STA-1556 STA-9764} \
-  droute.tcl {STA-1556 STA-9764 DRT-9890 DRT-9950 DRT-9910} \
-  eco.tcl    {STA-1556 STA-9764 DRT-9890 DRT-9950 DRT-9910}]
+  views.tcl    {LPN-0006} \
+  cts.tcl      {STA-1556 STA-9764} \
+  groute.tcl   {STA-1556 STA-9764} \
+  droute.tcl   {STA-1556 STA-9764 DRT-9890 DRT-9950 DRT-9910} \
+  eco.tcl      {STA-1556 STA-9764 DRT-9890 DRT-9950 DRT-9910} \
+  clip_eco.tcl {STA-1556 STA-9764 STA-3192 DRT-9890 DRT-9950 DRT-9910}]
 
 set stage_name [file tail $::env(STAGE_SCRIPT)]
 if {![dict exists $stage_checks $stage_name]} {

@@ -31,6 +31,10 @@ PNR_ALLOW :=
 # netlist against another register by register
 run_equiv = tools/equiv.sh $(1) $(2) $(3) $(4)
 
+# Points that differ between two netlists, registers paired by name:
+# $(call run_eco_points,golden,candidate,points,work_dir)
+run_eco_points = tools/eco_points.sh $(1) $(2) $(3) $(4)
+
 # Simulation of a netlist or the RTL: $(call run_sim,work_dir,top,plusargs)
 # reads work_dir/files.f, finds the testbench's includes in work_dir and
 # writes work_dir/sim.log. Timing checks and specify paths are off, and
