@@ -9,12 +9,34 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 BUILD       := build/$(DESIGN)
+
+# The changed revision (clip marking) is built by the same rules in its own
+# folder, from the patched sources and the routed base: make calls itself
+# with REVISION=clip and BUILD=$(ECO_BUILD) for it
+REVISION    ?= base
+BASE_BUILD  := build/$(DESIGN)
+ECO_BUILD   := build/$(DESIGN)_eco
+ECO_SRC     := $(ECO_BUILD)/src
+BASE_FINAL_DB := $(BASE_BUILD)/final/$(DESIGN).odb
+BASE_FINAL_V  := $(BASE_BUILD)/final/$(DESIGN).v
+BASE_SYNTH_V  := $(BASE_BUILD)/synth/$(DESIGN).v
+BASE_CHAINS   := $(BASE_BUILD)/place/scan_chains.txt
+CLIP_DIR      := $(ECO_BUILD)/clip_eco
+CLIP_POINTS   := $(CLIP_DIR)/points.txt
+CLIP_PATCH    := $(CLIP_DIR)/patch.txt
+CLIP_LAYOUT   := $(CLIP_DIR)/layout
+CLIP_DB       := $(CLIP_LAYOUT)/$(DESIGN).odb
+CLIP_CHAINS   := $(CLIP_LAYOUT)/scan_chains.txt
+ifeq ($(REVISION),clip)
+export SYNTH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
+endif
 RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export SYNTH_FILES ?= $(RTL_FILES)
 
 .PHONY: synth count floorplan pdn place cts groute droute eco final views picture equiv early check-floorplan \
 	check-floorplan-selftest ci-flow ci clean-flow \
-	late-change-report late-change-report-selftest eco-src FORCE
+	late-change-report late-change-report-selftest eco-src clip-eco clip-layout \
+	clip-equiv clip-eco-equiv eco-views FORCE
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -172,9 +194,15 @@ FINAL_GDS := $(FINAL)/$(DESIGN).gds
 VIEWS     := $(BUILD)/views
 CORNERS   := slow typ fast
 
+ifeq ($(REVISION),clip)
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_V) &: $(CLIP_DB)
+	@mkdir -p $(FINAL)
+	cp $(CLIP_LAYOUT)/$(DESIGN).odb $(CLIP_LAYOUT)/$(DESIGN).def $(CLIP_LAYOUT)/$(DESIGN).v $(FINAL)/
+else
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_V) &: $(ECO_DB)
 	@mkdir -p $(FINAL)
 	cp $(BUILD)/eco/$(DESIGN).odb $(BUILD)/eco/$(DESIGN).def $(BUILD)/eco/$(DESIGN).v $(FINAL)/
+endif
 
 $(FINAL_GDS): $(FINAL_DEF) scripts/gds_merge.py
 	python3 scripts/gds_merge.py --def $(FINAL_DEF) --lyt $(LAYOUT_TECH) \
@@ -402,8 +430,6 @@ late-change-report-selftest: $(PLACE_DEF)
 
 # The frozen sources stay as they are; the changed revision's RTL, bench and
 # model are patches applied in this order to a copy under build/
-ECO_BUILD   := build/$(DESIGN)_eco
-ECO_SRC     := $(ECO_BUILD)/src
 ECO_PATCHES := eco/clip_rtl.patch $(wildcard eco/clip_bench.patch)
 
 $(ECO_BUILD)/src_inputs.sha: FORCE
@@ -413,6 +439,67 @@ $(ECO_SRC)/design.json: $(ECO_BUILD)/src_inputs.sha
 	python3 scripts/eco_copy.py --out $(ECO_SRC) $(ECO_PATCHES)
 
 eco-src: $(ECO_SRC)/design.json
+
+# ----------------------------------------------------------------------------
+# Changed revision: clip-marking ECO on the routed base
+# ----------------------------------------------------------------------------
+
+# The base's routed database, netlists and chains are the ECO's inputs. The
+# patched RTL is synthesized by the base's rules in the revision's folder,
+# the points that differ are found by equivalence, their cones are copied
+# into the routed database and the rest stays where it is.
+
+ifeq ($(REVISION),clip)
+$(CLIP_POINTS): $(BASE_SYNTH_V) $(SYNTH_NETLIST) tools/eco_points.sh
+	$(call run_eco_points,$(BASE_SYNTH_V),$(SYNTH_NETLIST),$@,$(CLIP_DIR)/points)
+
+$(CLIP_PATCH): $(CLIP_POINTS) $(BASE_FINAL_V) scripts/clip_eco_netlist.py
+	python3 scripts/clip_eco_netlist.py --layout $(BASE_FINAL_V) --patched $(SYNTH_NETLIST) \
+		--points $(CLIP_POINTS) --liberty $(CELL_LIB_SLOW) --out $@
+
+$(CLIP_LAYOUT)/inputs.sha: $(BASE_FINAL_DB) $(CLIP_PATCH) FORCE
+	$(call stamp,$@,$(BASE_FINAL_DB) $(CLIP_PATCH) $(BASE_CHAINS) $(SDC_FUNC) flow/clip_eco.tcl \
+		flow/load_corners.tcl flow/check_route.tcl flow/supply_check.tcl flow/check_endpoints.tcl \
+		$(STAGE_COMMON),$(KIT_SETTINGS) $(GROUTE_SETTINGS) $(DROUTE_SETTINGS) $(ECO_SETTINGS) \
+		CELL_LIB_FAST SRAM_LIB_FAST ROUTE_LAYERS ECO_CLIP_CLEAR_FANOUT)
+
+$(CLIP_DB): $(CLIP_LAYOUT)/inputs.sha
+	@echo "clip-marking ECO: $(@D)"
+	export ECO_CLIP_PATCH=$(CLIP_PATCH) ECO_CLIP_CHAINS=$(BASE_CHAINS); \
+		$(call run_pnr,flow/clip_eco.tcl,$(BASE_FINAL_DB),$(@D))
+
+$(CLIP_CHAINS): $(CLIP_DB)
+
+clip-layout: $(FINAL_GDS) $(FINAL_V)
+	@sed -n '1,6p' $(CLIP_LAYOUT)/clip_eco.txt
+
+# The ECO netlist against the patched RTL's synthesized netlist, both
+# without the scan outputs
+$(CLIP_DIR)/equiv/synth_copy/$(DESIGN)_equiv.v: $(SYNTH_NETLIST) flow/equiv_copy.tcl
+	$(call run_pnr,flow/equiv_copy.tcl,$(SYNTH_NETLIST),$(@D))
+
+$(CLIP_DIR)/equiv/layout_copy/$(DESIGN)_equiv.v: $(CLIP_DB) flow/equiv_copy.tcl
+	$(call run_pnr,flow/equiv_copy.tcl,$(CLIP_DB),$(@D))
+
+$(CLIP_DIR)/equiv/layout/proved: $(CLIP_DIR)/equiv/synth_copy/$(DESIGN)_equiv.v \
+		$(CLIP_DIR)/equiv/layout_copy/$(DESIGN)_equiv.v tools/equiv.sh
+	$(call run_equiv,netlists,$(CLIP_DIR)/equiv/synth_copy/$(DESIGN)_equiv.v,\
+		$(CLIP_DIR)/equiv/layout_copy/$(DESIGN)_equiv.v,$(@D))
+
+clip-equiv: $(CLIP_DIR)/equiv/layout/proved
+endif
+
+# Entry points from the base: the base layout first, then the revision
+ECO_MAKE = $(MAKE) REVISION=clip BUILD=$(ECO_BUILD) SIGNOFF_OUT=build/signoff/$(DESIGN)_eco
+
+clip-eco: final eco-src
+	$(ECO_MAKE) clip-layout
+
+clip-eco-equiv: clip-eco
+	$(ECO_MAKE) clip-equiv
+
+eco-views: clip-eco
+	$(ECO_MAKE) views
 
 # ----------------------------------------------------------------------------
 # Sign-off

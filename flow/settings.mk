@@ -237,3 +237,11 @@ export PICTURE_RESOLUTION = 2.5
 export EQUIV_BUDGET       = 1800
 export EQUIV_JOBS         = 2
 export EQUIV_THREADS      = 3
+
+# ----------------------------------------------------------------------------
+# Clip-marking ECO
+# ----------------------------------------------------------------------------
+
+# Loads below which a clear net takes a new flop: the library's fanout
+# limit, since the clear trees are kept from repair
+export ECO_CLIP_CLEAR_FANOUT = 8
