@@ -24,9 +24,9 @@ R1    With tgt_tready registered at the           serious   tgt_tready drives th
       before it knows whether the current one
       went.
 
-R2    The clip flag is read by bank number after  serious   A bank is freed only when its peak's  +test=banks_full. Clipped then
-      the bank was freed at the end of its last             last record is accepted. The bank     clean packets into one bank: not
-      pass and taken by the next packet, so a               number drives that release, so it     built yet (changed revision)
+R2    The clip flag is read by bank number after  serious   A bank is freed only when its peak's  +test=banks_full, and +test=clip
+      the bank was freed at the end of its last             last record is accepted. The bank     of the changed revision (clipped
+      pass and taken by the next packet, so a               number drives that release, so it     then clean packets into one bank)
       clipped peak leaves unmarked. Synthesis               stays in the netlist.
       also removed the unread bank number.
 
@@ -151,10 +151,37 @@ R23   A reset of one domain alone adds a false    moderate  Event lines delayed 
       0 while the register side keeps its                   previous-value flops loaded without
       previous values, or the reverse.                      counting during either reset and for
                                                             four clk_reg cycles after it.
+R24   The changed RTL fails the base bench: case  serious   eco/clip_bench.patch: the model       +test=clip and +test=clip_resets
+      16 (full-scale alternating I and Q) now               zeroes full-scale samples and sets    of the patched bench, in CI under
+      gives one record, quality 4 with bit 6                bit 6, the cases are regenerated,     the changed revision's
+      set, where the base model expects two, and            the bench checks bit 6 on every       configuration. Against the base
+      ID reads 0x5052_4602. Without clip cases a            record and ID by revision, and two    RTL both runs fail.
+      wrong detector or flag would go unseen.               directed runs cover each full-scale
+                                                            value and one count inside it.
+
+R25   The flag select spans the die: eight flag   moderate  Specification section 9.2 gives the   run r15 (slack and buffers of the
+      nets run from the ingress region near                 path a whole period, and the ECO's    new paths)
+      (613, 613) um to the formatter's output               repair buffers it for slew. The
+      flop at x < 99 um, about 750 um, with no              ECO's record gives the new paths'
+      slack, slew or buffer figure given.                   slack.
+
+R26   Synthesized alone, the detector takes the   minor     Specification section 9.2 states 7    run r15 (setup of the changed
+      write data path from 2 to 7 levels (+1.6              levels and about 1.6 ns, inside the   write data paths at the slow
+      ns mapped for speed, +2.6 ns for area),               6 ns that the base leaves.            corner)
+      not the two to three levels stated.
+
+R27   The ID register's reset column gives        minor     Interface section 5.2 gives           +test=registers of each revision's
+      0x5052_4601 for both revisions, so a check            0x5052_4601 for the base and          bench
+      written from it fails on the changed                  0x5052_4602 for the changed
+      revision.                                             revision.
 ====  ==========================================  ========  ====================================  ==================================
 
 Findings R1 to R19 came from the first pass over the plan and R20 to R23 from
 a second pass over the fixed plan. Every fix is part of the specification.
+R24 to R27 came from a review of the clip-marking change (specification,
+section 9.2, interface, section 3.5, and its RTL patch) that worked the
+cases of the change through it, and R2's changed-revision test now exists
+(+test=clip, a clipped then a clean packet into one bank).
 
 An entry of the form ``+test=NAME`` is a run of the top-level testbench
 (``tb/maglic_prf_tb.sv``), and r01 to r08 are the run records in ``runs/``.

@@ -19,7 +19,7 @@ Peak Refiner Specification*.
 ===================
 
 The outline is a square of side S with its northeast quadrant removed. S is
-1,518.72 um, and S and the pins are frozen at RTL freeze (*Maglic-PRF Range
+1,498.56 um, and S and the pins are frozen at RTL freeze (*Maglic-PRF Range
 Peak Refiner Specification*, section 7.6). With the origin at the southwest
 corner, the corners of the outline are given in the following table.
 
@@ -27,11 +27,11 @@ corner, the corners of the outline are given in the following table.
 Corner  x (um)      y (um)
 ======  ==========  ==========
 1       0           0
-2       1,518.72    0
-3       1,518.72    759.36
-4       759.36      759.36
-5       759.36      1,518.72
-6       0           1,518.72
+2       1,498.56    0
+3       1,498.56    749.28
+4       749.28      749.28
+5       749.28      1,498.56
+6       0           1,498.56
 ======  ==========  ==========
 
 The notch, from corner 4 to the northeast corner of the bounding square,
@@ -51,11 +51,11 @@ Edge                Pins of                             Pins  Budget        Posi
 ==================  ==================================  ====  ============  =============================
 Notch inner edges   snapshot stream (``snap_*``)        35    3.0 ns        20 to 190 um from corner 4,
                                                                             10 um apart, on both edges
-West                target stream (``tgt_*``)           67    3.75 ns       y from 61 to 315 um
-South               register port (``reg_*``),          78    9.0 ns        x from 72 to 368 um
+West                target stream (``tgt_*``)           67    3.75 ns       y from 59 to 312 um
+South               register port (``reg_*``),          78    9.0 ns        x from 68 to 363 um
                     ``clk_reg``, ``rst_reg_n``
-South               ``clk_core``                        1     none          x = 379.68 um
-South               ``rst_core_n``, test (``scan_*``,   19    40% of the    x from 387 to 456 um
+South               ``clk_core``                        1     none          x = 374.88 um
+South               ``rst_core_n``, test (``scan_*``,   19    40% of the    x from 383 to 452 um
                     ``test_mode``)                            period
 ==================  ==================================  ====  ============  =============================
 
@@ -73,19 +73,44 @@ abstract.
 The block has one supply, VDD at 1.2 V nominal, and ground VSS. Both the
 standard cells and the SRAMs (``VDD!`` and ``VDDARRAY!``) run from VDD. The
 supply pins are the block's vertical TopMetal1 stripes, 2.2 um wide, with the
-stripes of each net repeated every 151.2 um across the L. The chip connects
-its TopMetal2 grid to them through TopVia2 wherever the two cross. The block
-uses no TopMetal2 and routes its signals on Metal1 to Metal5 only, so the chip
-may route over it on TopMetal2 alone.
+stripes of each net repeated every 151.2 um across the L. The block uses no
+TopMetal2 and routes its signals on Metal1 to Metal5 only, so the chip may
+route over it on TopMetal2 alone.
 
-The block's static IR drop, measured from its TopMetal1 pins at the workload's
-power, is within 3% of the supply per rail, and its grid is designed for less
-than 1.5%. The chip's TopMetal2 grid and pads add their own drop in front of
-the pins. Where the chip allows 3% from the pads to the cells, the chip may
-spend 3% minus the block's signed-off figure on its own grid, which is at
-least 1.5% when the block meets its design value. The sign-off run r11
-measured 0.54% (6.44 mV) on VDD and 0.43% (5.21 mV) on VSS at the workload's
-39.4 mW, so the chip may spend up to 2.46% on its own grid.
+The block assumes that the chip feeds it from a TopMetal2 grid through TopVia2
+wherever a TopMetal2 stripe crosses a TopMetal1 stripe of the same net, and
+nowhere else. The grid that the block was signed off with is given in the
+following table, with the origin at the southwest corner of the outline.
+
+==========================  ====================================================
+Item                        Value
+==========================  ====================================================
+Layer and direction         TopMetal2, stripes running east to west
+Width                       10 um
+Pitch of each net           100.8 um
+First VDD stripe            y = 25.2 um (centre)
+First VSS stripe            y = 75.6 um (centre), 50.4 um from VDD
+Feed points                 115 on VDD and 110 on VSS, every crossing with a
+                            TopMetal1 stripe of the same net
+==========================  ====================================================
+
+The block's static IR drop at the workload's power, fed at those points only,
+is within 3% of the supply per rail, and its grid is designed for less than
+1.5%. A chip grid with a finer pitch, or with more crossings, lowers it. The
+chip's TopMetal2 grid and pads add their own drop in front of the crossings.
+Where the chip allows 3% from the pads to the cells, the chip may spend 3%
+minus the block's signed-off figure on its own grid. The drops of both
+revisions are given in the following table.
+
+==============  ==========  ==========  ==========  ====================
+Revision        Power       VDD drop    VSS drop    Run
+==============  ==========  ==========  ==========  ====================
+Base            40.5 mW     0.62%       0.43%       r13
+Clip marking    ECO_POWER   ECO_VDD     ECO_VSS     r15
+==============  ==========  ==========  ==========  ====================
+
+The chip may therefore spend up to 2.38% on its own grid in front of the
+block.
 
 4 Clocks and resets
 ===================
@@ -156,21 +181,45 @@ passes its reset pin straight through. The tester drives and strobes the scan
 pins at 40% of the 40 ns shift period. The SRAM BIST inputs are tied off
 inside the block and have no access from the chip.
 
-6 Hand-off views
-================
+6 Revisions and hand-off views
+==============================
 
-The block is delivered in two revisions, the base revision and the changed
-revision with clip marking, in the same outline and pins. In the changed
-revision, every sample with I or Q at either 16-bit full-scale value is stored
-as zero, and record bit 6 is set in every record of a peak that had such a
-sample. The views delivered for each revision are given in the following
-table. ``make views`` builds those of the base revision from the routed
-layout; the changed revision is not built yet.
+The block is delivered in two revisions in the same outline and pins. The
+base revision writes every sample to its bank as received and sends 0 in
+record bit 6. The changed revision (clip marking) stores every sample with I
+or Q at either 16-bit full-scale value as zero and sets record bit 6 in every
+record of a peak that had such a sample. The record formats of the two
+revisions are given in the following table. All other fields, the packet
+format, the registers and the timing at the ports are the same.
+
+=====  ===========  ================================  ================================
+Bits   Field        Base revision                     Clip marking
+=====  ===========  ================================  ================================
+63:7   as in the    same                              same, computed over the zeroed
+       interface                                      snapshot
+6      clip         always 0                          1 when a sample of the peak was
+                                                      clipped
+5:0    as in the    same                              same
+       interface
+=====  ===========  ================================  ================================
+
+The chip tells the revisions apart by the ID register at address 0x00, which
+reads 0x5052_4601 in the base revision and 0x5052_4602 with clip marking.
+Software that does not know the changed revision can ignore bit 6, which is
+0 in every record of a peak without a clipped sample.
+
+The changed revision is an ECO on the base's routed database: its clock tree,
+grid, macros and pins are the base's, and its new flops sit on the base's
+clock leaves and scan chains. The views delivered for each revision are given
+in the following table. ``make views`` builds those of the base revision under
+``build/maglic_prf/`` and ``make eco-views`` those of the changed revision
+under ``build/maglic_prf_eco/``, in the same folders.
 
 =================  =============================================================
 View               Contents
 =================  =============================================================
-Database           routed layout (DEF), the start of any later change
+Database           routed layout (DEF and database), the start of any later
+                   change
 GDS                full layout, with the standard cell and SRAM layouts merged
 LEF                abstract with the L outline, pins, obstructions and the
                    TopMetal1 supply pins
@@ -180,3 +229,6 @@ Netlist            Verilog netlist with the scan chains stitched
 SPEF               parasitics for each corner
 SDC                constraints for each mode (``func`` and ``shift``)
 =================  =============================================================
+
+In the changed revision the scan chains 0, 4 and 5 are longer than in the base
+(section 5), and the chain lengths are reported with its netlist.

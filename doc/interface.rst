@@ -291,9 +291,8 @@ written to a bit clears it and a 0 leaves it.
 =======  ==========  ======  ============  =====  =============================
 Address  Name        Access  Reset         Bits   Field
 =======  ==========  ======  ============  =====  =============================
-0x00     ID          RO      0x5052_4601   31:8   block identification
-                                           7:0    revision, 0x01 base and
-                                                  0x02 with clip marking
+0x00     ID          RO      see 5.2       31:8   block identification
+                                           7:0    revision
 0x04     CONFIG      RW      0x0000_0008   3:0    iteration limit
 0x08     THRESHOLD   RW      0x0000_0010   15:0   step threshold
 0x0C     STATUS      RO      see 5.2       0      core domain in reset
@@ -310,6 +309,9 @@ Bits that are not listed read 0 and ignore writes.
 
 5.2 Fields
 ----------
+
+ID reads 0x5052_4601 in the base revision and 0x5052_4602 in the revision
+with clip marking (section 3.5). Bits 31:8 are the same in both.
 
 CONFIG bits 3:0 hold the iteration limit as written. The fitter stops a peak
 after the number of iterations given by the effective limit, which equals the

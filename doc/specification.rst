@@ -45,7 +45,7 @@ Memories                    8 x RM_IHPSG13_1P_256x32_c2_bm_bist, one per bank
 Correlator lanes            ``LANES`` = 4, by the sizing rule of section 2
 Throughput                  39,811 four-iteration peaks per second, measured
                             (section 3.3)
-Outline                     L-shaped, S = 1,518.72 um, not yet frozen
+Outline                     L-shaped, S = 1,498.56 um, frozen (run r13)
                             (section 7.1)
 Supply grid                 Metal5 and TopMetal1, TopMetal2 left to the chip
 ==========================  ====================================================
@@ -160,7 +160,8 @@ descriptor it takes the lowest-numbered free bank and writes the packet's 256
 samples into it at one sample per cycle. A descriptor that is taken while no
 bank is free is held until a bank frees (section 4.1). Write data passes
 through one write data register, which is fed from the boundary register
-through at most two logic levels. At the packet's ``snap_tlast`` the bank
+through at most two logic levels in the base revision (the changed revision
+adds the clip detector there, section 9.2). At the packet's ``snap_tlast`` the bank
 number, the coarse bin and the peak tag enter an eight-entry ready queue.
 Because the queue has as many entries as there are banks, it cannot overflow.
 The per-bank state (busy flags) is kept in one place in this unit. A malformed
@@ -740,36 +741,44 @@ inset by a margin m = 3.84 um, which gives
 
 S is then rounded up to a step of 6.72 um, so that half the side is a whole
 number of sites and of horizontal track pitches. The floorplan derives S from
-the synthesized netlist at every run. The figures for the committed RTL at
-four lanes (run r08) are given in the following table.
+the synthesized netlist at every run.
+
+The growth g is the one measured on the first routed layout. Run r11 routed
+649,201 um\ :sup:`2` of cells from 580,858 um\ :sup:`2` synthesized with scan
+flops, which gives g = 1.118. The first outline had assumed g = 1.15, which
+gave S = 1,518.72 um and a routed layout that filled only 51.0% of the free
+area. The figures for the committed RTL at four lanes with the measured
+growth are given in the following table.
 
 ==============================  ================
 Quantity                        Value
 ==============================  ================
 Synthesized cell area           512,332 um\ :sup:`2`
 Scan flop swap                  +68,526 um\ :sup:`2`
-Growth g (assumed)              1.15
-Area to leave free, at 53%      1,260,400 um\ :sup:`2`
+Growth g (measured, run r11)    1.118
+Area to leave free, at 53%      1,225,282 um\ :sup:`2`
 Banks with halos                434,390 um\ :sup:`2`
-S from the equation             1,513.46 um
-S on the 6.72 um step           1,518.72 um
-Free area                       1.272 mm\ :sup:`2`
+S from the equation             1,497.83 um
+S on the 6.72 um step           1,498.56 um
+Free area                       1.227 mm\ :sup:`2`
+Bounding box                    2.246 mm\ :sup:`2`
 ==============================  ================
 
-The growth of 1.15 is an assumption until the clock tree and the routing are
-built, and S depends on it. Each 0.01 of growth adds about 4.9 um to S before
-rounding.
+Each 0.01 of growth adds about 4.9 um to S before rounding, and one step of
+6.72 um moves the utilization by about 0.65 points. Because S is rounded up,
+the routed figure lands up to 0.65 points under 53%. The floorplan check
+(``scripts/check_floorplan.py``) and the target check therefore accept
+53% +/- 0.7%, which is inside the specification's outline goal of
+2.22 to 2.27 mm\ :sup:`2` for the bounding box (52.3% to 53.9% at the routed
+cell area of run r12).
 
-The placed design of run r08 fills 48.1% of the free area, as the floorplan
-check (``scripts/check_floorplan.py``) counts it. The clock tree, hold buffers
-and repair on routed wires are taken to add another 10%, which projects 53.0%
-after routing against the target of 53%. The check accepts 53% +/- 3% on that
-projection. The 10% is also an assumption until the tree is built.
+The floorplan check judges the placed layout, which it projects to the
+routed one by the growth that still follows placement (clock tree, hold
+buffers and repair on routed wires). That growth was measured as 6% in runs
+r11 and r13. In run r13 the placed layout fills 50.3% of the free area, which
+projects to 53.3%, and the routed layout fills 53.3%.
 
-S and the pins are frozen at RTL freeze (section 7.6). The routed layout of
-run r11 fills 51.0% of the free area, as the target check counts it on the
-final DEF, against the target of 53%: the growth after placement came to
-about 6%, below the 10% assumed.
+S and the pins were frozen anew on this outline in run r13 (section 7.6).
 
 7.2 Bank columns and channels
 -----------------------------
@@ -826,33 +835,33 @@ in any channel.
 -----------
 
 Each unit is given a region by area, sized from its synthesized cell area
-times the growth of 1.15 at 53% density, or at 45% for ``prf_ingress``
-(section 9). The regions of run r08 are given in the following table, with
+times the growth of 1.118 at 53% density, or at 45% for ``prf_ingress``
+(section 9). The regions of run r13 are given in the following table, with
 the origin at the southwest corner of the bounding square.
 
 ====================  ===========================  ================================
 Region                Units                        Place (um)
 ====================  ===========================  ================================
-Ingress               ``prf_ingress``              bands 146 deep along both
+Ingress               ``prf_ingress``              bands 144 deep along both
                                                    inner edges at the notch's
                                                    inner corner
-Array                 ``prf_select``,              square from 406 to 613 in x
+Array                 ``prf_select``,              square from 401 to 605 in x
                       ``prf_array_ctrl``           and y, southwest of the ingress
 Lane 0                ``prf_lane`` 0               northwest quarter of the
                                                    southwest quadrant
 Lane 1                ``prf_lane`` 1               southeast quarter of the
                                                    southwest quadrant
 Lane 2                ``prf_lane`` 2               inner end of the northwest
-                                                   strip, y from 905 to 1,447
+                                                   strip, y from 893 to 1,436
 Lane 3                ``prf_lane`` 3               inner end of the southeast
-                                                   strip, x from 759 to 1,093
+                                                   strip, x from 749 to 1,073
 Zoom                  ``prf_zoom``                 outer end of the northwest
                                                    strip and the corner north of
                                                    the west column
-Formatter             ``prf_format``               west edge, y from 4 to 380,
-                                                   95 wide
-Register file         ``prf_regs``                 south edge, x from 99 to 380,
-                                                   190 deep
+Formatter             ``prf_format``               west edge, y from 4 to 375,
+                                                   94 wide
+Register file         ``prf_regs``                 south edge, x from 97 to 375,
+                                                   187 deep
 Channels              bank wrappers of each pair   the channel between the pair
 ====================  ===========================  ================================
 
@@ -917,7 +926,7 @@ pins at the workload's power. The chip's TopMetal2 grid adds its own drop, so
 the block's grid is sized for less than 1.5%, which is 18 mV at 1.2 V. The
 grid is sized for 100 mW at the typical corner, about twice the power that the
 flop count, the clock and the SRAM read energy of 26 pJ suggest, spread over
-the free area of 1.272 mm\ :sup:`2`, and the lanes are taken at twice the
+the free area of 1.227 mm\ :sup:`2`, and the lanes are taken at twice the
 average current density. Each VDD rail, which feeds two rows (7.56 um), then
 draws 0.99 uA per um. The drop has two parts:
 
@@ -930,31 +939,45 @@ draws 0.99 uA per um. The drop has two parts:
 At the pitch of 151.2 um the rail drop is 0.9 mV and the via drop 2.7 mV,
 about 0.3% of the supply in all. The pitch is set by the macros rather than by
 the drop, so that at least two stripes of each net cross every 416.64 um
-macro and every channel. The sign-off command measures the drop on the
-routed layout at the workload's power (39.4 mW at the typical corner, run
-r11), fed at the TopMetal1 pins: 0.54% (6.44 mV) on VDD and 0.43% (5.21 mV)
-on VSS, under the design value of 1.5% and the limit of 3%.
+macro and every channel.
+
+The chip feeds the straps from its own TopMetal2 grid, through TopVia2 only
+where a TopMetal2 stripe crosses a TopMetal1 strap of its own net. The block
+assumes the chip grid of the integration notes, section 3: stripes running
+east to west, 10 um wide, VDD and VSS alternating 50.4 um apart and each net
+repeated every 100.8 um, VDD from y = 25.2 um and VSS from y = 75.6 um. This
+gives 115 feed points on VDD and 110 on VSS, which
+``scripts/chip_grid.py`` writes from the routed DEF into the sign-off
+configuration's supply file (``make supply-points``), and which ``make
+signoff`` checks against the layout. The sign-off command measures the drop
+on the routed layout at the workload's power, fed at those points only: in
+run r13, at 40.5 mW at the typical corner, 0.62% (7.41 mV) on VDD and 0.43%
+(5.15 mV) on VSS, under the design value of 1.5% and the limit of 3%. Fed
+along the whole length of every strap instead, the layout of run r11 read
+0.54% and 0.43%, so the chip grid's pitch adds less than 0.1% here.
 
 7.6 RTL freeze
 --------------
 
-The RTL is frozen from the routed layout of run r11, which passed every
-sign-off check in both modes but those listed in ``signoff/pending``. The
-frozen outline and pins are given in the following table.
+The RTL was frozen at run r11. Its outline was then written anew on the
+outline of section 7.1 from the routed layout of run r13, which passed every
+sign-off check, with the same pins on the same edges in the same order. The
+RTL did not change. The frozen outline and pins are given in the following
+table.
 
 ==============================  ==============================================
 Item                            Frozen value
 ==============================  ==============================================
 Outline                         L: square of side S with the northeast
                                 quadrant removed
-S                               1,518.72 um
-Die                             2.3065 mm\ :sup:`2`, corners as in the
-                                integration notes, section 1
+S                               1,498.56 um
+Die                             2.2457 mm\ :sup:`2` bounding box, corners as
+                                in the integration notes, section 1
 Core                            the L inset by 3.84 um in x and 3.78 um in y,
-                                2.2790 mm\ :sup:`2`
-Free area (core less banks      1.272 mm\ :sup:`2`
+                                2.2204 mm\ :sup:`2` bounding box
+Free area (core less banks      1.227 mm\ :sup:`2`
 and halos)
-Utilization at freeze           51.0% of the free area, target 53%
+Utilization at freeze           53.3% of the free area, target 53%
 Pins                            200 signal pins, each with its layer, shape
                                 and place
 ==============================  ==============================================
@@ -1100,8 +1123,11 @@ as follows.
 
 - A sample beat is clipped when I (bits 15:0) or Q (bits 31:16) of the
   boundary register equals 0x7FFF or 0x8000. The detector reads the boundary
-  register, so it adds two to three logic levels in front of the write data
-  register, and a clipped sample loads that register with zero.
+  register, and a clipped sample loads the write data register with zero.
+  Synthesized alone at the slow corner, the path grows from 2 to 7 logic
+  levels and by about 1.6 ns when mapped for speed (3.2 ns over 12 levels
+  when mapped for area), so the ECO's gates are mapped for speed. The 6 ns
+  of slack that the base leaves there (section 9.1) covers either.
 - ``prf_ingress`` holds eight clip flags beside the busy flags, one per bank.
   The flag of the bank that the packet holds sets at the edge at which a
   clipped sample's write is registered. A bank's flag clears at the edge at
@@ -1111,6 +1137,11 @@ as follows.
   ``prf_format`` loads the flag of the buffered peak's bank into a new output
   flop with each record, and that flop drives ``tgt_tdata[6]``. The flop
   clears with ``rst_core_n``, so ``tgt_tdata`` is 0 in reset as before.
+- The flag select spans the die, from the ingress region at the notch's
+  inner corner to the formatter's output register in the southwest corner,
+  about 750 um. It has a whole period, since flags and bank number are
+  stable for many cycles before a record loads, and its wires are buffered
+  for slew by the ECO's repair. The ECO's record gives its slack.
 - The ID value becomes 0x5052_4602.
 
 A bank's flag is final from its packet's last sample and stays so until the
@@ -1135,5 +1166,40 @@ The change adds nine flops, eight flags in ``prf_ingress`` and one output
 flop in ``prf_format``, and about 150 cells with the detector, the zeroing
 gates, the flag logic and the flag select. The flags join clock leaves in
 the ingress region and the output flop one beside the formatter's output
-register. The new flops join the scan chains that pass their regions.
+register. Each new flop joins the scan chain that passes nearest to it.
+
+9.3 The ECO
+-----------
+
+The changed revision is made by ``make clip-eco`` on the routed database of
+the base, whose RTL, scripts and database stay as they are. The steps are
+as follows:
+
+1. ``eco/clip_rtl.patch`` is applied to a copy of the sources, and the
+   patched RTL is synthesized by the base's synthesis script.
+2. The reference netlist of the revision takes the units whose RTL changed
+   (``prf_ingress``, ``prf_format``, ``prf_regs`` and the top level) from
+   that synthesis and every other unit from the base's, because the ECO keeps
+   the base's cells of those units.
+3. An equivalence run between the base's and the reference netlist lists the
+   registers and outputs whose functions differ.
+4. Their fan-in cones are copied from the reference netlist into the routed
+   database until they meet nets that it already has, registers keeping their
+   names, and the gates of the old cones that drive nothing any more are
+   removed. New flops are scan flops, like the rest.
+5. New cells are placed in free sites beside the cells they connect to,
+   inside their unit's region, with every base cell locked. Each new flop
+   joins the nearest clock leaf with room (at most 6 sinks), the nearest
+   clear net of its unit and the nearest scan chain segment.
+6. Global and detailed routing run incrementally on the nets whose pins
+   changed, antennas are repaired and fill is put back. Repair of slew, load,
+   setup and hold touches only the patch's cells and nets: base cells are
+   kept from it, so none is moved or resized.
+7. The ECO netlist is proved equal to the reference netlist, and the sign-off
+   command judges the revision with its own configuration, the same limits
+   and a frozen table that allows only the new flops on the clock tree and
+   the removed gates.
+
+Macros, the power grid, the clock tree buffers and the pins are not touched.
+The figures of the ECO are given in run r15.
 
