@@ -21,6 +21,7 @@ BASE_FINAL_DB := $(BASE_BUILD)/final/$(DESIGN).odb
 BASE_FINAL_V  := $(BASE_BUILD)/final/$(DESIGN).v
 BASE_SYNTH_V  := $(BASE_BUILD)/synth/$(DESIGN).v
 BASE_CHAINS   := $(BASE_BUILD)/place/scan_chains.txt
+CLIP_REF_V    := $(ECO_BUILD)/synth/$(DESIGN)_ref.v
 CLIP_DIR      := $(ECO_BUILD)/clip_eco
 CLIP_POINTS   := $(CLIP_DIR)/points.txt
 CLIP_PATCH    := $(CLIP_DIR)/patch.txt
@@ -28,10 +29,12 @@ CLIP_LAYOUT   := $(CLIP_DIR)/layout
 CLIP_DB       := $(CLIP_LAYOUT)/$(DESIGN).odb
 CLIP_CHAINS   := $(CLIP_LAYOUT)/scan_chains.txt
 ifeq ($(REVISION),clip)
-export SYNTH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
-endif
+RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
+export SYNTH_FILES := $(RTL_FILES)
+else
 RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export SYNTH_FILES ?= $(RTL_FILES)
+endif
 
 .PHONY: synth count floorplan pdn place cts groute droute eco final views picture equiv early check-floorplan \
 	check-floorplan-selftest ci-flow ci clean-flow \
@@ -394,10 +397,12 @@ clock-report-selftest: $(PLACE_DEF)
 
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 
+# The changed revision is routed incrementally on the base's global route,
+# whose summary stands for both
 check-targets:
 	python3 scripts/check_targets.py --signoff-report $(SIGNOFF_OUT)/report.json \
 		$(foreach corner,$(CORNERS),--clock-report $(CLOCK_DIR)/clock_$(corner).txt) \
-		--groute $(BUILD)/groute/groute.txt --def $(FINAL_DEF) --settings flow/settings.mk \
+		--groute $(BASE_BUILD)/groute/groute.txt --def $(FINAL_DEF) --settings flow/settings.mk \
 		--out $(BUILD)/final/targets.txt
 
 check-targets-selftest:
@@ -450,11 +455,24 @@ eco-src: $(ECO_SRC)/design.json
 # into the routed database and the rest stays where it is.
 
 ifeq ($(REVISION),clip)
-$(CLIP_POINTS): $(BASE_SYNTH_V) $(SYNTH_NETLIST) tools/eco_points.sh
-	$(call run_eco_points,$(BASE_SYNTH_V),$(SYNTH_NETLIST),$@,$(CLIP_DIR)/points)
+# The reference netlist of the revision: the units whose RTL changed from the
+# patched synthesis, every other unit as the base synthesized it, flattened.
+# Synthesis writes no netlist that it did not build itself, so Yosys
+# flattens the spliced units.
+$(CLIP_REF_V): $(SYNTH_NETLIST) $(BASE_BUILD)/synth/$(DESIGN)_units.v scripts/splice_units.py
+	python3 scripts/splice_units.py --base $(BASE_BUILD)/synth/$(DESIGN)_units.v \
+		--patched $(BUILD)/synth/$(DESIGN)_units.v --base-rtl rtl --patched-rtl $(ECO_SRC)/rtl \
+		--out $(BUILD)/synth/$(DESIGN)_spliced_units.v
+	yosys -q -l $(BUILD)/synth/flatten.log -p "read_liberty -lib $(CELL_LIB_SLOW); \
+		read_liberty -lib $(SRAM_LIB_SLOW); read_verilog $(BUILD)/synth/$(DESIGN)_spliced_units.v; \
+		hierarchy -check -top $(DESIGN); flatten; setattr -set keep 1 t:*; opt_clean -purge; \
+		write_verilog -noattr -noexpr $@"
+
+$(CLIP_POINTS): $(BASE_SYNTH_V) $(CLIP_REF_V) tools/eco_points.sh
+	$(call run_eco_points,$(BASE_SYNTH_V),$(CLIP_REF_V),$@,$(CLIP_DIR)/points)
 
 $(CLIP_PATCH): $(CLIP_POINTS) $(BASE_FINAL_V) scripts/clip_eco_netlist.py
-	python3 scripts/clip_eco_netlist.py --layout $(BASE_FINAL_V) --patched $(SYNTH_NETLIST) \
+	python3 scripts/clip_eco_netlist.py --layout $(BASE_FINAL_V) --patched $(CLIP_REF_V) \
 		--points $(CLIP_POINTS) --liberty $(CELL_LIB_SLOW) --out $@
 
 $(CLIP_LAYOUT)/inputs.sha: $(BASE_FINAL_DB) $(CLIP_PATCH) FORCE
@@ -475,8 +493,8 @@ clip-layout: $(FINAL_GDS) $(FINAL_V)
 
 # The ECO netlist against the patched RTL's synthesized netlist, both
 # without the scan outputs
-$(CLIP_DIR)/equiv/synth_copy/$(DESIGN)_equiv.v: $(SYNTH_NETLIST) flow/equiv_copy.tcl
-	$(call run_pnr,flow/equiv_copy.tcl,$(SYNTH_NETLIST),$(@D))
+$(CLIP_DIR)/equiv/synth_copy/$(DESIGN)_equiv.v: $(CLIP_REF_V) flow/equiv_copy.tcl
+	$(call run_pnr,flow/equiv_copy.tcl,$(CLIP_REF_V),$(@D))
 
 $(CLIP_DIR)/equiv/layout_copy/$(DESIGN)_equiv.v: $(CLIP_DB) flow/equiv_copy.tcl
 	$(call run_pnr,flow/equiv_copy.tcl,$(CLIP_DB),$(@D))
@@ -516,6 +534,41 @@ signoff: views
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) check-targets || status=1; \
 	$(MAKE) late-change-report || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	exit $$status
+
+# The changed revision: its layout and views, that its frozen table and
+# grid are the base's, the sign-off command on its configuration, and the
+# scan shift through the lengthened chains, the reset simulation, clock
+# report and targets on its layout
+ECO_FROZEN := signoff/$(DESIGN)_eco_frozen.toml
+
+eco-frozen: clip-eco
+	python3 scripts/eco_frozen.py write --base $(BASE_BUILD)/final/$(DESIGN).def \
+		--eco $(ECO_BUILD)/final/$(DESIGN).def --out $(ECO_FROZEN)
+
+check-eco-frozen: clip-eco
+	python3 scripts/eco_frozen.py check --base $(BASE_BUILD)/final/$(DESIGN).def \
+		--eco $(ECO_BUILD)/final/$(DESIGN).def --file $(ECO_FROZEN)
+
+check-eco-grid: clip-eco
+	python3 scripts/grid_compare.py check --base $(BASE_BUILD)/final/$(DESIGN).def \
+		--eco $(ECO_BUILD)/final/$(DESIGN).def
+
+# Passes only when the check refuses a layout with one stripe moved
+check-eco-grid-selftest: $(PLACE_DEF)
+	python3 scripts/grid_compare.py selftest --base $(PLACE_DEF)
+
+eco-signoff: eco-views
+	@status=0; \
+	$(MAKE) check-eco-frozen || status=1; \
+	$(MAKE) check-eco-grid || status=1; \
+	$(MAKE) clip-eco-equiv || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(ECO_MAKE) scan-sim SCAN_NETLIST=$(ECO_BUILD)/final/$(DESIGN).v SCAN_CHAINS=$(CLIP_CHAINS) || status=1; \
+	$(ECO_MAKE) xsim XSIM_NETLIST=$(ECO_BUILD)/final/$(DESIGN).v || status=1; \
+	$(ECO_MAKE) clock-report || status=1; \
+	$(ECO_MAKE) check-targets || status=1; \
 	exit $$status
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
@@ -537,6 +590,7 @@ ci:
 	$(MAKE) clock-report-selftest
 	$(MAKE) check-targets-selftest
 	$(MAKE) late-change-report-selftest
+	$(MAKE) check-eco-grid-selftest
 	$(MAKE) early
 
 clean-flow:
@@ -555,6 +609,12 @@ XSIM_NETLIST   ?= $(SCAN_NETLIST)
 SCAN_CUT_CHAIN := 3
 SCAN_DIR       := $(BUILD)/scan_sim
 XSIM_DIR       := $(BUILD)/xsim
+# The ID register reads the revision's value (interface, section 5.2)
+ifeq ($(REVISION),clip)
+XSIM_ID        := +id_value=50524602
+else
+XSIM_ID        :=
+endif
 
 $(BUILD)/place/$(DESIGN).v $(BUILD)/place/scan_chains.txt: $(PLACE_DB)
 
@@ -610,13 +670,13 @@ xsim: $(SYNTH_NETLIST) $(XSIM_NETLIST) $(SIM_MODELS)
 	python3 tests/scan/reset_x_prepare.py registers --netlist $(SYNTH_NETLIST) --mode rtl \
 		--out $(XSIM_DIR)/rtl/reset_registers.svh
 	@$(call sim_files,$(XSIM_DIR)/rtl,tests/scan/reset_x_tb.sv,$(RTL_FILES))
-	$(call run_sim,$(XSIM_DIR)/rtl,reset_x_tb,) || { tail -20 $(XSIM_DIR)/rtl/sim.log; exit 1; }
+	$(call run_sim,$(XSIM_DIR)/rtl,reset_x_tb,$(XSIM_ID)) || { tail -20 $(XSIM_DIR)/rtl/sim.log; exit 1; }
 	@grep -E '^(xsim|XSIM)' $(XSIM_DIR)/rtl/sim.log
 	@grep -q '^XSIM PASS' $(XSIM_DIR)/rtl/sim.log
 	python3 tests/scan/reset_x_prepare.py registers --netlist $(XSIM_NETLIST) --mode netlist \
 		--out $(XSIM_DIR)/netlist/reset_registers.svh
 	@$(call sim_files,$(XSIM_DIR)/netlist,tests/scan/reset_x_tb.sv,$(XSIM_NETLIST))
-	$(call run_sim,$(XSIM_DIR)/netlist,reset_x_tb,) || { tail -20 $(XSIM_DIR)/netlist/sim.log; exit 1; }
+	$(call run_sim,$(XSIM_DIR)/netlist,reset_x_tb,$(XSIM_ID)) || { tail -20 $(XSIM_DIR)/netlist/sim.log; exit 1; }
 	@grep -E '^(xsim|XSIM)' $(XSIM_DIR)/netlist/sim.log
 	@grep -q '^XSIM PASS' $(XSIM_DIR)/netlist/sim.log
 
@@ -638,4 +698,5 @@ xsim-selftest: $(SYNTH_NETLIST) $(SIM_MODELS)
 
 .PHONY: scan-sim scan-sim-selftest xsim xsim-selftest clock-report clock-report-selftest \
 	picture-routed freeze-outline check-outline check-outline-selftest supply-points check-supply-points \
+	eco-frozen check-eco-frozen check-eco-grid check-eco-grid-selftest eco-signoff \
 	check-targets check-targets-selftest signoff

@@ -768,10 +768,36 @@ proc route_round {} {
       -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
   }
 }
+# Base cells are kept from repair, so that none of them is resized or moved:
+# a base net that the patch loads too much gets a buffer instead. Repair
+# legalizes around a cell that it sizes up, so the base cells are locked too.
+proc keep_base {} {
+  set kept {}
+  foreach inst [$::block getInsts] {
+    if {![info exists ::base_cell([$inst getName])] || [$inst isDoNotTouch]
+        || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    $inst setDoNotTouch 1
+    $inst setPlacementStatus LOCKED
+    lappend kept $inst
+  }
+  return $kept
+}
+
+proc release_base {kept} {
+  foreach inst $kept {
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # The new cones load existing nets, and one enable drives all the write data
 # gates, so slew, load and fanout are repaired before the route
 snapshot
+set kept [keep_base]
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+release_base $kept
 take_changes
 legalize_new
 route_round
@@ -820,22 +846,12 @@ if {[lindex $changed 0] < $::env(ECO_SETUP_MARGIN) || [lindex $changed 1] < $::e
     || [lindex $changed 2] < $::env(ECO_HOLD_MARGIN) || [lindex $routed 0] < 0
     || [lindex $routed 1] < 0 || [lindex $routed 2] < 0} {
   incr repair_rounds
-  set kept {}
-  foreach inst [$block getInsts] {
-    if {![info exists ::base_cell([$inst getName])] || [dict exists $::movable [$inst getName]]
-        || [$inst isDoNotTouch]} {
-      continue
-    }
-    $inst setDoNotTouch 1
-    lappend kept $inst
-  }
+  set kept [keep_base]
   global_route -start_incremental
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
-  foreach inst $kept {
-    $inst setDoNotTouch 0
-  }
+  release_base $kept
   take_changes
   legalize_new
   route_round

@@ -18,7 +18,8 @@ module reset_x_tb;
   localparam int  CHECK_REG_CYCLES = 60;
   localparam int  ACK_TIMEOUT      = 20;
 
-  localparam logic [31:0] ID_VALUE = 32'h5052_4601;
+  // The revision's ID, 0x5052_4601 unless +id_value= names another
+  logic [31:0] id_value = 32'h5052_4601;
 
   logic        clk_core = 1'b0;
   logic        clk_reg  = 1'b0;
@@ -132,6 +133,7 @@ module reset_x_tb;
   logic [31:0] id_read;
 
   initial begin
+    void'($value$plusargs("id_value=%h", id_value));
     rst_core_n  = 1'b0;
     rst_reg_n   = 1'b0;
     scan_en     = 1'b0;
@@ -171,12 +173,12 @@ module reset_x_tb;
     checking = 1'b0;
 
     // Report
-    if (id_read !== ID_VALUE) begin
+    if (id_read !== id_value) begin
       $display("xsim: ID read gave %h", id_read);
     end
     $display("xsim: %0d unknown output samples, %0d unknown reset registers, %0d acknowledges",
              unknown_outputs, unknown_registers, acks);
-    if (unknown_outputs == 0 && unknown_registers == 0 && acks == 1 && id_read === ID_VALUE) begin
+    if (unknown_outputs == 0 && unknown_registers == 0 && acks == 1 && id_read === id_value) begin
       $display("XSIM PASS");
     end else begin
       $error("XSIM FAIL");
