@@ -408,6 +408,18 @@ check-targets:
 check-targets-selftest:
 	python3 scripts/check_targets.py --selftest
 
+# Worst setup path of each clock at the slow corner and worst hold path at
+# the fast corner, for the run records
+PATHS_DIR := $(BUILD)/paths
+
+path-report: $(FINAL_DEF) $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef
+	@mkdir -p $(PATHS_DIR)
+	@status=0; for check in "slow max" "fast min"; do set -- $$check; \
+		PATHS_DEF=$(FINAL_DEF) PATHS_SDC=$(SDC_FUNC) PATHS_CORNER=$$1 PATHS_CHECK=$$2 \
+		PATHS_SPEF=$(VIEWS)/$(DESIGN)_$$1.spef PATHS_REPORT=$(PATHS_DIR)/paths_$$1_$$2.txt \
+		openroad -no_init -no_splash -exit scripts/path_report.tcl > $(PATHS_DIR)/paths_$$1.log 2>&1 \
+		|| status=1; sed -n '3,4p' $(PATHS_DIR)/paths_$$1_$$2.txt; done; exit $$status
+
 # Room left in the base revision for the clip-marking change: write data
 # slack and depth, density in the ingress region and the ingress leaves
 LATE_DIR := $(BUILD)/late_change
@@ -534,6 +546,7 @@ signoff: views
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) check-targets || status=1; \
 	$(MAKE) late-change-report || status=1; \
+	$(MAKE) path-report || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
@@ -569,6 +582,7 @@ eco-signoff: eco-views
 	$(ECO_MAKE) xsim XSIM_NETLIST=$(ECO_BUILD)/final/$(DESIGN).v || status=1; \
 	$(ECO_MAKE) clock-report || status=1; \
 	$(ECO_MAKE) check-targets || status=1; \
+	$(ECO_MAKE) path-report || status=1; \
 	exit $$status
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
@@ -698,5 +712,5 @@ xsim-selftest: $(SYNTH_NETLIST) $(SIM_MODELS)
 
 .PHONY: scan-sim scan-sim-selftest xsim xsim-selftest clock-report clock-report-selftest \
 	picture-routed freeze-outline check-outline check-outline-selftest supply-points check-supply-points \
-	eco-frozen check-eco-frozen check-eco-grid check-eco-grid-selftest eco-signoff \
+	eco-frozen check-eco-frozen check-eco-grid check-eco-grid-selftest eco-signoff path-report \
 	check-targets check-targets-selftest signoff

@@ -109,42 +109,13 @@ if {$spef ne ""} {
 # ----------------------------------------------------------------------------
 
 # Each bit's path from the boundary register, where the detector and the
-# zeroing gates will go. The path's pins run from the endpoint back through
-# the launching register into the clock tree, so the count stops at the
-# first register. Buffers and delay cells are not logic levels.
+# zeroing gates will go
 set register_cells [dict create]
 foreach cell [all_registers -cells] {
   dict set register_cells [get_full_name $cell] 1
 }
 
-proc logic_levels {path} {
-  set levels 0
-  set seen [dict create]
-  set first 1
-  foreach pin [$path pins] {
-    set cell [get_cells -of_objects $pin]
-    set name [get_full_name $cell]
-    if {[dict exists $seen $name]} {
-      continue
-    }
-    dict set seen $name 1
-    set lib_cell [get_lib_cells -of_objects $cell]
-    if {[dict exists $::register_cells $name] || [get_property $lib_cell is_memory]} {
-      if {$first} {
-        set first 0
-        continue
-      }
-      return $levels
-    }
-    set first 0
-    if {[get_property $lib_cell is_buffer] || [string match sg13g2_dlygate* [get_property $cell ref_name]]} {
-      continue
-    }
-    incr levels
-  }
-  lappend ::problems "a write data path has no launching register"
-  return $levels
-}
+source [file join [file dirname [info script]] logic_levels.tcl]
 
 # Registers by bit, from their flat names such as u_ingress.wr_data[5]$_DFFE_PN0P_
 proc by_bit {prefix} {
@@ -185,6 +156,10 @@ for {set bit 0} {$bit < 32} {incr bit} {
   set end [lindex $ends 0]
   set slack [expr {[$end slack] * 1e9}]
   set levels [logic_levels [$end path]]
+  if {$levels < 0} {
+    lappend problems "a write data path has no launching register"
+    continue
+  }
   set any_slack [get_property $d_pin slack_max]
   if {![string is double -strict $any_slack] || abs($any_slack) > 1e6} {
     lappend problems "[get_full_name $d_pin] is not timed ($any_slack)"
