@@ -230,5 +230,5 @@ SPEF               parasitics for each corner
 SDC                constraints for each mode (``func`` and ``shift``)
 =================  =============================================================
 
-In the changed revision the scan chains 0, 4 and 5 are longer than in the base
-(section 5), and the chain lengths are reported with its netlist.
+In the changed revision chains 0 to 6 hold 640 or 641 flops (section 5), and
+the chain lengths are reported with its netlist.

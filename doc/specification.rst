@@ -45,9 +45,11 @@ Memories                    8 x RM_IHPSG13_1P_256x32_c2_bm_bist, one per bank
 Correlator lanes            ``LANES`` = 4, by the sizing rule of section 2
 Throughput                  39,811 four-iteration peaks per second, measured
                             (section 3.3)
-Outline                     L-shaped, S = 1,498.56 um, frozen (run r13)
+Outline                     L-shaped, S = 1,498.56 um, frozen in run r13
                             (section 7.1)
 Supply grid                 Metal5 and TopMetal1, TopMetal2 left to the chip
+Revisions                   base, and clip marking as an ECO on the base's
+                            routed database (section 9)
 ==========================  ====================================================
 
 1.2 Targets
@@ -1166,7 +1168,8 @@ The change adds nine flops, eight flags in ``prf_ingress`` and one output
 flop in ``prf_format``, and about 150 cells with the detector, the zeroing
 gates, the flag logic and the flag select. The flags join clock leaves in
 the ingress region and the output flop one beside the formatter's output
-register. Each new flop joins the scan chain that passes nearest to it.
+register. Each new flop joins the nearest segment among the shortest scan
+chains of its clock, so that the chains stay within one flop of each other.
 
 9.3 The ECO
 -----------
@@ -1190,7 +1193,8 @@ as follows:
 5. New cells are placed in free sites beside the cells they connect to,
    inside their unit's region, with every base cell locked. Each new flop
    joins the nearest clock leaf with room (at most 6 sinks), the nearest
-   clear net of its unit and the nearest scan chain segment.
+   clear net of its unit and the nearest segment of the shortest scan
+   chains.
 6. Global and detailed routing run incrementally on the nets whose pins
    changed, antennas are repaired and fill is put back. Repair of slew, load,
    setup and hold touches only the patch's cells and nets: base cells are

@@ -680,16 +680,24 @@ dict for {index order} $chains {
   dict set lengths_before $index [llength $order]
 }
 
-# Each new flop goes in ahead of the flop of its own clock's chains that
-# lengthens the chain least
+# Each new flop goes in ahead of the flop that lengthens the chain least,
+# among the shortest chains of its own clock, so that the chains stay
+# balanced within one flop
 set scan_enable [$block findNet scan_en]
 set chain_joins {}
 foreach inst $new_flops {
   set here [inst_xy $inst]
   set clock [clock_port $inst]
+  set shortest {}
+  dict for {index order} $chains {
+    if {[dict get $chain_clock $index] eq $clock
+        && ($shortest eq "" || [llength $order] < $shortest)} {
+      set shortest [llength $order]
+    }
+  }
   set best {}
   dict for {index order} $chains {
-    if {[dict get $chain_clock $index] ne $clock} {
+    if {[dict get $chain_clock $index] ne $clock || [llength $order] > $shortest} {
       continue
     }
     set previous {}

@@ -85,9 +85,11 @@ The trial's findings went into the base of run r13:
   touched), so that a base net that the patch loads too much gets a buffer
   and no base cell is moved or resized.
 
-Two findings were left as they are. The flags all sit in chain 4's part of
-the ingress region, so chain 4 grows by up to 8 flops while the others grow
-by 0 or 1. The ECO copies the synthesized logic, about three cells per write
+The flags all sit in chain 4's part of the ingress region, so chain 4 grew
+by 7 flops while the others grew by 0 or 1. The ECO of run r15 therefore
+puts each new flop into the shortest chains only, which keeps them within
+one flop of each other at the cost of longer scan wires. One finding was
+left as it is. The ECO copies the synthesized logic, about three cells per write
 data bit; a hand-written patch (the old data ANDed with the inverted clip
 signal) would be smaller, but would not be the netlist that the patched RTL
 synthesizes to.
