@@ -33,6 +33,6 @@ maglic_prf_eco,max_delays_ns,7.5
 maglic_prf_eco,period_ns,7.5
 maglic_prf_eco,power_mw,40.6381
 maglic_prf_eco,setup_slack_ns,0.407144
-maglic_prf_eco,synth_cells,34655
+maglic_prf_eco,synth_cells,34512
 maglic_prf_eco,timed_endpoints,22674
 maglic_prf_eco,wire_length_um,2.68266e+06
