@@ -27,3 +27,9 @@ first whole sign-off run,r10,8a00c20+,signoff,0.231,0.0,-0.024,0,0,643805
 port buffers and clock slew repair,r11a,1126820+,signoff,0.306,0.0,0.050,0,0,649110
 routed repair of slew after hold, RTL freeze,r11,1459d01,signoff,0.306,0.0,0.050,0,0,649201
 sign-off repeated with strict antennas and late-change report,r12,0fc3201,signoff,0.306,0.0,0.050,0,0,649201
+outline at 53%: channel mouth overflow,r13a,5837115+,groute,0.023,0.0,-0.091,22,-,-
+outline at 53%: mouth bands of 36 um at 30%,r13b,5837115+,groute,0.453,0.0,-0.062,1,-,-
+outline at 53% with spare leaf places and chip grid feed,r13,6aa2a3b,signoff,0.407,0.0,0.064,0,0,654469
+trial clip-marking ECO on the layout of r12,r14,5837115+,eco,0.421,0.0,0.078,-,0,-
+clip-marking ECO with the spliced reference netlist,r15a,e67de59,signoff,0.407,0.0,0.064,0,0,656100
+clip-marking ECO, chains balanced, figures recorded,r15,6a21398,signoff,0.407,0.0,0.064,0,0,656140
