@@ -106,7 +106,7 @@ revisions are given in the following table.
 Revision        Power       VDD drop    VSS drop    Run
 ==============  ==========  ==========  ==========  ====================
 Base            40.5 mW     0.62%       0.43%       r13
-Clip marking    ECO_POWER   ECO_VDD     ECO_VSS     r15
+Clip marking    40.65 mW    0.62%       0.43%       r15
 ==============  ==========  ==========  ==========  ====================
 
 The chip may therefore spend up to 2.38% on its own grid in front of the

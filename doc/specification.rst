@@ -1129,7 +1129,10 @@ as follows.
   Synthesized alone at the slow corner, the path grows from 2 to 7 logic
   levels and by about 1.6 ns when mapped for speed (3.2 ns over 12 levels
   when mapped for area), so the ECO's gates are mapped for speed. The 6 ns
-  of slack that the base leaves there (section 9.1) covers either.
+  of slack that the base leaves there (section 9.1) covers either. In the
+  routed ECO of run r15 the path lost 2.7 ns, more than synthesis of the
+  unit alone gave, because the write enable drives all 32 zeroing gates
+  through buffers, and kept 3.34 ns.
 - ``prf_ingress`` holds eight clip flags beside the busy flags, one per bank.
   The flag of the bank that the packet holds sets at the edge at which a
   clipped sample's write is registered. A bank's flag clears at the edge at

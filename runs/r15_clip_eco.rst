@@ -99,22 +99,23 @@ supply shapes of the revision equal to the base's.
 4 Figures before and after
 ==========================
 
-The sign-off figures of the base (run r13) and of the revision (run r16, the
-release run on the committed ECO) are given in the following table.
+The sign-off figures of the base (run r13) and of the revision (run r15, on
+commit 6a21398, recorded in ``runs/signoff.csv``) are given in the following
+table.
 
 ==============================  ===========================  ===========================
 Figure                          Base, r13                    Clip marking, r16
 ==============================  ===========================  ===========================
-Setup slack, func, slow         +0.407 ns                    ECO_SETUP_SLOW
-Setup slack, func, typ / fast   +1.912 / +2.507 ns           ECO_SETUP_TF
-Hold slack, slow / typ / fast   +0.240 / +0.141 / +0.064 ns  ECO_HOLD
-Setup slack, shift, slow        +6.444 ns                    ECO_SHIFT
-Utilization of the free area    53.3%                        ECO_UTIL
-Cell area                       654,469 um2                  ECO_AREA
-Power on the workload           40.53 mW                     ECO_POWER
-IR drop, VDD / VSS              0.62% / 0.43%                ECO_IR
-Wire length                     2.663 m                      ECO_WIRE
-DRC, LVS, routing, antennas     0, pass, 0, 0                ECO_DECKS
+Setup slack, func, slow         +0.407 ns                    +0.408 ns
+Setup slack, func, typ / fast   +1.912 / +2.507 ns           +1.745 / +2.429 ns
+Hold slack, slow / typ / fast   +0.240 / +0.141 / +0.064 ns  +0.238 / +0.144 / +0.064 ns
+Setup slack, shift, slow        +6.444 ns                    +6.444 ns
+Utilization of the free area    53.3%                        53.5%
+Cell area                       654,469 um2                  656,140 um2
+Power on the workload           40.53 mW                     40.65 mW
+IR drop, VDD / VSS              0.62% / 0.43%                0.62% / 0.43%
+Wire length                     2.663 m                      2.687 m
+DRC, LVS, routing, antennas     0, pass, 0, 0                0, pass, 0, 0
 ==============================  ===========================  ===========================
 
 The new paths keep their margin. At the slow corner with the flow's
@@ -123,7 +124,7 @@ of slack, and the write data paths from the boundary register 3.34 ns
 against 6.03 ns in the base: the detector and the write enable, which drives
 all 32 zeroing gates through buffers, took 2.7 ns there, more than the 1.6 ns
 that synthesis of the unit alone gave. The worst new path at the typical
-corner is ``tgt_tready`` to ``out_clip_q`` (+1.739 ns in run r15a), the same
+corner is ``tgt_tready`` to ``out_clip_q`` (+1.745 ns), the same
 port path as the record register's other bits.
 
 5 Not checked

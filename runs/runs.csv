@@ -33,3 +33,5 @@ outline at 53% with spare leaf places and chip grid feed,r13,6aa2a3b,signoff,0.4
 trial clip-marking ECO on the layout of r12,r14,5837115+,eco,0.421,0.0,0.078,-,0,-
 clip-marking ECO with the spliced reference netlist,r15a,e67de59,signoff,0.407,0.0,0.064,0,0,656100
 clip-marking ECO, chains balanced, figures recorded,r15,6a21398,signoff,0.407,0.0,0.064,0,0,656140
+release 1.0 from a clean checkout with --release: base revision,r16,ea721aa,signoff,0.407,0.0,0.064,0,0,654469
+release 1.0 from a clean checkout with --release: clip marking,r16,ea721aa,signoff,0.408,0.0,0.064,0,0,656140
