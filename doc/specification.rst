@@ -683,7 +683,9 @@ faces, and that buffer drives the column's four clock pins in its two
 channels. The register trees are built with leaf clusters of at most 6
 sinks; a clock net that drives gates, or gates and buffers, with more than 6
 loads is then split into groups of at most 6, each behind a copy of its
-driver. The tree aims at a clock slew of 0.2 ns at the slow corner, and the
+driver. Leaves that clock registers of ``prf_ingress`` or ``prf_format``, the
+units of the late change, are split to at most 4 sinks, so that the change's
+new flops can join them and they stay within 6 (section 9). The tree aims at a clock slew of 0.2 ns at the slow corner, and the
 routed repair sizes up a leaf driver whose register pin is over 0.15 ns.
 
 The tree of run r11, on extracted wires, is given in the following table
@@ -1099,20 +1101,22 @@ new flops join existing clock leaves and scan chains. The changed revision is
 proved equivalent to the patched RTL and signed off with the same limits.
 
 ``make late-change-report`` measures these provisions on the routed layout
-at the slow corner with extracted wires. The figures of the signed-off base
-revision (run r12) are given in the following table.
+at the slow corner with extracted wires. The clock leaves of the ingress and
+the formatter are built with at most 4 sinks (section 6.7), and the report
+counts the room on them up to 6 sinks a leaf. The figures of the base
+revision (run r13) are given in the following table.
 
 =====================================  ==============  ====================
-Provision                              Limit           Run r12
+Provision                              Limit           Run r13
 =====================================  ==============  ====================
-Write data slack from the boundary     >= 2 ns         6.093 ns
+Write data slack from the boundary     >= 2 ns         6.033 ns
 register, worst bit
 Logic levels on that path, worst bit   <= 2            2
-Setup slack at the write data          none            2.992 ns (enable)
-registers, any path
-Cell density in the ingress region     < 45%           40.4% of 63,923 um2
-Loads of an ingress clock leaf         <= 6            6 (53 leaves, room
-                                                       for 141 flops)
+Cell density in the ingress region     < 45%           44.2% of 62,144 um2
+Loads of an ingress or formatter       <= 6            4
+clock leaf
+Room on those leaves, up to 6 sinks    >= 9 flops      551 flops on 171
+                                                       leaves
 =====================================  ==============  ====================
 
 9.2 Changed revision
