@@ -57,12 +57,8 @@ clock_tree_synthesis -sink_clustering_size $::env(CTS_LEAF_SINKS) \
 # gates, or gates and buffers together, can hold more loads. Such a net's
 # loads are split, by position, into groups within the limit, each behind a
 # copy of the net's driver, so that every leaf can take two more flops.
-#
-# Leaves that clock a unit of the late change (the ingress and the
-# formatter) keep room for its new flops as well: at most
-# CTS_SPARE_LEAF_SINKS sinks, so that they stay within CTS_LEAF_SINKS after it.
+# The spare flops are sinks already, so their leaves need no more room.
 set split_nets 0
-set spare_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -79,17 +75,10 @@ foreach net [$block getNets] {
     lappend loads $iterm
     if {[[$iterm getMTerm] getName] in {CLK A_CLK}} {
       incr sinks
-      set owner [lindex [split [string map {\\ {}} [[$iterm getInst] getName]] .] 0]
-      if {$owner in $::env(CTS_SPARE_UNITS)} {
-        set limit $::env(CTS_SPARE_LEAF_SINKS)
-      }
     }
   }
   if {$sinks == 0 || [llength $loads] <= $limit || $driver eq ""} {
     continue
-  }
-  if {$limit < $::env(CTS_LEAF_SINKS)} {
-    incr spare_nets
   }
   set cell [[[$driver getInst] getMaster] getName]
   set ordered {}
@@ -112,8 +101,7 @@ foreach net [$block getNets] {
   incr split_nets
   puts "cts: $name drove [llength $loads] loads, $sinks of them clock sinks; now $groups copies of $cell"
 }
-puts "cts: $split_nets clock nets split to at most $::env(CTS_LEAF_SINKS) sinks,\
-  $spare_nets of them to $::env(CTS_SPARE_LEAF_SINKS) for the late change"
+puts "cts: $split_nets clock nets split to at most $::env(CTS_LEAF_SINKS) sinks"
 
 # ----------------------------------------------------------------------------
 # SRAM clock branch

@@ -146,8 +146,11 @@ foreach corner {slow fast} {
 puts $summary [format "antenna_violations  %d" $antenna_violations]
 puts $summary [format "notch_markers       %d" $notch_markers]
 close $summary
-puts "eco: [read [open $out/eco.txt]]"
 
 write_db $out/$::env(DESIGN).odb
 write_def $out/$::env(DESIGN).def
 write_verilog $out/$::env(DESIGN).v
+
+set summary_file $out/eco.txt
+source flow/layout_report.tcl
+puts "eco: [read [open $out/eco.txt]]"

@@ -56,6 +56,15 @@ source flow/regions.tcl
 global_placement -timing_driven -density $::env(PLACE_DENSITY) \
   -random_seed $::env(PLACE_SEED)
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The pools go in once the cells are spread and after the tie step above,
+# which would give each tied spare input a tie cell of its own. Spare flops
+# are stitched into the chains below like every other flop.
+source flow/spares.tcl
+
 # The legalizer takes a partial blockage for a full one, so the density
 # blockages go once the cells are spread
 foreach blockage $density_blockages {

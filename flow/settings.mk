@@ -141,16 +141,19 @@ export REPAIR_CAP_MARGIN  = 20
 # Each switching port meets one of these first
 export PORT_BUFFER        = sg13g2_buf_4
 
+# Spare cells: the pools of the late change and the general pattern
+export SPARE_POOLS          = flow/spare_pools.txt
+export SPARE_GRID_PITCH     = 250.0
+export SPARE_GRID_CLEARANCE = 40.0
+export SPARE_TIE_CELL       = sg13g2_tielo
+export SPARE_TIE_LOADS      = 8
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
 # Leaves of at most 6 sinks, two under the library's fanout limit of 8
 export CTS_LEAF_SINKS    = 6
-# Leaves of the units that the clip-marking change touches keep two more
-# places, so that its flops join them and they stay at 6
-export CTS_SPARE_UNITS      = u_ingress u_format
-export CTS_SPARE_LEAF_SINKS = 4
 export CTS_LEAF_DIAMETER = 60
 export CTS_BUFFERS       = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUFFER   = sg13g2_buf_16
@@ -239,9 +242,9 @@ export EQUIV_JOBS         = 2
 export EQUIV_THREADS      = 3
 
 # ----------------------------------------------------------------------------
-# Clip-marking ECO
+# Clip-marking change on the spares
 # ----------------------------------------------------------------------------
 
-# Loads below which a clear net takes a new flop: the library's fanout
-# limit, since the clear trees are kept from repair
-export ECO_CLIP_CLEAR_FANOUT = 8
+# Longest wire that a spare drives without a repeater. A buf_4 at the slow
+# corner drives 400 um of Metal3 and Metal4 with a slew of about 0.3 ns.
+export SPARE_REACH = 400
