@@ -25,9 +25,12 @@ CLIP_REF_V    := $(ECO_BUILD)/synth/$(DESIGN)_ref.v
 CLIP_DIR      := $(ECO_BUILD)/clip_eco
 CLIP_POINTS   := $(CLIP_DIR)/points.txt
 CLIP_PATCH    := $(CLIP_DIR)/patch.txt
+CLIP_ASSIGN   := $(CLIP_DIR)/assignment.txt
+CLIP_FREE     := $(CLIP_DIR)/spares_free.txt
 CLIP_LAYOUT   := $(CLIP_DIR)/layout
 CLIP_DB       := $(CLIP_LAYOUT)/$(DESIGN).odb
-CLIP_CHAINS   := $(CLIP_LAYOUT)/scan_chains.txt
+# The change rewires the spare flops where the chains already pass them
+CLIP_CHAINS   := $(BASE_CHAINS)
 ifeq ($(REVISION),clip)
 RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
 export SYNTH_FILES := $(RTL_FILES)
@@ -59,8 +62,9 @@ PDN_SETTINGS       := RAIL_WIDTH STRAP_TM1_WIDTH STRAP_TM1_PITCH STRAP_TM1_OFFSE
                       STRAP_M5_PITCH STRAP_M5_OFFSET
 PLACE_SETTINGS     := PLACE_DENSITY INGRESS_DENSITY CHANNEL_MOUTH_DEPTH CHANNEL_MOUTH_DENSITY SCAN_CHAINS_CORE SCAN_CHAINS_REG SCAN_BAND \
                       TIMING_DERATE SETUP_WNS_LIMIT PLACE_SEED ROUTE_LAYERS REPAIR_SLEW_MARGIN \
-                      REPAIR_CAP_MARGIN PORT_BUFFER
-CTS_SETTINGS       := CELL_LIB_FAST SRAM_LIB_FAST CTS_LEAF_SINKS CTS_SPARE_UNITS CTS_SPARE_LEAF_SINKS CTS_LEAF_DIAMETER CTS_BUFFERS \
+                      REPAIR_CAP_MARGIN PORT_BUFFER SPARE_POOLS SPARE_GRID_PITCH SPARE_GRID_CLEARANCE \
+                      SPARE_TIE_CELL SPARE_TIE_LOADS
+CTS_SETTINGS       := CELL_LIB_FAST SRAM_LIB_FAST CTS_LEAF_SINKS CTS_LEAF_DIAMETER CTS_BUFFERS \
                       CTS_ROOT_BUFFER CTS_NDR CTS_SRAM_BUFFER CTS_CLOCK_SLEW CTS_SETUP_MARGIN \
                       CTS_HOLD_MARGIN
 GROUTE_SETTINGS    := ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER
@@ -138,8 +142,8 @@ $(PDN_DB): $(BUILD)/pdn/inputs.sha
 	$(call run_pnr,flow/pdn.tcl,$(FLOORPLAN_DB),$(@D))
 
 $(BUILD)/place/inputs.sha: $(PDN_DB) FORCE
-	$(call stamp,$@,$< $(SDC_FUNC) flow/place.tcl flow/regions.tcl flow/scan_stitch.tcl \
-		flow/reset_tree.tcl flow/supply_check.tcl $(STAGE_COMMON),\
+	$(call stamp,$@,$< $(SDC_FUNC) flow/place.tcl flow/regions.tcl flow/spares.tcl flow/spare_pools.txt \
+		flow/scan_stitch.tcl flow/reset_tree.tcl flow/supply_check.tcl $(STAGE_COMMON),\
 		$(KIT_SETTINGS) $(PLACE_SETTINGS) TARGET_UTIL AREA_GROWTH MACRO_HALO)
 
 $(PLACE_DB): $(BUILD)/place/inputs.sha
@@ -175,7 +179,7 @@ $(DROUTE_DB): $(BUILD)/droute/inputs.sha
 
 $(BUILD)/eco/inputs.sha: $(DROUTE_DB) FORCE
 	$(call stamp,$@,$< $(SDC_FUNC) flow/eco.tcl flow/load_corners.tcl flow/check_endpoints.tcl \
-		flow/check_route.tcl flow/supply_check.tcl $(STAGE_COMMON),\
+		flow/check_route.tcl flow/supply_check.tcl flow/layout_report.tcl $(STAGE_COMMON),\
 		$(KIT_SETTINGS) $(GROUTE_SETTINGS) $(DROUTE_SETTINGS) $(ECO_SETTINGS) CELL_LIB_FAST SRAM_LIB_FAST \
 		ROUTE_LAYERS)
 
@@ -487,21 +491,26 @@ $(CLIP_PATCH): $(CLIP_POINTS) $(BASE_FINAL_V) scripts/clip_eco_netlist.py
 	python3 scripts/clip_eco_netlist.py --layout $(BASE_FINAL_V) --patched $(CLIP_REF_V) \
 		--points $(CLIP_POINTS) --liberty $(CELL_LIB_SLOW) --out $@
 
-$(CLIP_LAYOUT)/inputs.sha: $(BASE_FINAL_DB) $(CLIP_PATCH) FORCE
-	$(call stamp,$@,$(BASE_FINAL_DB) $(CLIP_PATCH) $(BASE_CHAINS) $(SDC_FUNC) flow/clip_eco.tcl \
+# The patch on the base's spares: which spare takes each cell, the pins
+# freed and joined, and the spares left free
+$(CLIP_ASSIGN) $(CLIP_FREE) &: $(CLIP_PATCH) $(BASE_FINAL_V) $(BASE_BUILD)/final/$(DESIGN).def scripts/spare_map.py
+	python3 scripts/spare_map.py assign --patch $(CLIP_PATCH) --netlist $(BASE_FINAL_V) \
+		--def $(BASE_BUILD)/final/$(DESIGN).def --reach $(SPARE_REACH) --out $(CLIP_ASSIGN) --free $(CLIP_FREE)
+
+$(CLIP_LAYOUT)/inputs.sha: $(BASE_FINAL_DB) $(CLIP_ASSIGN) FORCE
+	$(call stamp,$@,$(BASE_FINAL_DB) $(CLIP_ASSIGN) $(SDC_FUNC) flow/clip_eco.tcl \
 		flow/load_corners.tcl flow/check_route.tcl flow/supply_check.tcl flow/check_endpoints.tcl \
-		$(STAGE_COMMON),$(KIT_SETTINGS) $(GROUTE_SETTINGS) $(DROUTE_SETTINGS) $(ECO_SETTINGS) \
-		CELL_LIB_FAST SRAM_LIB_FAST ROUTE_LAYERS ECO_CLIP_CLEAR_FANOUT)
+		flow/layout_report.tcl \
+		$(STAGE_COMMON),$(KIT_SETTINGS) $(GROUTE_SETTINGS) $(DROUTE_SETTINGS) \
+		CELL_LIB_FAST SRAM_LIB_FAST ROUTE_LAYERS)
 
 $(CLIP_DB): $(CLIP_LAYOUT)/inputs.sha
-	@echo "clip-marking ECO: $(@D)"
-	export ECO_CLIP_PATCH=$(CLIP_PATCH) ECO_CLIP_CHAINS=$(BASE_CHAINS); \
+	@echo "clip-marking change in metal: $(@D)"
+	export ECO_CLIP_ASSIGNMENT=$(CLIP_ASSIGN); \
 		$(call run_pnr,flow/clip_eco.tcl,$(BASE_FINAL_DB),$(@D))
 
-$(CLIP_CHAINS): $(CLIP_DB)
-
 clip-layout: $(FINAL_GDS) $(FINAL_V)
-	@sed -n '1,6p' $(CLIP_LAYOUT)/clip_eco.txt
+	@cat $(CLIP_LAYOUT)/clip_eco.txt
 
 # The ECO netlist against the patched RTL's synthesized netlist, both
 # without the scan outputs
@@ -550,20 +559,9 @@ signoff: views
 	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
-# The changed revision: its layout and views, that its frozen table and
-# grid are the base's, the sign-off command on its configuration, and the
-# scan shift through the lengthened chains, the reset simulation, clock
-# report and targets on its layout
-ECO_FROZEN := signoff/$(DESIGN)_eco_frozen.toml
-
-eco-frozen: clip-eco
-	python3 scripts/eco_frozen.py write --base $(BASE_BUILD)/final/$(DESIGN).def \
-		--eco $(ECO_BUILD)/final/$(DESIGN).def --out $(ECO_FROZEN)
-
-check-eco-frozen: clip-eco
-	python3 scripts/eco_frozen.py check --base $(BASE_BUILD)/final/$(DESIGN).def \
-		--eco $(ECO_BUILD)/final/$(DESIGN).def --file $(ECO_FROZEN)
-
+# The changed revision: its layout and views, that its grid is the base's,
+# the sign-off command on its configuration, and the scan shift, the reset
+# simulation, clock report and targets on its layout
 check-eco-grid: clip-eco
 	python3 scripts/grid_compare.py check --base $(BASE_BUILD)/final/$(DESIGN).def \
 		--eco $(ECO_BUILD)/final/$(DESIGN).def
@@ -574,7 +572,6 @@ check-eco-grid-selftest: $(PLACE_DEF)
 
 eco-signoff: eco-views
 	@status=0; \
-	$(MAKE) check-eco-frozen || status=1; \
 	$(MAKE) check-eco-grid || status=1; \
 	$(MAKE) clip-eco-equiv || status=1; \
 	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
@@ -712,5 +709,5 @@ xsim-selftest: $(SYNTH_NETLIST) $(SIM_MODELS)
 
 .PHONY: scan-sim scan-sim-selftest xsim xsim-selftest clock-report clock-report-selftest \
 	picture-routed freeze-outline check-outline check-outline-selftest supply-points check-supply-points \
-	eco-frozen check-eco-frozen check-eco-grid check-eco-grid-selftest eco-signoff path-report \
+	check-eco-grid check-eco-grid-selftest eco-signoff path-report \
 	check-targets check-targets-selftest signoff

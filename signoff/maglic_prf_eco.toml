@@ -2,8 +2,7 @@
 # maglic_prf_eco.toml - sign-off configuration of the clip-marking revision
 # ============================================================================
 
-include = ["signoff/maglic_prf.limits.toml", "signoff/maglic_prf_supply.toml",
-           "signoff/maglic_prf_eco_frozen.toml"]
+include = ["signoff/maglic_prf.limits.toml", "signoff/maglic_prf_supply.toml"]
 name    = "maglic_prf_eco"
 design  = "build/maglic_prf_eco/src/design.json"
 
@@ -158,13 +157,20 @@ reason = "scan chains are stitched after global placement"
 # Frozen base
 # ----------------------------------------------------------------------------
 
-# The ECO edits the routed base database. Pins, their order, the outline,
-# the clock tree and every base cell's place stay as they are, but for the
-# new flops and the removed gates that the frozen table's file names.
+# The change rewires the base's spare cells in metal and vias alone: every
+# cell, its place and the fill are the base's, and so are the pins, their
+# order, the outline and the clock tree
+
+[frozen]
+start = "build/maglic_prf/final/maglic_prf.def"
+keep  = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 
 # ----------------------------------------------------------------------------
-# Goals of the ECO
+# Goals of the change
 # ----------------------------------------------------------------------------
+
+# Spares put to use count as added cells; their number, which the sign-off
+# command does not give, is held to 250 by the project's target check
 
 [[goal]]
 figure = "eco_cells_added_or_moved"
@@ -172,10 +178,5 @@ value  = "cells_added + cells_moved"
 max    = 250
 
 [[goal]]
-figure = "eco_cells_resized"
-value  = "cells_resized"
-
-[[goal]]
-figure = "eco_cells_removed"
-value  = "cells_removed"
-
+figure = "eco_nets_rerouted"
+value  = "nets_rerouted"
