@@ -407,6 +407,8 @@ check-targets:
 	python3 scripts/check_targets.py --signoff-report $(SIGNOFF_OUT)/report.json \
 		$(foreach corner,$(CORNERS),--clock-report $(CLOCK_DIR)/clock_$(corner).txt) \
 		--groute $(BASE_BUILD)/groute/groute.txt --def $(FINAL_DEF) --settings flow/settings.mk \
+		$(if $(filter clip,$(REVISION)),--clip-summary $(CLIP_LAYOUT)/clip_eco.txt \
+		--base-summary $(BASE_BUILD)/eco/eco.txt) \
 		--out $(BUILD)/final/targets.txt
 
 check-targets-selftest:
@@ -570,9 +572,22 @@ check-eco-grid: clip-eco
 check-eco-grid-selftest: $(PLACE_DEF)
 	python3 scripts/grid_compare.py selftest --base $(PLACE_DEF)
 
+# The revisions may differ on Metal1 to Metal5 and their vias alone
+LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+layer-diff: clip-eco
+	python3 scripts/layer_diff.py --base $(BASE_BUILD)/final/$(DESIGN).gds \
+		--changed $(ECO_BUILD)/final/$(DESIGN).gds --top $(DESIGN) --layers $(LAYER_PROPERTIES) \
+		--out $(ECO_BUILD)/final/layers.txt
+
+# Passes only when a moved Activ box fails and moved wires pass
+layer-diff-selftest:
+	python3 scripts/layer_diff.py --selftest --layers $(LAYER_PROPERTIES)
+
 eco-signoff: eco-views
 	@status=0; \
 	$(MAKE) check-eco-grid || status=1; \
+	$(MAKE) layer-diff || status=1; \
 	$(MAKE) clip-eco-equiv || status=1; \
 	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(ECO_MAKE) scan-sim SCAN_NETLIST=$(ECO_BUILD)/final/$(DESIGN).v SCAN_CHAINS=$(CLIP_CHAINS) || status=1; \
@@ -602,6 +617,7 @@ ci:
 	$(MAKE) check-targets-selftest
 	$(MAKE) late-change-report-selftest
 	$(MAKE) check-eco-grid-selftest
+	$(MAKE) layer-diff-selftest
 	$(MAKE) early
 
 clean-flow:
@@ -709,5 +725,5 @@ xsim-selftest: $(SYNTH_NETLIST) $(SIM_MODELS)
 
 .PHONY: scan-sim scan-sim-selftest xsim xsim-selftest clock-report clock-report-selftest \
 	picture-routed freeze-outline check-outline check-outline-selftest supply-points check-supply-points \
-	check-eco-grid check-eco-grid-selftest eco-signoff path-report \
+	check-eco-grid check-eco-grid-selftest layer-diff layer-diff-selftest eco-signoff path-report \
 	check-targets check-targets-selftest signoff

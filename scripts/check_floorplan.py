@@ -204,18 +204,24 @@ class Checker:
             x0, y0, x1, y1 = box_of(component, self.sizes)
             blocked += clip_area((x0 - self.halo, y0 - self.halo, x1 + self.halo, y1 + self.halo), core_box)
         cells = 0.0
-        for component in self.layout["components"].values():
+        spares = 0.0
+        for name, component in self.layout["components"].items():
             width, height, kind = self.sizes[component[0]]
             if kind and kind.startswith("CORE") and "SPACER" not in kind:
                 cells += width * height
+                if name.startswith("spare_"):
+                    spares += width * height
         free = core - blocked
         placed = cells / free
-        routed = placed * float(self.settings["GROWTH_AFTER_PLACE"])
+        # Spare cells and their ties are placed at their final size and kept
+        # from repair, so only the logic grows
+        routed = ((cells - spares) * float(self.settings["GROWTH_AFTER_PLACE"]) + spares) / free
         target = float(self.settings["TARGET_UTIL"])
         tolerance = float(self.settings["UTIL_TOLERANCE"])
         self.result("utilization", abs(routed - target) <= tolerance,
                     f"{100 * placed:.1f}% of {free / 1e6:.3f} mm2 free area placed, "
-                    f"{100 * routed:.1f}% with the tree and repair to come "
+                    f"{100 * routed:.1f}% with the tree and repair to come, "
+                    f"{spares / 1e3:.1f} thousand um2 of spares "
                     f"(target {100 * target:.0f} +- {100 * tolerance:.1f}%)")
 
     def keepouts(self):

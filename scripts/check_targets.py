@@ -20,6 +20,7 @@ LEAD_MAX_NS          = 1.2
 LEAD_CORNER          = "slow"
 SRAM_SLEW_MAX_NS     = 0.2
 LEAF_SINKS_MAX       = 6
+SPARES_USED_MAX      = 250
 CORE_CLOCK           = "clk_core"
 CORNERS              = ("slow", "typ", "fast")
 
@@ -67,6 +68,12 @@ def utilization(text):
     raise InputError("the floorplan check printed no utilization line")
 
 
+def within_window(figure, target, tolerance):
+    """Compares in tenths of a point, as printed, so that a figure at the
+    window's edge is not lost to binary rounding (53.7 - 53.0 > 0.7)."""
+    return abs(round(figure * 10) - round(target * 10)) <= round(tolerance * 10)
+
+
 def floorplan_failures(text):
     return [match.group(1) for match in re.finditer(r"^FAIL\s+(\w+)", text, re.MULTILINE)]
 
@@ -83,6 +90,19 @@ def channel_overflow(text, path):
     if "channel_overflow" not in values:
         raise InputError(f"{path} has no channel_overflow line")
     return values["channel_overflow"]
+
+
+def summary_count(text, path, name):
+    """A whole number from a layout summary line such as 'spares_used  240'."""
+    found = [line.split() for line in text.splitlines() if line.split()[:1] == [name]]
+    if not found:
+        raise InputError(f"{path} has no {name} line")
+    if len(found) > 1:
+        raise InputError(f"{path} has {len(found)} {name} lines")
+    words = found[0]
+    if len(words) != 2 or not re.fullmatch(r"-?\d+", words[1]):
+        raise InputError(f"{path}: {name} line not understood: {' '.join(words)!r}")
+    return int(words[1])
 
 
 def ir_drops(text, path):
@@ -196,7 +216,7 @@ def evaluate(options):
         others = [name for name in floorplan_failures(text) if name != "utilization"]
         if others:
             notes.append(f"floorplan check on the final layout also failed: {', '.join(others)}")
-        return f"{placed:.1f}% of {free:.3f} mm2", abs(placed - UTIL_TARGET_PCT) <= UTIL_TOLERANCE_PCT
+        return f"{placed:.1f}% of {free:.3f} mm2", within_window(placed, UTIL_TARGET_PCT, UTIL_TOLERANCE_PCT)
 
     row("Utilization of the free area", f"{UTIL_TARGET_PCT:g} +- {UTIL_TOLERANCE_PCT:g}%",
         measure_utilization)
@@ -265,6 +285,26 @@ def evaluate(options):
         return f"{value:g}", value <= LEAF_SINKS_MAX
 
     row(f"Sinks of a {CORE_CLOCK} leaf", f"<= {LEAF_SINKS_MAX}", measure_leaves)
+
+    # Changed revision on the base's spares
+    if options.clip_summary:
+        def measure_spares():
+            text = read_text(options.clip_summary, "changed revision's layout summary")
+            value = summary_count(text, options.clip_summary, "spares_used")
+            return f"{value}", value <= SPARES_USED_MAX
+
+        row("Spares put to use", f"<= {SPARES_USED_MAX}", measure_spares)
+
+    # A half-given comparison is an error, not a row left out
+    if options.clip_summary or options.base_summary:
+        def measure_route():
+            changed = summary_count(read_text(options.clip_summary, "changed revision's layout summary"),
+                                    options.clip_summary, "groute_overflow")
+            base = summary_count(read_text(options.base_summary, "base's routed layout summary"),
+                                 options.base_summary, "groute_overflow")
+            return f"{changed} against {base}", changed <= base
+
+        row("Global-route overflow, full route of the routed layout", "<= base's", measure_route)
     return rows, notes
 
 
@@ -303,19 +343,24 @@ def write_clock_report(folder, corner, lead, slew, sinks, result="FAIL"):
     return path
 
 
-def selftest_inputs(folder, case):
+def selftest_inputs(folder, case, utilization=None):
     """A set of inputs: 'good' passes everything, 'bad' misses every target,
     'broken' leaves every figure unreadable."""
     options = argparse.Namespace(def_path=None, settings=None)
     options.floorplan_output = os.path.join(folder, "floorplan.txt")
     options.groute = os.path.join(folder, "groute.txt")
     options.signoff_report = os.path.join(folder, "report.json")
-    utilization = {"good": 52.4, "bad": 44.0}.get(case)
+    options.clip_summary = os.path.join(folder, "clip_eco.txt")
+    options.base_summary = os.path.join(folder, "eco.txt")
+    if utilization is None:
+        utilization = {"good": 52.4, "bad": 44.0}.get(case)
     overflow = {"good": 0, "bad": 3}.get(case)
     drop = {"good": 1.2, "bad": 2.1}.get(case)
     lead = {"good": (0.92, 1.08), "bad": (0.35, 0.61)}.get(case, (0.9, 1.0))
     slew = {"good": 0.12, "bad": 0.26}.get(case, 0.1)
     sinks = {"good": 6, "bad": 8}.get(case, 6)
+    spares = {"good": 240, "bad": 251}.get(case)
+    overflow_changed = {"good": 33, "bad": 34}.get(case)
 
     with open(options.floorplan_output, "w") as handle:
         if utilization is not None:
@@ -340,6 +385,17 @@ def selftest_inputs(folder, case):
         json.dump({"verdict": "FAIL", "not_run": [], "figures": {},
                    "checks": {"ir": {"status": "pass" if case == "good" else "fail",
                                      "items": items, "figures": figures, "notes": []}}}, handle)
+
+    # The broken set loses both lines of the changed revision's summary
+    with open(options.clip_summary, "w") as handle:
+        if spares is not None:
+            handle.write(f"spares_used         {spares}\n  register          9\n")
+        handle.write("cells_added         0\nslow  wns_ns   0.359\n")
+        if overflow_changed is not None:
+            handle.write(f"groute_overflow     {overflow_changed}\n")
+    with open(options.base_summary, "w") as handle:
+        handle.write("slow  wns_ns   0.353\ngroute_overflow     33\n")
+
     options.clock_report = []
     for corner in CORNERS:
         if case == "broken" and corner == "typ":
@@ -357,12 +413,44 @@ def selftest():
             rows, notes = evaluate(selftest_inputs(folder, case))
             text, _ = table(rows, notes)
             wrong = [entry for entry in rows if entry[3] != verdict]
-            if len(rows) < 8 or wrong:
+            if len(rows) < 10 or wrong:
                 faults.append(f"{case} inputs: expected every target {verdict}, got "
                               + "; ".join(f"{entry[0]} {entry[3]}" for entry in wrong))
                 print(text)
             else:
                 print(f"selftest: {case} inputs gave {verdict} on all {len(rows)} targets")
+
+    # Utilization at the edges of its window
+    edges = ((52.2, "FAIL"), (52.3, "PASS"), (53.7, "PASS"), (53.8, "FAIL"))
+    for figure, verdict in edges:
+        with tempfile.TemporaryDirectory(prefix="check_targets_") as folder:
+            rows, _ = evaluate(selftest_inputs(folder, "good", utilization=figure))
+            result = rows[0][3]
+            if rows[0][0] != "Utilization of the free area" or result != verdict:
+                faults.append(f"utilization {figure:.1f}%: expected {verdict}, got {result}")
+            else:
+                print(f"selftest: utilization {figure:.1f}% gave {verdict}")
+
+    # Rows of the changed revision only with their summaries
+    with tempfile.TemporaryDirectory(prefix="check_targets_") as folder:
+        options = selftest_inputs(folder, "good")
+        options.clip_summary = None
+        options.base_summary = None
+        rows, _ = evaluate(options)
+        if len(rows) != 8:
+            faults.append(f"without the layout summaries: expected 8 targets, got {len(rows)}")
+        else:
+            print("selftest: without the layout summaries gave 8 targets")
+
+        # The base's summary alone
+        options.base_summary = os.path.join(folder, "eco.txt")
+        rows, _ = evaluate(options)
+        result = rows[-1][3] if len(rows) == 9 else None
+        if result != "ERROR":
+            faults.append(f"with the base's summary alone: expected an ERROR row, got {result}")
+        else:
+            print("selftest: with the base's summary alone gave ERROR on the route comparison")
+
     if faults:
         for fault in faults:
             print(f"selftest: {fault}")
@@ -384,6 +472,8 @@ def main():
     parser.add_argument("--def", dest="def_path", help="final DEF, for the floorplan check")
     parser.add_argument("--settings", help="flow settings (make include), for the floorplan check")
     parser.add_argument("--floorplan-output", help="saved output of the floorplan check on the final DEF")
+    parser.add_argument("--clip-summary", help="layout summary of the changed revision (clip_eco.txt)")
+    parser.add_argument("--base-summary", help="routed layout summary of the base (eco.txt)")
     parser.add_argument("--out", help="file for the table")
     parser.add_argument("--selftest", action="store_true",
                         help="run on generated good, bad and broken inputs")

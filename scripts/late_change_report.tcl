@@ -17,26 +17,32 @@ set_thread_count 2
 # ----------------------------------------------------------------------------
 
 set data_slack_min_ns 2.0
+# From every startpoint, the write enable's copies among them: x1 zeroing
+# gates and the enable's spare buffers took 2.6 ns of it in run r18
+set pin_slack_min_ns  3.0
 set data_levels_max   2
 set density_max       0.45
 set leaf_loads_max    6
 # The change's new flops: eight clip flags and the record bit's flop
-set leaf_room_min     9
+set spare_flops_min   9
 
 set data_source   u_ingress.in_data_q
 set data_register u_ingress.wr_data
 set region_name   ingress
 set unit_prefix   u_ingress.
-set leaf_units    {u_ingress. u_format.}
+set leaf_units    {u_ingress. u_format. spare_ingress_flags_ spare_format_record_}
 set clock_name    clk_core
+set clip_pools    {ingress_data ingress_flags format_record regs_rdata station0 station1 station2}
+set flop_pools    {ingress_flags format_record}
 
 set selftest [expr {[info exists ::env(LATE_SELFTEST)] && $::env(LATE_SELFTEST) eq "1"}]
 if {$selftest} {
   set data_slack_min_ns 100.0
+  set pin_slack_min_ns  100.0
   set data_levels_max   0
   set density_max       0.01
   set leaf_loads_max    1
-  set leaf_room_min     100000
+  set spare_flops_min   100000
 }
 
 # ----------------------------------------------------------------------------
@@ -207,12 +213,21 @@ proc overlap {a b} {
   return [expr {double($width) * $height}]
 }
 
-# Fill cells are counted free, since the change takes their place
+# Fill cells are counted free, since the change takes their place, and so
+# are the clip pool's spares and ties, which the change puts to use
 set region_area 0.0
 foreach box $boxes {
   set region_area [expr {$region_area + [overlap $box $box]}]
 }
+set clip_pattern "^spare_(?:tie_)?([join $clip_pools |])_\[0-9\]+\$"
+set pool_cells [dict create]
+foreach pool $clip_pools {
+  dict set pool_cells $pool 0
+}
+set spare_flops {}
 set cell_area 0.0
+set spare_area 0.0
+set spare_inside 0
 set macro_area 0.0
 set unit_cells 0
 set unit_inside 0
@@ -220,6 +235,13 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] eq "CORE_SPACER"} {
     continue
+  }
+  set spare [regexp $clip_pattern [$inst getName] -> pool]
+  if {$spare} {
+    dict incr pool_cells $pool
+    if {$pool in $flop_pools && [$inst findITerm CLK] ne "NULL"} {
+      lappend spare_flops [$inst getName]
+    }
   }
   set bbox [$inst getBBox]
   set rect [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
@@ -232,6 +254,10 @@ foreach inst [$block getInsts] {
   } else {
     set cell_area [expr {$cell_area + $inside}]
   }
+  if {$spare && $inside > 0} {
+    set spare_area [expr {$spare_area + $inside}]
+    incr spare_inside
+  }
   if {[string match $unit_prefix* [$inst getName]]} {
     incr unit_cells
     if {$inside > 0} {
@@ -239,23 +265,39 @@ foreach inst [$block getInsts] {
     }
   }
 }
+dict for {pool count} $pool_cells {
+  if {$count == 0} {
+    lappend problems "spare pool $pool has no cell in the layout"
+  }
+}
 set free_area [expr {$region_area - $macro_area}]
 set density ""
+set density_spares ""
 if {$free_area > 0} {
-  set density [expr {$cell_area / $free_area}]
+  set density [expr {($cell_area - $spare_area) / $free_area}]
+  set density_spares [expr {$cell_area / $free_area}]
 } elseif {$boxes ne ""} {
   lappend problems "region $region_name has no free area"
 }
 
 # ----------------------------------------------------------------------------
-# Clock leaves of the ingress and formatter registers
+# Clock leaves of the ingress and formatter registers and spare flops
 # ----------------------------------------------------------------------------
 
-# Room is counted up to the plan's six sinks a leaf, not the library's
-# fanout limit of 8
+# Loads are held to the plan's six sinks a leaf, not the library's fanout
+# limit of 8, with the spare flops counted. A spare flop counts as room only
+# on a leaf of the built tree, since one left on the clock port's net would
+# have to be moved onto a leaf by the change.
 set leaf_nets [dict create]
+set spare_flops_on_leaves 0
 foreach pin [all_registers -clock $clock_name -clock_pins] {
   set cell [get_cells -of_objects $pin]
+  if {[get_full_name $cell] in $spare_flops} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [get_pins -quiet -of_objects $net -filter "direction == output"] ne ""} {
+      incr spare_flops_on_leaves
+    }
+  }
   set owned 0
   foreach prefix $leaf_units {
     if {[string match $prefix* [get_full_name $cell]]} {
@@ -273,17 +315,16 @@ foreach pin [all_registers -clock $clock_name -clock_pins] {
   dict set leaf_nets [get_full_name $net] [llength [get_pins -of_objects $net -filter "direction == input"]]
 }
 set leaf_loads_worst ""
-set leaf_room 0
 dict for {net loads} $leaf_nets {
   if {$leaf_loads_worst eq "" || $loads > $leaf_loads_worst} {
     set leaf_loads_worst $loads
   }
-  if {$loads <= $leaf_loads_max} {
-    incr leaf_room [expr {$leaf_loads_max - $loads}]
-  }
 }
 if {[dict size $leaf_nets] == 0} {
   lappend problems "no $clock_name register of $leaf_units found"
+}
+if {[llength $spare_flops] == 0} {
+  lappend problems "no spare flop of pools [join $flop_pools { and }] in the layout"
 }
 
 # ----------------------------------------------------------------------------
@@ -295,6 +336,13 @@ proc ns {value} {
     return "-"
   }
   return [format %.3f $value]
+}
+
+proc percent {value} {
+  if {$value eq ""} {
+    return "-"
+  }
+  return [format %.1f%% [expr {100.0 * $value}]]
 }
 
 emit "Late-change provisions, generated by scripts/late_change_report.tcl"
@@ -313,18 +361,28 @@ foreach row $data_rows {
   emit [format "%-6s %14s %8s %16s" $bit [ns $slack] $levels [ns $any_slack]]
 }
 emit ""
-emit [format "Region %s: %.0f um2, macros %.0f um2, cells %.0f um2; %d of %d %s cells inside" \
+emit [format "Region %s: %.0f um2, macros %.0f um2; %d of %d %s cells inside" \
   $region_name [expr {$region_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}] \
-  [expr {$cell_area / $dbu / $dbu}] $unit_inside $unit_cells [string trimright $unit_prefix .]]
-emit [format "Clock leaves of %s registers: %d nets, room for %d flops up to %d sinks a leaf" \
-  [join [lmap prefix $leaf_units {string trimright $prefix .}] " and "] [dict size $leaf_nets] $leaf_room \
-  $leaf_loads_max]
+  $unit_inside $unit_cells [string trimright $unit_prefix .]]
+emit [format "%-34s %8s %10s %8s" Cells Count "Area um2" Density]
+emit [format "%-34s %8s %10.0f %8s" "all but fill" - [expr {$cell_area / $dbu / $dbu}] \
+  [percent $density_spares]]
+emit [format "%-34s %8d %10.0f %8s" "clip-pool spares and ties" $spare_inside [expr {$spare_area / $dbu / $dbu}] \
+  -]
+emit [format "%-34s %8s %10.0f %8s" "all but fill and clip-pool spares" - \
+  [expr {($cell_area - $spare_area) / $dbu / $dbu}] [percent $density]]
+emit ""
+emit [format "Clock leaves of %s: %d nets, up to %s loads a leaf" \
+  [join [lmap prefix $leaf_units {string trimright $prefix ._}] ", "] [dict size $leaf_nets] \
+  [expr {$leaf_loads_worst eq "" ? "-" : $leaf_loads_worst}]]
+emit [format "Spare flops of %s: %d in the layout, %d on %s leaves" [join $flop_pools " and "] \
+  [llength $spare_flops] $spare_flops_on_leaves $clock_name]
 emit ""
 
 set failed {}
 set results {}
 proc judge {name figure limit passed} {
-  lappend ::results [format "%-14s %-22s %-14s %s" $name $figure $limit [expr {$passed ? "PASS" : "FAIL"}]]
+  lappend ::results [format "%-14s %-28s %-14s %s" $name $figure $limit [expr {$passed ? "PASS" : "FAIL"}]]
   if {!$passed} {
     lappend ::failed $name
   }
@@ -334,20 +392,24 @@ if {$data_slack_worst ne ""} {
   judge data_slack "[ns $data_slack_worst] ns" ">= $data_slack_min_ns ns" \
     [expr {$data_slack_worst >= $data_slack_min_ns}]
   judge data_levels $data_levels_worst "<= $data_levels_max" [expr {$data_levels_worst <= $data_levels_max}]
+  judge pin_slack "[ns $any_slack_worst] ns" ">= $pin_slack_min_ns ns" \
+    [expr {$any_slack_worst >= $pin_slack_min_ns}]
 } else {
   lappend problems "no write data path was timed"
 }
+# Density is judged without the clip pool's spares
 if {$density ne ""} {
-  judge density [format "%.1f%%" [expr {100.0 * $density}]] [format "< %.0f%%" [expr {100.0 * $density_max}]] \
-    [expr {$density < $density_max}]
+  judge density "[percent $density], [percent $density_spares] with spares" \
+    [format "< %.0f%%" [expr {100.0 * $density_max}]] [expr {$density < $density_max}]
 }
 if {$leaf_loads_worst ne ""} {
   judge leaf_loads $leaf_loads_worst "<= $leaf_loads_max" [expr {$leaf_loads_worst <= $leaf_loads_max}]
-  judge leaf_room "$leaf_room flops" ">= $leaf_room_min flops" [expr {$leaf_room >= $leaf_room_min}]
 }
+judge spare_flops "$spare_flops_on_leaves flops" ">= $spare_flops_min flops" \
+  [expr {$spare_flops_on_leaves >= $spare_flops_min}]
 
 emit "Targets"
-emit [format "%-14s %-22s %-14s %s" Target Figure Limit Result]
+emit [format "%-14s %-28s %-14s %s" Target Figure Limit Result]
 foreach row $results {
   emit $row
 }
@@ -355,7 +417,7 @@ foreach problem $problems {
   emit "ERROR  $problem"
 }
 
-set expected {data_slack data_levels density leaf_loads leaf_room}
+set expected {data_slack data_levels pin_slack density leaf_loads spare_flops}
 if {[llength $problems] > 0} {
   emit "Result  ERROR"
   finish 1
