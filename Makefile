@@ -519,8 +519,8 @@ clip-layout: $(FINAL_GDS) $(FINAL_V)
 $(CLIP_DIR)/equiv/synth_copy/$(DESIGN)_equiv.v: $(CLIP_REF_V) flow/equiv_copy.tcl
 	$(call run_pnr,flow/equiv_copy.tcl,$(CLIP_REF_V),$(@D))
 
-$(CLIP_DIR)/equiv/layout_copy/$(DESIGN)_equiv.v: $(CLIP_DB) flow/equiv_copy.tcl
-	$(call run_pnr,flow/equiv_copy.tcl,$(CLIP_DB),$(@D))
+$(CLIP_DIR)/equiv/layout_copy/$(DESIGN)_equiv.v: $(CLIP_DB) $(CLIP_ASSIGN) flow/equiv_copy.tcl
+	export EQUIV_SPARES=$(CLIP_ASSIGN); $(call run_pnr,flow/equiv_copy.tcl,$(CLIP_DB),$(@D))
 
 $(CLIP_DIR)/equiv/layout/proved: $(CLIP_DIR)/equiv/synth_copy/$(DESIGN)_equiv.v \
 		$(CLIP_DIR)/equiv/layout_copy/$(DESIGN)_equiv.v tools/equiv.sh
