@@ -114,6 +114,38 @@ if {[check_antennas -report_file $out/antenna_routed.rpt] > 0} {
     -top_routing_layer $::env(DROUTE_TOP_LAYER) \
     -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
 }
+
+# The repair above works on estimated wires. A net that the detailed route
+# lengthens past the slew limit (a hold buffer left beside a bank, whose
+# pins face the other way) is repaired again on the extracted wires.
+extract_parasitics -for_timing
+set slew_rounds 0
+while {$slew_rounds < 2} {
+  report_check_types -max_slew -violators > $out/slew_routed.txt
+  set over 0
+  set report [open $out/slew_routed.txt]
+  while {[gets $report line] >= 0} {
+    if {[string match *VIOLATED* $line]} {
+      incr over
+    }
+  }
+  close $report
+  if {$over == 0} {
+    break
+  }
+  incr slew_rounds
+  puts "eco: $over pins over the slew limit on the routed wires, round $slew_rounds"
+  global_route -start_incremental
+  repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -guide_file $out/$::env(DESIGN).guide
+  detailed_route -output_drc $out/route_drc.rpt \
+    -bottom_routing_layer $::env(DROUTE_BOTTOM_LAYER) \
+    -top_routing_layer $::env(DROUTE_TOP_LAYER) \
+    -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+  extract_parasitics -for_timing
+}
 source flow/check_route.tcl
 
 filler_placement $::env(FILL_CELLS)

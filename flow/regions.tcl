@@ -269,11 +269,16 @@ foreach pair [lsort [array names pair_boxes]] {
 
 # Channel mouths: every net of the channel turns into the strip there, on the
 # horizontal layers that the cells in front of the mouth also need. A band of
-# low density in front of each mouth leaves those tracks to the channel.
+# low density in front of each mouth leaves those tracks to the channel. It
+# reaches half its depth past the mouth on both sides, since the nets that
+# run along a bank's edge turn into the channel at its corners.
 set mouth_share [expr {round(100.0 * $::env(CHANNEL_MOUTH_DENSITY) / $::env(PLACE_DENSITY))}]
 set mouth_depth $::env(CHANNEL_MOUTH_DEPTH)
+set mouth_reach [expr {$mouth_depth / 2.0}]
 foreach mouth $channel_mouths {
   lassign $mouth x0 y0 x1 y1
+  set y0 [expr {$y0 - $mouth_reach}]
+  set y1 [expr {$y1 + $mouth_reach}]
   if {$x0 - $left < $right - $x1} {
     set band [list [expr {$x1 + $halo}] $y0 [expr {$x1 + $halo + $mouth_depth}] $y1]
   } else {

@@ -242,7 +242,11 @@ proc place_cell {inst x y} {
 }
 
 foreach pool $pools {
-  set cells_text [lassign $pool name clock place anchor]
+  set cells_text [lassign $pool name clock region_name place anchor]
+  set region [expr {$region_name eq "-" ? "NULL" : [$block findRegion $region_name]}]
+  if {$region_name ne "-" && $region eq "NULL"} {
+    error "spares: pool $name names no region $region_name"
+  }
   set counts {}
   set every {}
   foreach item $cells_text {
@@ -313,6 +317,9 @@ foreach pool $pools {
       incr index
       place_cell $inst {*}$xy
       lappend spare_cells $inst
+      if {$region ne "NULL"} {
+        $region addInst $inst
+      }
       set pool_area [expr {$pool_area + [um [$master getWidth]] * [um [$master getHeight]]}]
       if {[$inst findITerm CLK] ne "NULL"} {
         incr pool_flops
@@ -347,6 +354,9 @@ foreach pool $pools {
         [lindex $entry 0] connect $net
       }
       lappend spare_ties $tie
+      if {$region ne "NULL"} {
+        $region addInst $tie
+      }
       place_cell $tie [expr {$sum_x / [llength $chunk]}] [expr {$sum_y / [llength $chunk]}]
       lappend kept $tie
       set pool_area [expr {$pool_area + [um [$tie_master getWidth]] * [um [$tie_master getHeight]]}]

@@ -17,6 +17,8 @@ SPARE_BUFFER = "buf_4"
 SPARE_FLOP = "sdfrbpq_1"
 SPARE_TIE = "tielo"
 FANOUT_LIMIT = 8
+# Longest wire, in um, that an x1 spare or a flop drives toward a station
+LOCAL_REACH = 150.0
 
 # Library cells that the spare types lack, as chains of spare types. Each
 # step names its type and the source of each pin: a pin of the original
@@ -243,6 +245,8 @@ GROUP_POOLS = {
 }
 STATION_POOLS = ["station0", "station1", "station2"]
 GENERAL_POOL = "general"
+# Sites of the general pool lie this far apart, in um (SPARE_GRID_PITCH)
+GENERAL_PITCH = 250.0
 
 
 # ----------------------------------------------------------------------------
@@ -348,18 +352,20 @@ class Spares:
 # ----------------------------------------------------------------------------
 
 def read_pools(path):
-    """Pools of flow/spare_pools.txt: name, clock, anchor and cells."""
+    """Pools of flow/spare_pools.txt: name, clock, region, place, anchor
+    and cells."""
     pools = []
     for line in open(path):
         words = line.split()
         if not words or words[0].startswith("#"):
             continue
-        name, clock, place, anchor = words[:4]
+        name, clock, region, place, anchor = words[:5]
         cells = {}
-        for item in words[4:]:
+        for item in words[5:]:
             kind, count = item.split(":")
             cells[kind] = count
-        pools.append({"name": name, "clock": clock, "place": place, "anchor": anchor, "cells": cells})
+        pools.append({"name": name, "clock": clock, "region": region, "place": place, "anchor": anchor,
+                      "cells": cells})
     return pools
 
 
@@ -658,6 +664,19 @@ def assign(args):
             source_net = existing or new_net(driver, pin)
             existing = source_net
             previous_net = source_net
+
+            # A weak driver first meets a buffer beside it, so that no x1
+            # gate or flop drives the way to the first station
+            first = centroid(spares.place[name] for (pool, kind), names in spares.free.items()
+                             if pool == chain[0] and kind == SPARE_BUFFER for name in names)
+            if weak(driver) and distance(here, first) > LOCAL_REACH:
+                buffer = job.take(SPARE_BUFFER, pools, here, "buffer", f"{driver}/{pin}")
+                job.free_pin(buffer, "A", base.cells[buffer]["pins"]["A"])
+                job.join(buffer, "A", previous_net)
+                previous_net = job.net_name()
+                job.join(buffer, "X", previous_net)
+                job.added_loads[previous_net] -= 1
+                here = job.place(buffer)
             for station in chain:
                 repeater = job.take(SPARE_BUFFER, [station], here, "repeater", f"{driver}/{pin}")
                 job.free_pin(repeater, "A", base.cells[repeater]["pins"]["A"])
@@ -702,6 +721,10 @@ def assign(args):
             job.join(buffer, "X", branch)
             job.added_loads[branch] -= 1
             fan(buffer, "X", branch, group, pools, 0)
+
+    def weak(driver):
+        master = spares.type.get(driver) or base.cells[driver]["master"].replace("sg13g2_", "")
+        return not re.match(r"^buf_(4|8|16)$", master)
 
     def repeater_chain(start, end):
         """Stations between two points, in order from the start."""
@@ -916,6 +939,24 @@ def write_assignment(args, job, mapped, spare_of, flop_of, select):
         for (pool, kind), count in sorted(free.items()):
             handle.write(f"{pool:16s} {kind:10s} {count:5d}\n")
         handle.write(f"{'total':16s} {'':10s} {sum(free.values()):5d}\n")
+
+        # The general pool by site, at the mean place of the site's spares
+        sites = collections.defaultdict(list)
+        for (pool, kind), names in job.spares.free.items():
+            if pool != GENERAL_POOL:
+                continue
+            for name in names:
+                x, y = job.spares.place[name]
+                key = (round(x / GENERAL_PITCH), round(y / GENERAL_PITCH))
+                sites[key].append((name, kind))
+        handle.write("\nGeneral pool by site\n")
+        handle.write(f"{'x um':>7s} {'y um':>7s}  free spares\n")
+        for key in sorted(sites, key=lambda item: (item[1], item[0])):
+            names = sites[key]
+            x, y = centroid(job.spares.place[name] for name, _ in names)
+            kinds = collections.Counter(kind for _, kind in names)
+            handle.write(f"{x:7.0f} {y:7.0f}  " + " ".join(f"{kind}:{count}" for kind, count in sorted(kinds.items()))
+                         + "\n")
 
 
 def main():
