@@ -245,7 +245,8 @@ GROUP_POOLS = {
 }
 STATION_POOLS = ["station0", "station1", "station2"]
 GENERAL_POOL = "general"
-# Sites of the general pool lie this far apart, in um (SPARE_GRID_PITCH)
+# Sites of the general pool lie this far apart, in um (SPARE_GRID_PITCH),
+# with their centres half a pitch into each square of that size
 GENERAL_PITCH = 250.0
 
 
@@ -809,7 +810,8 @@ def refine(mapped, spare_of, spares, groups, base_place, fixed, rounds=6):
         sources = set()
         for cell_id in cell_ids:
             sources.update(cell_nets[cell_id])
-        return sum(span(source) for source in sources)
+        # In a fixed order, so that sums and the ties between swaps repeat
+        return sum(span(source) for source in sorted(sources, key=str))
 
     owner = {spare: cell_id for cell_id, spare in spare_of.items()}
     for _ in range(rounds):
@@ -947,7 +949,7 @@ def write_assignment(args, job, mapped, spare_of, flop_of, select):
                 continue
             for name in names:
                 x, y = job.spares.place[name]
-                key = (round(x / GENERAL_PITCH), round(y / GENERAL_PITCH))
+                key = (int(x // GENERAL_PITCH), int(y // GENERAL_PITCH))
                 sites[key].append((name, kind))
         handle.write("\nGeneral pool by site\n")
         handle.write(f"{'x um':>7s} {'y um':>7s}  free spares\n")
