@@ -160,8 +160,8 @@ R24   The changed RTL fails the base bench: case  serious   eco/clip_bench.patch
                                                             value and one count inside it.
 
 R25   The flag select spans the die: eight flag   moderate  Specification section 9.2 gives the   run r15 (slack and buffers of the
-      nets run from the ingress region near                 path a whole period, and the ECO's    new paths)
-      (613, 613) um to the formatter's output               repair buffers it for slew. The
+      nets run from the ingress region near                 path a whole period, and the ECO's    new paths); since release 1.1 see
+      (613, 613) um to the formatter's output               repair buffers it for slew. The       R30
       flop at x < 99 um, about 750 um, with no              ECO's record gives the new paths'
       slack, slew or buffer figure given.                   slack.
 
@@ -174,6 +174,75 @@ R27   The ID register's reset column gives        minor     Interface section 5.
       0x5052_4601 for both revisions, so a check            0x5052_4601 for the base and          bench
       written from it fails on the changed                  0x5052_4602 for the changed
       revision.                                             revision.
+R28   Utilization room: the target check fails a  serious   The check compares in tenths, as      check-targets-selftest in CI (53.7
+      printed 53.7% (0.70000000000000284 over               printed (53.7 passes, 53.8 fails).    passes, 53.8 fails); run r17
+      0.7), so run r13's 654,469 um2 leaves                 Ties are shared by up to 8 inputs.    (53.2% routed with both pools)
+      3,865 um2; a clip pool of 2,200 to 2,700              The 4-sink leaf split is dropped
+      um2 with one tie per tied pin (420 to 510             (spare flops sit on the leaves), and
+      pins) reads 53.8%.                                    both pools are budgeted against the
+                                                            room (specification section 7.7).
+
+R29   Ingress density: the report's limit is 45%  moderate  The late-change report counts the     run r17 (late-change report, with
+      and run r13 reads 44.2%, while the clip               clip pool's spares in the region as   and without the pool)
+      pool's share there (about 2,000 um2) would            room, as fill, and gives the density
+      read about 47.5%.                                     with and without them.
+
+R30   Crossing nets: the formatter selects one    moderate  The select stands beside the flags;   run r18 (slew and load of the five
+      of eight flags by the bank, with the flags            three bank bits and two results       nets at the slow corner;
+      1.2 to 1.4 mm from the output flop, 210 to            cross through one buf_4 at each of    electrical check)
+      260 fF on a flop with a 0.3 pF limit, and             three stations, and an x1 gate or a
+      a metal-only change can add no buffer.                flop first drives a buffer beside it
+                                                            (specification sections 9.2, 9.3).
+
+R31   Cell cap: with the base layers kept, the    moderate  The stage writes the spares put to    check-targets-selftest (251
+      command's added plus moved cells is 0 by              use, and the target check holds them  fails); run r18 (spares used)
+      construction, and a patch mapped onto few             to 250.
+      spare types can exceed 224 cells.
+
+R32   Register file: no pool for the ID change    minor     The register file's pool holds the    run r18 (the read data cells come
+      (reg_rdata[1:0], 19 cells of run r14); the            ID change's cells with margin.        from the register file's pool, no
+      nearest-spare rule would take them from                                                     loans)
+      the record pool.
+
+R33   The budget of section 7.7 left 0.29 points  moderate  Run r13's logic held the 81 split     run r17 (target check), and every
+      under the window's edge, no more than the             leaf buffers that this release        run's target check
+      spread between runs (0.1 to 0.3), and run             drops, so the budget uses run r17's
+      r13's logic with the pools reads 53.8%.               logic and its measured growth
+                                                            (1.048). With the mouth bands
+                                                            reaching past the channel corners,
+                                                            run r17 leaves 0.54 points. A run
+                                                            that leaves the window fails the
+                                                            target check.
+
+R34   The binding path of the change starts at    moderate  A provision of at least 3 ns at the   late-change report (pin_slack row)
+      the write enable (3.7 ns in the base),                write data pins from every            on run r17; run r18 (changed
+      which no provision limits; x1 spares took             startpoint.                           paths' setup)
+      it to 0.75 to 1.66 ns.
+
+R35   Four types of the flag pool were fully      moderate  Counts raised by 15% and by two at    run r18 (spares left free by type)
+      used (a21oi, nand2, nand3, nor2), since               least. Ingress cells may still take
+      the margin was one cell.                              the flag pool's spares, and the
+                                                            ingress pools are judged together.
+
+R36   The select's x1 gates drove 305 and 369 um  moderate  An x1 gate or a flop more than 150    run r18 (slew of the five nets)
+      to the last station (0.62 and 0.73 ns of              um from the first station drives a
+      slew at the slow corner); routed segments             spare buffer beside it first.
+      reached 526 um.
+
+R37   A later fix that crosses into clk_reg       moderate  Two clk_reg spare flops in the        run r17 (spare pool table)
+      needs two flops there, and only one                   register file's pool.
+      clk_reg spare existed.
+
+R38   The plan did not say how the renamed spare  minor     Specification section 9.2 states      run r18 (equiv, rtl and frozen
+      registers are paired in the proof, nor                that spares keep their names and are  checks; make clip-eco-equiv)
+      that the frozen table has no exception.               paired by function, and section 9.3
+                                                            that the table has no exception. The
+                                                            project's own proof names them after
+                                                            their registers in its copy.
+
+R39   Figures that disagree: 90 ties against 88,  minor     Corrected in the specification and    this review
+      chain lengths of 639 against 642 and 641,             the integration notes.
+      1.4 ns against 1.6 ns for the detector.
 ====  ==========================================  ========  ====================================  ==================================
 
 Findings R1 to R19 came from the first pass over the plan and R20 to R23 from
@@ -181,7 +250,10 @@ a second pass over the fixed plan. Every fix is part of the specification.
 R24 to R27 came from a review of the clip-marking change (specification,
 section 9.2, interface, section 3.5, and its RTL patch) that worked the
 cases of the change through it, and R2's changed-revision test now exists
-(+test=clip, a clipped then a clean packet into one bank).
+(+test=clip, a clipped then a clean packet into one bank). R28 to R32 are
+the cases that the plan of the metal-only change on spare cells had to meet,
+and R33 to R39 came from a review of that plan (specification, sections 7.7
+and 9, and the integration notes) that worked its cases through it.
 
 An entry of the form ``+test=NAME`` is a run of the top-level testbench
 (``tb/maglic_prf_tb.sv``), and r01 to r08 are the run records in ``runs/``.

@@ -162,8 +162,9 @@ Interface*, section 7.
 
 Full scan uses eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains
 0 to 6 carry the ``clk_core`` flops and chain 7 the ``clk_reg`` flops. The
-chain lengths are reported with each netlist. In the current layout chains 0
-to 6 hold 639 flops each and chain 7 holds 248. The test pins are used as given
+chain lengths are reported with each netlist. In the layout of run r17 chains
+0 to 2 hold 642 flops, chains 3 to 6 hold 641 and chain 7 holds 250, the
+spare flops included. The test pins are used as given
 in the following table.
 
 ================  ==========  ==============  ==============
@@ -208,9 +209,35 @@ reads 0x5052_4601 in the base revision and 0x5052_4602 with clip marking.
 Software that does not know the changed revision can ignore bit 6, which is
 0 in every record of a peak without a clipped sample.
 
-The changed revision is an ECO on the base's routed database: its clock tree,
-grid, macros and pins are the base's, and its new flops sit on the base's
-clock leaves and scan chains. The views delivered for each revision are given
+The changed revision is made on the base's routed database in metal and
+vias alone, from spare cells that the base carries (*Maglic-PRF Peak Refiner
+Specification*, sections 9.3 and 9.4). Every cell, its place and orientation,
+the fill, the clock tree, the grid, the macros and the pins are the base's.
+The two revisions therefore share every base layer, and the choice between
+them is made at the metal masks, which can follow the base layers once the
+record format is approved. The layers of the block's GDS are given in the
+following table, as compared between the two revisions of run r18
+(``make layer-diff``).
+
+=====================================  =========================================
+Layers                                 Between the revisions
+=====================================  =========================================
+NWell, Activ, GatPoly, pSD, Cont and   shared (cells and fill are the base's)
+the other layers of the cells and
+macros
+Metal1, Via1, Metal2, Via2, Metal3,    differ (wires of the rerouted nets)
+Via3, Metal4, Via4, Metal5
+TopVia1, TopMetal1                     shared (supply grid)
+TopVia2, TopMetal2                     not drawn by the block (the chip's)
+=====================================  =========================================
+
+Metal1 differs only by wires and vias, since the cells' own Metal1 is
+unchanged. A later fix can use the spares that the change leaves free, which
+are listed by pool and type with the changed revision's netlist
+(``spares_free.txt``), and the general pool's sites, about 250 um apart over
+the logic.
+
+The views delivered for each revision are given
 in the following table. ``make views`` builds those of the base revision under
 ``build/maglic_prf/`` and ``make eco-views`` those of the changed revision
 under ``build/maglic_prf_eco/``, in the same folders.
@@ -230,5 +257,5 @@ SPEF               parasitics for each corner
 SDC                constraints for each mode (``func`` and ``shift``)
 =================  =============================================================
 
-In the changed revision chains 0 to 6 hold 640 or 641 flops (section 5), and
-the chain lengths are reported with its netlist.
+The chains are the same in both revisions (section 5): the clip flags and
+the record bit's flop are spare flops that the chains already pass.

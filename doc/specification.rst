@@ -48,8 +48,8 @@ Throughput                  39,811 four-iteration peaks per second, measured
 Outline                     L-shaped, S = 1,498.56 um, frozen in run r13
                             (section 7.1)
 Supply grid                 Metal5 and TopMetal1, TopMetal2 left to the chip
-Revisions                   base, and clip marking as an ECO on the base's
-                            routed database (section 9)
+Revisions                   base, and clip marking made in metal and vias
+                            on the base's spare cells (section 9)
 ==========================  ====================================================
 
 1.2 Targets
@@ -683,9 +683,9 @@ faces, and that buffer drives the column's four clock pins in its two
 channels. The register trees are built with leaf clusters of at most 6
 sinks; a clock net that drives gates, or gates and buffers, with more than 6
 loads is then split into groups of at most 6, each behind a copy of its
-driver. Leaves that clock registers of ``prf_ingress`` or ``prf_format``, the
-units of the late change, are split to at most 4 sinks, so that the change's
-new flops can join them and they stay within 6 (section 9). The tree aims at a clock slew of 0.2 ns at the slow corner, and the
+driver. The spare flops are sinks from the start (section 9.4), so the
+leaves that hold them count them within the 6. The tree aims at a clock slew
+of 0.2 ns at the slow corner, and the
 routed repair sizes up a leaf driver whose register pin is over 0.15 ns.
 
 The tree of run r11, on extracted wires, is given in the following table
@@ -719,8 +719,8 @@ balanced lengths and chain 7 the ``clk_reg`` flops, so no chain mixes clocks.
 Every flop is replaced by its scan equivalent right after the floorplan, and
 the chains are stitched by location after global placement. No chain ends on
 the first stage of a synchronizer. ``scan_en`` reaches every clock gate's test
-enable through a buffer tree. In run r08 chains 0 to 6 hold 639 flops each
-and chain 7 holds 248.
+enable through a buffer tree. In run r17 chains 0 to 2 hold 642 flops,
+chains 3 to 6 hold 641 and chain 7 holds 250, with the 19 spare flops.
 
 7 Floorplan
 ===========
@@ -778,9 +778,11 @@ cell area of run r12).
 
 The floorplan check judges the placed layout, which it projects to the
 routed one by the growth that still follows placement (clock tree, hold
-buffers and repair on routed wires). That growth was measured as 6% in runs
-r11 and r13. In run r13 the placed layout fills 50.3% of the free area, which
-projects to 53.3%, and the routed layout fills 53.3%.
+buffers and repair on routed wires). Spare cells do not grow, so only the
+logic is projected. That growth was measured as 6% in runs r11 and r13, and
+as 4.8% in run r17, once the leaves of the ingress and the formatter were no
+longer split to 4 sinks. In run r17 the placed layout fills 50.8% of the free
+area, which projects to 53.2%, and the routed layout fills 53.2%.
 
 S and the pins were frozen anew on this outline in run r13 (section 7.6).
 
@@ -995,6 +997,41 @@ that moved them would fail that check. After the freeze an RTL change needs
 a reason from a report, a review finding or a failing test, and is recorded
 in ``runs/``.
 
+7.7 Spare cells
+---------------
+
+The spare pools of section 9.4 take placed area inside the same outline, so
+they are budgeted against the room that the utilization target leaves. The
+target check passes a routed figure that prints as 53.7% or less, which is
+up to 53.75% of the free area of 1,227,091 um\ :sup:`2`. The budget of run
+r17 is given in the following table.
+
+=======================================  ==================  ===========
+Item                                     Area um\ :sup:`2`   Free area
+=======================================  ==================  ===========
+Routed logic, run r13                    654,469             53.33%
+Routed logic, run r17                    647,222             52.74%
+Clip pool with its 95 ties               4,498               0.37%
+General pool with its 30 ties            1,261               0.10%
+Routed, run r17                          652,981             53.21%
+Room left under 53.75%                   6,581               0.54%
+=======================================  ==================  ===========
+
+The logic routed in run r17 is 7,247 um\ :sup:`2` smaller than in run r13,
+mostly because the leaves of the ingress and the formatter are no longer
+split to 4 sinks (81 leaf buffers in run r13): their room was kept for the
+flops of a change that places cells, and the spare flops now sit on the
+leaves from the start. The clip pool is sized by the change (section 9.4).
+The general pool takes a sixth of what is left, and the rest, 0.54 points,
+covers the spread of repair area between runs, which was 0.1 to 0.3 points
+so far.
+
+The pools lie in the logic strips and never in a channel between banks. The
+clip pool adds about 20% of density where it stands, so the flag pool is
+spread over the busy flags, bank number and write enables rather than packed
+at one point: packed beside the channel mouth between banks 2 and 3, it
+overflowed that mouth by one track at global route (runs, r17).
+
 8 Timing budgets
 ================
 
@@ -1074,6 +1111,11 @@ two revisions, the base revision without the change and the changed revision
 with it, in one outline with the same pins. What is seen at the ports is
 given in *Maglic-PRF Interface*, section 3.5.
 
+The base carries spare cells for the change and for later fixes, and the
+changed revision is made from them in metal and vias alone. Both revisions
+therefore share every base layer, and the choice between them is made at the
+metal masks (*Maglic-PRF Integration Notes*, section 6).
+
 9.1 Provisions in the base revision
 -----------------------------------
 
@@ -1082,41 +1124,41 @@ The base revision leaves room for the change as follows:
 - One record quality bit is reserved and reads 0.
 - The write data passes through one write data register in ``prf_ingress``,
   fed by at most two logic levels from the boundary register, with at least
-  2 ns of setup slack. The detector and zeroing gates, about 1.4 ns, fit in
-  front of it.
+  2 ns of setup slack, and at least 3 ns at its data pins from every
+  startpoint, the write enable included. The detector and zeroing gates,
+  about 1.6 ns when mapped for speed (section 9.2), fit in front of it, and
+  built from x1 spares they took 2.6 ns of the enable's slack in run r18.
 - The per-bank state lives in one place in ``prf_ingress``, where eight clip
   flags can join it. A flag is set by a clipped write and cleared at bank
   allocation.
 - The formatter reads the flag by the peak's bank number. The number stays
   valid because a bank is held until its peak's last record is accepted, and
   because it drives the bank release it is kept by synthesis.
-- Placement density around ``prf_ingress`` stays below 45%, and clock leaves
-  keep room for two more flops (section 6.7).
-- The new flops are spread over the scan chains that pass ``prf_ingress``, so
-  the chains stay balanced.
-
-The change is a script on the routed database that adds or moves at most 250
-cells, about 150 expected. Macros, grid, clock tree and pins stay frozen, and
-new flops join existing clock leaves and scan chains. The changed revision is
-proved equivalent to the patched RTL and signed off with the same limits.
+- The clip pool of spare cells holds every cell that the change needs,
+  beside the registers that it connects to, with repeaters on the way across
+  the die (section 9.4). Its spare flops are sinks of the clock tree and
+  members of the scan chains from the start, so the tree and the chains do
+  not change.
+- Placement density around ``prf_ingress`` stays below 45%, with the clip
+  pool counted as room, as fill is.
 
 ``make late-change-report`` measures these provisions on the routed layout
-at the slow corner with extracted wires. The clock leaves of the ingress and
-the formatter are built with at most 4 sinks (section 6.7), and the report
-counts the room on them up to 6 sinks a leaf. The figures of the base
-revision (run r13) are given in the following table.
+at the slow corner with extracted wires. The figures of the base revision
+(run r17) are given in the following table.
 
 =====================================  ==============  ====================
-Provision                              Limit           Run r13
+Provision                              Limit           Run r17
 =====================================  ==============  ====================
-Write data slack from the boundary     >= 2 ns         6.033 ns
+Write data slack from the boundary     >= 2 ns         6.080 ns
 register, worst bit
 Logic levels on that path, worst bit   <= 2            2
-Cell density in the ingress region     < 45%           44.2% of 62,144 um2
-Loads of an ingress or formatter       <= 6            4
-clock leaf
-Room on those leaves, up to 6 sinks    >= 9 flops      551 flops on 171
-                                                       leaves
+Write data slack from any startpoint   >= 3 ns         3.182 ns
+Cell density in the ingress region,    < 45%           41.7% (47.0% with
+clip pool counted as room                              the pool)
+Loads of a clock leaf, spare flops     <= 6            6
+counted
+Spare flops of the clip pool on        >= 9            13
+clock leaves
 =====================================  ==============  ====================
 
 9.2 Changed revision
@@ -1132,11 +1174,10 @@ as follows.
   register, and a clipped sample loads the write data register with zero.
   Synthesized alone at the slow corner, the path grows from 2 to 7 logic
   levels and by about 1.6 ns when mapped for speed (3.2 ns over 12 levels
-  when mapped for area), so the ECO's gates are mapped for speed. The 6 ns
-  of slack that the base leaves there (section 9.1) covers either. In the
-  routed ECO of run r15 the path lost 2.7 ns, more than synthesis of the
-  unit alone gave, because the write enable drives all 32 zeroing gates
-  through buffers, and kept 3.34 ns.
+  when mapped for area), so the patch's gates are mapped for speed. Built
+  from x1 spares it has 12 levels and about 7 ns, which the 6 ns of slack
+  that the base leaves there (section 9.1) covers with spares placed beside
+  the write data register.
 - ``prf_ingress`` holds eight clip flags beside the busy flags, one per bank.
   The flag of the bank that the packet holds sets at the edge at which a
   clipped sample's write is registered. A bank's flag clears at the edge at
@@ -1146,11 +1187,13 @@ as follows.
   ``prf_format`` loads the flag of the buffered peak's bank into a new output
   flop with each record, and that flop drives ``tgt_tdata[6]``. The flop
   clears with ``rst_core_n``, so ``tgt_tdata`` is 0 in reset as before.
-- The flag select spans the die, from the ingress region at the notch's
-  inner corner to the formatter's output register in the southwest corner,
-  about 750 um. It has a whole period, since flags and bank number are
-  stable for many cycles before a record loads, and its wires are buffered
-  for slew by the ECO's repair. The ECO's record gives its slack.
+- The flag select is built beside the flags. The record's bank number (three
+  bits) crosses the die from the formatter to the ingress region, and the
+  select's two results cross back to the output flop's load logic, about
+  1 mm each way. Each of these five nets passes one spare repeater at each of
+  three stations on the way (section 9.4). The select has a whole period,
+  since flags and bank number are stable for many cycles before a record
+  loads.
 - The ID value becomes 0x5052_4602.
 
 A bank's flag is final from its packet's last sample and stays so until the
@@ -1172,45 +1215,145 @@ A core reset during a clipped peak drops the peak and clears every flag. A
 register reset does not reach the core, so the peak's records keep bit 6.
 
 The change adds nine flops, eight flags in ``prf_ingress`` and one output
-flop in ``prf_format``, and about 150 cells with the detector, the zeroing
-gates, the flag logic and the flag select. The flags join clock leaves in
-the ingress region and the output flop one beside the formatter's output
-register. Each new flop joins the nearest segment among the shortest scan
-chains of its clock, so that the chains stay within one flop of each other.
+flop in ``prf_format``, and 184 cells as synthesized, 198 once mapped onto
+the spare types. The flags are spare flops of the flag pool and the output
+flop is the spare of the record pool nearest the port buffer of
+``tgt_tdata[6]``. The spares keep their instance names in the netlist and
+the layout, so the new registers go by spare names (the assignment names the
+register that each one holds), and the equivalence checks pair them with the
+patched RTL's registers by function.
 
-9.3 The ECO
------------
+9.3 The metal-only change
+-------------------------
 
 The changed revision is made by ``make clip-eco`` on the routed database of
-the base, whose RTL, scripts and database stay as they are. The steps are
+the base, whose RTL, scripts and database stay as they are. No cell is
+added, moved, resized or removed, and the fill is the base's. The steps are
 as follows:
 
 1. ``eco/clip_rtl.patch`` is applied to a copy of the sources, and the
    patched RTL is synthesized by the base's synthesis script.
 2. The reference netlist of the revision takes the units whose RTL changed
    (``prf_ingress``, ``prf_format``, ``prf_regs`` and the top level) from
-   that synthesis and every other unit from the base's, because the ECO keeps
-   the base's cells of those units.
+   that synthesis and every other unit from the base's, because the change
+   keeps the base's cells of those units.
 3. An equivalence run between the base's and the reference netlist lists the
    registers and outputs whose functions differ.
-4. Their fan-in cones are copied from the reference netlist into the routed
-   database until they meet nets that it already has, registers keeping their
-   names, and the gates of the old cones that drive nothing any more are
-   removed. New flops are scan flops, like the rest.
-5. New cells are placed in free sites beside the cells they connect to,
-   inside their unit's region, with every base cell locked. Each new flop
-   joins the nearest clock leaf with room (at most 6 sinks), the nearest
-   clear net of its unit and the nearest segment of the shortest scan
-   chains.
-6. Global and detailed routing run incrementally on the nets whose pins
-   changed, antennas are repaired and fill is put back. Repair of slew, load,
-   setup and hold touches only the patch's cells and nets: base cells are
-   kept from it, so none is moved or resized.
-7. The ECO netlist is proved equal to the reference netlist, and the sign-off
-   command judges the revision with its own configuration, the same limits
-   and a frozen table that allows only the new flops on the clock tree and
-   the removed gates.
+4. Their fan-in cones are copied from the reference netlist as a patch of
+   library cells, down to the nets that the routed base already has.
+5. The patch is mapped onto the spare types (section 9.4). Each cell goes to
+   its unit's pool, except the flag select, whose cells read only the flags,
+   the bank number and each other, and go to the flag pool. Each cell takes
+   the free spare of its type nearest the mean place of what it connects to,
+   and spares of a type then swap while that shortens the patch's wires. A
+   pool that runs out of a type lends from the general pool, and the stage
+   lists each such loan.
+6. A net of the base that the patch reads takes the new loads on itself or
+   on its buffer copies that have room under the fanout limit of 8. Where
+   they do not fit, the copy with the most room drives them through spare
+   buffers, and where every copy is full, a spare twin of the net's driving
+   inverter or buffer, fed from the same input, drives them. Loads more than
+   400 um from their driver pass one repeater at each station on the way,
+   and an x1 gate or a flop more than 150 um from the first station drives
+   a spare buffer beside it first. A net with more than 8 loads gets spare
+   buffers in as many levels as needed.
+7. Gates of the base that drive nothing any more are dead. Their inputs are
+   freed from their nets and tied to the shared ties with room, the nearest
+   first, and their outputs stay on nets that nothing reads.
+8. ``scripts/spare_map.py`` writes the assignment (each spare with the patch
+   cell it takes, every pin freed and joined) and the spares still free, by
+   pool and type. The layout stage applies it, routes again only the nets
+   whose pins changed, in global and detailed route, and mends antennas with
+   metal jumpers alone. It stops if any cell was added, moved, resized or
+   removed.
+9. The changed netlist is proved equal to the reference netlist, and the
+   sign-off command judges the revision with its own configuration, the same
+   limits and a frozen table that keeps the base layers, the pins and their
+   order, the outline and the clock tree, with no exception. The command
+   counts as added the cells that the base lacks, none here, so the spares
+   put to use count as added cells in the project's target check, which
+   holds them to 250. The global-route overflow of the routed
+   revision is measured by a full global route of the layout, as it is for
+   the base.
 
-Macros, the power grid, the clock tree buffers and the pins are not touched.
-The figures of the ECO are given in run r15.
+The figures of the change are given in run r18.
+
+9.4 Spare cells
+---------------
+
+The spares are 11 logic types (inv_1, nand2_1, nor2_1, nand3_1, nor3_1,
+nand4_1, nor4_1, a21oi_1, o21ai_1, a22oi_1 and a221oi_1), the buffer buf_4,
+the scan flop sdfrbpq_1 and shared tielo cells. The logic types are those of
+the synthesized patch of run r15. Its other cells are built from them as
+given in the following table, because each further type would need its own
+spares in every pool.
+
+===================  =======================================
+Patch cell           Spare cells
+===================  =======================================
+and2, and3, and4     nand2, nand3 or nand4 and inv
+or2, or3, or4        nor2, nor3 or nor4 and inv
+a21o, o21a, a22o     a21oi, o21ai or a22oi and inv
+nand2b               inv on A_N, then nand2
+nor2b                inv on B_N, then nor2
+===================  =======================================
+
+Logic spares are x1 cells, because the change's paths have slack (section
+9.2) and x1 cells cost the least area. The buffer drives the 400 um between
+stations with about 0.3 ns of slew at the slow corner.
+
+The clip pool is derived from the patch of run r15 mapped onto these types,
+198 logic cells and 9 flops, split by pool as ``scripts/spare_map.py
+derive`` gives it, and each count is raised by 15%, at least by two, so that
+the nearest-spare rule finds a choice. A raise of one left four types of the
+flag pool fully used in the first trial of run r18. The buffers follow the patch's
+fanout: the clip signal and the copies of the write enable each drive the 32
+zeroing gates. The pools and their places are given in the following table
+(``flow/spare_pools.txt``, areas with the ties, run r17).
+
+=================  ===========================================  =====  =====  =====  ==========
+Pool               Place                                        Cells  Flops  Ties   Area um2
+=================  ===========================================  =====  =====  =====  ==========
+ingress_data       over the write data register                 168    0      51     1,894
+ingress_flags      over the busy flags, bank and write enables  81     10     22     1,406
+format_record      beside the record register's low bits        16     3      5      348
+regs_rdata         beside read data bits 0 and 1                41     2      14     566
+station0 to 2      at 1/4, 1/2 and 3/4 of the way from the      18     0      3      282
+                   record's bank number to the busy flags
+general            15 sites of a 250 um pattern                 94     4      30     1,261
+=================  ===========================================  =====  =====  =====  ==========
+
+The cells include the flops. The ingress, record and register file pools
+join their units' placement regions, so that they stay beside the cells
+they serve.
+
+The register file's pool holds the cells of the ID change (19 in run r14)
+with margin, so that the read data bits need nothing from the record pool,
+and two ``clk_reg`` flops, enough for a two-stage synchronizer in a later
+fix, since every other spare flop is on ``clk_core``.
+Each station holds six buffers, one for each of the five nets that cross the
+die and one more.
+
+The general pool is for later fixes. Its sites lie on a 250 um pattern over
+the rows, at least 40 um from every bank, so the channels hold none. Each
+site holds the commonest gates of a fix (inv_1, nand2_1, nor2_1, a21oi_1,
+o21ai_1) and one buf_4, and every fourth site a flop. Its size follows from
+the room that the clip pool leaves under the utilization target (section
+7.7).
+
+Spares go in during placement, once the cells are spread and after the tie
+step, which would give each tied spare input a tie cell of its own and
+remove the buffers that a tie drives. Their inputs are tied through shared
+tielo cells of at most 8 loads, placed beside them, and their outputs are
+left open. Logic spares and ties are kept from repair. A spare flop's clock
+pin is on its clock's port net (``clk_core``, or ``clk_reg`` in the register
+file's pool) and its clear on the clear net of the nearest cleared register
+of that clock, so that the tree and the reset tree take it in. Its scan
+enable is on ``scan_en``, its data input is tied, and the chains are
+stitched through it like every other flop.
+
+Spare cells are counted apart from the logic. The sizing table and the
+synthesized cell counts do not include them. The placed and routed
+utilization do, and the floorplan check grows only the logic from placement
+to routing (section 7.7).
 
