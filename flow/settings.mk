@@ -72,10 +72,10 @@ export AREA_GROWTH        = 1.118
 
 # Part of that growth still to come after placement (clock tree, hold
 # buffers, repair on routed wires), by which the floorplan check projects the
-# placed logic to the routed one; spare cells do not grow. Measured: 618,435
-# um2 of placed logic and 650,700 um2 routed in run r17 (1.052). Run r13 had
+# placed logic to the routed one; spare cells do not grow. Measured: 617,375
+# um2 of placed logic and 647,222 um2 routed in run r17 (1.048). Run r13 had
 # 1.06, with the ingress and formatter leaves split to 4 sinks.
-export GROWTH_AFTER_PLACE = 1.052
+export GROWTH_AFTER_PLACE = 1.048
 
 # Share of the Metal3 and Metal5 tracks across a channel that the nets
 # leaving the channel may take; the rest serves the channel's own cells.
