@@ -35,3 +35,8 @@ clip-marking ECO with the spliced reference netlist,r15a,e67de59,signoff,0.407,0
 clip-marking ECO, chains balanced, figures recorded,r15,6a21398,signoff,0.407,0.0,0.064,0,0,656140
 release 1.0 from a clean checkout with --release: base revision,r16,ea721aa,signoff,0.407,0.0,0.064,0,0,654469
 release 1.0 from a clean checkout with --release: clip marking,r16,ea721aa,signoff,0.408,0.0,0.064,0,0,656140
+spare pools with the flag pool packed at the busy flags (trial),r17t,e129b58+,groute,-,-,-,1,-,-
+spare pools outside the ingress region; electrical failed on bank 7's pins,r17a,5ce0d51+,signoff,0.207,0.0,0.054,0,0,655677
+metal-only change before the review's fixes; own proof without answer,r18a,5ce0d51+,signoff,-,-,-,0,0,655677
+spare pools after the review; mouth bands past the corners; base signed off,r17,425a635,signoff,0.439,0.0,0.071,1,0,652981
+clip marking in metal on the spares (244 used); signed off,r18,425a635,signoff,0.409,0.0,0.070,1,0,652981
