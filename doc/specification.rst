@@ -1126,8 +1126,9 @@ The base revision leaves room for the change as follows:
   fed by at most two logic levels from the boundary register, with at least
   2 ns of setup slack, and at least 3 ns at its data pins from every
   startpoint, the write enable included. The detector and zeroing gates,
-  about 1.6 ns when mapped for speed (section 9.2), fit in front of it, and
-  built from x1 spares they took 2.6 ns of the enable's slack in run r18.
+  about 1.6 ns when mapped for speed (section 9.2), fit in front of it. Built
+  from x1 spares they took 2.6 ns of the enable's slack in the first trial
+  of run r18 and 1.2 ns in its final layout.
 - The per-bank state lives in one place in ``prf_ingress``, where eight clip
   flags can join it. A flag is set by a clipped write and cleared at bank
   allocation.

@@ -18,7 +18,7 @@ set_thread_count 2
 
 set data_slack_min_ns 2.0
 # From every startpoint, the write enable's copies among them: x1 zeroing
-# gates and the enable's spare buffers took 2.6 ns of it in run r18
+# gates and the enable's spare buffers took 2.6 ns of it in a trial of run r18
 set pin_slack_min_ns  3.0
 set data_levels_max   2
 set density_max       0.45
