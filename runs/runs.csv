@@ -40,3 +40,5 @@ spare pools outside the ingress region; electrical failed on bank 7's pins,r17a,
 metal-only change before the review's fixes; own proof without answer,r18a,5ce0d51+,signoff,-,-,-,0,0,655677
 spare pools after the review; mouth bands past the corners; base signed off,r17,425a635,signoff,0.439,0.0,0.071,1,0,652981
 clip marking in metal on the spares (244 used); signed off,r18,425a635,signoff,0.409,0.0,0.070,1,0,652981
+release 1.1 from a clean checkout with --release: base revision,r19,046e7ca,signoff,0.439,0.0,0.071,1,0,652981
+release 1.1 from a clean checkout with --release: clip marking,r19,046e7ca,signoff,0.409,0.0,0.070,1,0,652981
