@@ -1300,8 +1300,9 @@ nor2b                inv on B_N, then nor2
 ===================  =======================================
 
 Logic spares are x1 cells, because the change's paths have slack (section
-9.2) and x1 cells cost the least area. The buffer drives the 400 um between
-stations with about 0.3 ns of slew at the slow corner.
+9.2) and x1 cells cost the least area. The buffer drove the segments between
+stations, up to 491 um, with at most 0.18 ns of slew at the slow corner in
+run r18.
 
 The clip pool is derived from the patch of run r15 mapped onto these types,
 198 logic cells and 9 flops, split by pool as ``scripts/spare_map.py
