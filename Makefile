@@ -3,19 +3,32 @@
 # ============================================================================
 
 include flow/settings.mk
+
+# Speed grade: 133 (the default) or 150, each with its own levels and folders
+GRADE ?= 133
+ifeq ($(GRADE),150)
+include flow/settings_150.mk
+else ifneq ($(GRADE),133)
+$(error GRADE must be 133 or 150)
+endif
+
+# The settings files of the grade, the common one first
+GRADE_SETTINGS := flow/settings.mk $(if $(filter 150,$(GRADE)),flow/settings_150.mk)
+SETTINGS_ARGS  := $(foreach file,$(GRADE_SETTINGS),--settings $(file))
+
 include tools/tools.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-BUILD       := build/$(DESIGN)
+BUILD       := build/$(LEVEL)
 
 # The changed revision (clip marking) is built by the same rules in its own
 # folder, from the patched sources and the routed base: make calls itself
 # with REVISION=clip and BUILD=$(ECO_BUILD) for it
 REVISION    ?= base
-BASE_BUILD  := build/$(DESIGN)
-ECO_BUILD   := build/$(DESIGN)_eco
+BASE_BUILD  := build/$(LEVEL)
+ECO_BUILD   := build/$(LEVEL)_eco
 ECO_SRC     := $(ECO_BUILD)/src
 BASE_FINAL_DB := $(BASE_BUILD)/final/$(DESIGN).odb
 BASE_FINAL_V  := $(BASE_BUILD)/final/$(DESIGN).v
@@ -35,7 +48,7 @@ ifeq ($(REVISION),clip)
 RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
 export SYNTH_FILES := $(RTL_FILES)
 else
-RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 export SYNTH_FILES ?= $(RTL_FILES)
 endif
 
@@ -53,19 +66,19 @@ endif
 # its settings, so an override on the command line counts too, and is
 # rewritten only when that text differs.
 KIT_SETTINGS       := KIT_REF PLATFORM_DIR TECH_LEF CELL_LEF SRAM_LEF CELL_LIB_SLOW SRAM_LIB_SLOW SRAM_MASTER \
-                      LAYER_RC SDC_FUNC SDC_SOURCE_DIR
+                      LAYER_RC SDC_FUNC SDC_SOURCE_DIR CORE_PERIOD
 SYNTH_SETTINGS     := SYNTH_FILES SYNTH_UNITS SYNTH_DONT_USE LANES
 FLOORPLAN_SETTINGS := PLACE_SITE TARGET_UTIL MACRO_HALO CORE_MARGIN_X CORE_MARGIN_Y AREA_GROWTH \
-                      CHANNEL_TRACK_USE CHANNEL_DENSITY PIN_LAYER_HOR PIN_LAYER_VER SNAP_PIN_REACH \
-                      PIN_STEP SCAN_SWAP SCAN_READY TRACK_PITCH_X TRACK_PITCH_Y
+                      CHANNEL_TRACK_USE CHANNEL_DENSITY UTIL_TOLERANCE SCAN_SWAP SCAN_READY \
+                      TRACK_PITCH_X TRACK_PITCH_Y
 PDN_SETTINGS       := RAIL_WIDTH STRAP_TM1_WIDTH STRAP_TM1_PITCH STRAP_TM1_OFFSET STRAP_M5_WIDTH \
                       STRAP_M5_PITCH STRAP_M5_OFFSET
 PLACE_SETTINGS     := PLACE_DENSITY INGRESS_DENSITY CHANNEL_MOUTH_DEPTH CHANNEL_MOUTH_DENSITY SCAN_CHAINS_CORE SCAN_CHAINS_REG SCAN_BAND \
                       TIMING_DERATE SETUP_WNS_LIMIT PLACE_SEED ROUTE_LAYERS REPAIR_SLEW_MARGIN \
                       REPAIR_CAP_MARGIN PORT_BUFFER SPARE_POOLS SPARE_GRID_PITCH SPARE_GRID_CLEARANCE \
-                      SPARE_TIE_CELL SPARE_TIE_LOADS
+                      SPARE_TIE_CELL SPARE_TIE_LOADS RESET_TREE RESET_TREE_FANOUT RESET_TREE_BUFFERS
 CTS_SETTINGS       := CELL_LIB_FAST SRAM_LIB_FAST CTS_LEAF_SINKS CTS_LEAF_DIAMETER CTS_BUFFERS \
-                      CTS_ROOT_BUFFER CTS_NDR CTS_SRAM_BUFFER CTS_CLOCK_SLEW CTS_SETUP_MARGIN \
+                      CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_NDR CTS_SRAM_BUFFER CTS_SRAM_INPUT_STAGES CTS_SRAM_INPUT_BUFFER CTS_CLOCK_SLEW CTS_SETUP_MARGIN \
                       CTS_HOLD_MARGIN
 GROUTE_SETTINGS    := ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER
 DROUTE_SETTINGS    := ANTENNA_DIODE ANTENNA_MARGIN DROUTE_BOTTOM_LAYER DROUTE_TOP_LAYER DROUTE_END_ITER \
@@ -124,7 +137,7 @@ ECO_DB       := $(BUILD)/eco/$(DESIGN).odb
 STAGE_COMMON := flow/load.tcl tools/stage.tcl
 
 $(BUILD)/floorplan/inputs.sha: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$@,$< $(SDC_FUNC) flow/floorplan.tcl flow/scan_swap.tcl $(STAGE_COMMON),\
+	$(call stamp,$@,$< $(SDC_FUNC) $(FROZEN_OUTLINE) flow/floorplan.tcl flow/scan_swap.tcl $(STAGE_COMMON),\
 		$(KIT_SETTINGS) $(FLOORPLAN_SETTINGS))
 
 $(FLOORPLAN_DB): $(BUILD)/floorplan/inputs.sha
@@ -142,7 +155,7 @@ $(PDN_DB): $(BUILD)/pdn/inputs.sha
 	$(call run_pnr,flow/pdn.tcl,$(FLOORPLAN_DB),$(@D))
 
 $(BUILD)/place/inputs.sha: $(PDN_DB) FORCE
-	$(call stamp,$@,$< $(SDC_FUNC) flow/place.tcl flow/regions.tcl flow/spares.tcl flow/spare_pools.txt \
+	$(call stamp,$@,$< $(SDC_FUNC) flow/place.tcl flow/regions.tcl flow/spares.tcl $(SPARE_POOLS) \
 		flow/scan_stitch.tcl flow/reset_tree.tcl flow/supply_check.tcl $(STAGE_COMMON),\
 		$(KIT_SETTINGS) $(PLACE_SETTINGS) TARGET_UTIL AREA_GROWTH MACRO_HALO)
 
@@ -278,8 +291,8 @@ $(PICTURE): $(PLACE_DEF) flow/picture.tcl
 	magick $(@D)/full.png -colors 32 $@
 
 picture: $(PICTURE)
-	cp $(PICTURE) runs/$(DESIGN)_placed.png
-	@ls -l runs/$(DESIGN)_placed.png
+	cp $(PICTURE) runs/$(LEVEL)_placed.png
+	@ls -l runs/$(LEVEL)_placed.png
 
 # The routed layout, with the same layers shown
 ROUTED_PICTURE := $(BUILD)/picture/$(DESIGN)_routed.png
@@ -292,26 +305,24 @@ $(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
 	magick $(@D)/routed_full.png -colors 32 $@
 
 picture-routed: $(ROUTED_PICTURE)
-	cp $(ROUTED_PICTURE) runs/$(DESIGN)_routed.png
-	@ls -l runs/$(DESIGN)_routed.png
+	cp $(ROUTED_PICTURE) runs/$(LEVEL)_routed.png
+	@ls -l runs/$(LEVEL)_routed.png
 
 # ----------------------------------------------------------------------------
 # Frozen outline and pins
 # ----------------------------------------------------------------------------
 
-FROZEN_OUTLINE := flow/frozen_outline.txt
-
 # Written once, at RTL freeze, from the routed layout
 freeze-outline: $(FINAL_DEF)
-	python3 scripts/outline.py write --def $(FINAL_DEF) --out $(FROZEN_OUTLINE)
+	python3 scripts/outline.py write --def $(FINAL_DEF) --macro $(SRAM_MASTER) --out $(FROZEN_OUTLINE)
 
-# The placed layout keeps the frozen die, rows and pins
+# The placed layout keeps the frozen die, rows, banks and pins
 check-outline: $(PLACE_DEF)
-	python3 scripts/outline.py check --def $(PLACE_DEF) --frozen $(FROZEN_OUTLINE)
+	python3 scripts/outline.py check --def $(PLACE_DEF) --macro $(SRAM_MASTER) --frozen $(FROZEN_OUTLINE)
 
 # Passes only when the check refuses a copy with one pin moved
 check-outline-selftest: $(PLACE_DEF)
-	python3 scripts/outline.py selftest --def $(PLACE_DEF) --frozen $(FROZEN_OUTLINE)
+	python3 scripts/outline.py selftest --def $(PLACE_DEF) --macro $(SRAM_MASTER) --frozen $(FROZEN_OUTLINE)
 
 # ----------------------------------------------------------------------------
 # Supply feed points
@@ -360,15 +371,15 @@ $(BUILD)/equiv/layout/proved: $(EQUIV_SYNTH) $(EQUIV_PLACED) tools/equiv.sh
 equiv: $(BUILD)/equiv/layout/proved $(BUILD)/equiv/units/proved $(BUILD)/equiv/rtl/proved
 
 early: $(PLACE_DEF)
-	signoff run signoff/$(DESIGN).toml --early $(PLACE_DEF)
+	signoff run signoff/$(LEVEL).toml --early $(PLACE_DEF)
 
 check-floorplan: $(PLACE_DEF)
-	python3 scripts/check_floorplan.py --def $(PLACE_DEF) --settings flow/settings.mk
+	python3 scripts/check_floorplan.py --def $(PLACE_DEF) $(SETTINGS_ARGS)
 
 # Passes only when the check refuses the deliberately broken layout
 check-floorplan-selftest:
 	python3 scripts/check_floorplan.py --selftest tests/cases/floorplan_broken.def \
-		--settings flow/settings.mk
+		$(SETTINGS_ARGS)
 
 ci-flow: place equiv check-floorplan check-outline
 
@@ -399,14 +410,15 @@ clock-report-selftest: $(PLACE_DEF)
 		|| { tail -8 $(CLOCK_DIR)/clock_selftest.txt; exit 1; }
 	@tail -1 $(CLOCK_DIR)/clock_selftest.txt
 
-SIGNOFF_OUT := build/signoff/$(DESIGN)
+SIGNOFF_OUT := build/signoff/$(LEVEL)
 
 # The changed revision is routed incrementally on the base's global route,
 # whose summary stands for both
 check-targets:
 	python3 scripts/check_targets.py --signoff-report $(SIGNOFF_OUT)/report.json \
 		$(foreach corner,$(CORNERS),--clock-report $(CLOCK_DIR)/clock_$(corner).txt) \
-		--groute $(BASE_BUILD)/groute/groute.txt --def $(FINAL_DEF) --settings flow/settings.mk \
+		--groute $(BASE_BUILD)/groute/groute.txt --def $(FINAL_DEF) $(SETTINGS_ARGS) \
+		--leaf-sinks-max $(CTS_LEAF_SINKS) \
 		$(if $(filter clip,$(REVISION)),--clip-summary $(CLIP_LAYOUT)/clip_eco.txt \
 		--base-summary $(BASE_BUILD)/eco/eco.txt) \
 		--out $(BUILD)/final/targets.txt
@@ -456,10 +468,13 @@ late-change-report-selftest: $(PLACE_DEF)
 ECO_PATCHES := eco/clip_rtl.patch $(wildcard eco/clip_bench.patch)
 
 $(ECO_BUILD)/src_inputs.sha: FORCE
-	$(call stamp,$@,$(ECO_PATCHES) scripts/eco_copy.py $(RTL_FILES) $(shell git ls-files tb model tests/cases doc) design.json,)
+	$(call stamp,$@,$(ECO_PATCHES) scripts/eco_copy.py $(RTL_FILES) $(shell git ls-files tb model tests/cases doc) \
+		$(DESIGN_JSON),)
 
+# The copy's design description is the grade's, so that the revision is
+# benched and its power measured at the grade's period
 $(ECO_SRC)/design.json: $(ECO_BUILD)/src_inputs.sha
-	python3 scripts/eco_copy.py --out $(ECO_SRC) $(ECO_PATCHES)
+	python3 scripts/eco_copy.py --design $(DESIGN_JSON) --out $(ECO_SRC) $(ECO_PATCHES)
 
 eco-src: $(ECO_SRC)/design.json
 
@@ -497,7 +512,8 @@ $(CLIP_PATCH): $(CLIP_POINTS) $(BASE_FINAL_V) scripts/clip_eco_netlist.py
 # freed and joined, and the spares left free
 $(CLIP_ASSIGN) $(CLIP_FREE) &: $(CLIP_PATCH) $(BASE_FINAL_V) $(BASE_BUILD)/final/$(DESIGN).def scripts/spare_map.py
 	python3 scripts/spare_map.py assign --patch $(CLIP_PATCH) --netlist $(BASE_FINAL_V) \
-		--def $(BASE_BUILD)/final/$(DESIGN).def --reach $(SPARE_REACH) --out $(CLIP_ASSIGN) --free $(CLIP_FREE)
+		--def $(BASE_BUILD)/final/$(DESIGN).def --reach $(SPARE_REACH) --out $(CLIP_ASSIGN) --free $(CLIP_FREE) \
+		$(foreach type,$(SPARE_DIRECT_TYPES),--direct $(type))
 
 $(CLIP_LAYOUT)/inputs.sha: $(BASE_FINAL_DB) $(CLIP_ASSIGN) FORCE
 	$(call stamp,$@,$(BASE_FINAL_DB) $(CLIP_ASSIGN) $(SDC_FUNC) flow/clip_eco.tcl \
@@ -531,7 +547,7 @@ clip-equiv: $(CLIP_DIR)/equiv/layout/proved
 endif
 
 # Entry points from the base: the base layout first, then the revision
-ECO_MAKE = $(MAKE) REVISION=clip BUILD=$(ECO_BUILD) SIGNOFF_OUT=build/signoff/$(DESIGN)_eco
+ECO_MAKE = $(MAKE) REVISION=clip BUILD=$(ECO_BUILD) SIGNOFF_OUT=build/signoff/$(LEVEL)_eco
 
 clip-eco: final eco-src
 	$(ECO_MAKE) clip-layout
@@ -546,12 +562,20 @@ eco-views: clip-eco
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Rebuilds the layout and its views, runs the sign-off command in full and
-# the project's own checks on the routed netlist, and fails if any fails
-signoff: views
+# Both grades, one after the other, each base revision and then its change
+signoff:
+	@status=0; \
+	$(MAKE) GRADE=133 signoff-grade || status=1; \
+	$(MAKE) GRADE=150 signoff-grade || status=1; \
+	exit $$status
+
+# Rebuilds one grade's layout and its views, runs the sign-off command in
+# full and the project's own checks on the routed netlist, then does the same
+# for the changed revision, and fails if any fails
+signoff-grade: views
 	@status=0; \
 	$(MAKE) check-supply-points || status=1; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_V) || status=1; \
 	$(MAKE) xsim XSIM_NETLIST=$(FINAL_V) || status=1; \
 	$(MAKE) clock-report || status=1; \
@@ -589,7 +613,7 @@ eco-signoff: eco-views
 	$(MAKE) check-eco-grid || status=1; \
 	$(MAKE) layer-diff || status=1; \
 	$(MAKE) clip-eco-equiv || status=1; \
-	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(LEVEL)_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(ECO_MAKE) scan-sim SCAN_NETLIST=$(ECO_BUILD)/final/$(DESIGN).v SCAN_CHAINS=$(CLIP_CHAINS) || status=1; \
 	$(ECO_MAKE) xsim XSIM_NETLIST=$(ECO_BUILD)/final/$(DESIGN).v || status=1; \
 	$(ECO_MAKE) clock-report || status=1; \
@@ -607,9 +631,9 @@ SIGNOFF_FLAGS ?=
 # ----------------------------------------------------------------------------
 
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants
 	$(MAKE) eco-src
-	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out $(ECO_BUILD)/signoff_bench
+	signoff run signoff/$(LEVEL)_eco.toml --only lock,design,bench --out $(ECO_BUILD)/signoff_bench
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan-selftest
 	$(MAKE) check-outline-selftest
@@ -618,6 +642,14 @@ ci:
 	$(MAKE) late-change-report-selftest
 	$(MAKE) check-eco-grid-selftest
 	$(MAKE) layer-diff-selftest
+	$(MAKE) early
+	$(MAKE) ci-grade GRADE=150
+
+# The other grade: its bench at its period, its flow through placement with
+# the proofs and floorplan checks, and the early check on its placed layout
+ci-grade:
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench --out $(BUILD)/signoff_bench
+	$(MAKE) ci-flow
 	$(MAKE) early
 
 clean-flow:
@@ -726,4 +758,4 @@ xsim-selftest: $(SYNTH_NETLIST) $(SIM_MODELS)
 .PHONY: scan-sim scan-sim-selftest xsim xsim-selftest clock-report clock-report-selftest \
 	picture-routed freeze-outline check-outline check-outline-selftest supply-points check-supply-points \
 	check-eco-grid check-eco-grid-selftest layer-diff layer-diff-selftest eco-signoff path-report \
-	check-targets check-targets-selftest signoff
+	check-targets check-targets-selftest signoff signoff-grade ci-grade

@@ -6,7 +6,10 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk_core -period 7.5  [get_ports clk_core]
+# The speed grade sets the core period (specification, speed grades)
+set core_period $::env(CORE_PERIOD)
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_reg  -period 20.0 [get_ports clk_reg]
 
 set_clock_uncertainty -setup 0.22 [get_clocks clk_core]
@@ -76,7 +79,8 @@ set_output_delay {*}$outside -min 0.0 [get_ports snap_tready]
 # ----------------------------------------------------------------------------
 
 # tgt_tready is not registered at the boundary. It drives the output
-# register's load enable, so it has 7.5 - 3.75 - 0.22 = 3.5 ns inside.
+# register's load enable, so it has the period less 3.75 ns and the 0.22 ns
+# uncertainty inside (3.53 ns at 7.5 ns, 2.70 ns at 6.667 ns).
 set_input_delay  {*}$outside -max 3.75 [get_ports tgt_tready]
 set_input_delay  {*}$outside -min 0.0  [get_ports tgt_tready]
 set_output_delay {*}$outside -max 3.75 [get_ports {tgt_tvalid tgt_tdata[*] tgt_tlast}]
@@ -88,9 +92,11 @@ set_output_delay {*}$outside -min 0.0  [get_ports {tgt_tvalid tgt_tdata[*] tgt_t
 
 # The scan pins carry no data here but stay connected to the chains, so they
 # get the tester's share of 40% of the period rather than an exception.
-set_input_delay  {*}$outside -max 3.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_share [format %.3f [expr {0.4 * $core_period}]]
+
+set_input_delay  {*}$outside -max $scan_share [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay  {*}$outside -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay {*}$outside -max 3.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$outside -max $scan_share [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 # ----------------------------------------------------------------------------
@@ -124,11 +130,11 @@ set word_inputs [get_pins -hierarchical {*cfg_limit*/D *cfg_threshold*/D}]
 
 # Register side into the core. The clocks are asynchronous, so the path is
 # bounded to one core period without clock latency and hold is not checked.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_reg] -to [concat $sync_inputs $word_inputs]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to [concat $sync_inputs $word_inputs]
 set_false_path -hold -from [get_clocks clk_reg] -to [concat $sync_inputs $word_inputs]
 
 # Core into the register side, bounded the same way for the same reason.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_core] -to $sync_inputs
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to $sync_inputs
 set_false_path -hold -from [get_clocks clk_core] -to $sync_inputs
 
 # ----------------------------------------------------------------------------
@@ -138,7 +144,7 @@ set_false_path -hold -from [get_clocks clk_core] -to $sync_inputs
 # Each reset input reaches only its reset synchronizer, which asserts at once
 # and releases two edges later. The release is bounded to one core period and
 # has no removal check, because the second stage absorbs a late first stage.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
 # ----------------------------------------------------------------------------
@@ -149,4 +155,4 @@ set_max_fanout 8 [current_design]
 
 # Output ports drive the chip's wiring, so their slew is held to 10% of the
 # core period rather than the library's limit.
-set_max_transition 0.75 [all_outputs]
+set_max_transition [expr {0.1 * $core_period}] [all_outputs]

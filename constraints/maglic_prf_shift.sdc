@@ -6,6 +6,10 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
+# The speed grade sets the functional core period, which bounds the
+# crossings and the output slew here too (specification, speed grades)
+set core_period $::env(CORE_PERIOD)
+
 create_clock -name clk_core -period 40.0 [get_ports clk_core]
 create_clock -name clk_reg  -period 40.0 [get_ports clk_reg]
 
@@ -114,11 +118,11 @@ set word_inputs [get_pins -hierarchical {*cfg_limit*/D *cfg_threshold*/D}]
 
 # Register side into the core. The crossing stays asynchronous by design
 # whatever the tester does, so it keeps its functional bound without hold.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_reg] -to [concat $sync_inputs $word_inputs]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to [concat $sync_inputs $word_inputs]
 set_false_path -hold -from [get_clocks clk_reg] -to [concat $sync_inputs $word_inputs]
 
 # Core into the register side, bounded the same way for the same reason.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_core] -to $sync_inputs
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to $sync_inputs
 set_false_path -hold -from [get_clocks clk_core] -to $sync_inputs
 
 # ----------------------------------------------------------------------------
@@ -128,5 +132,5 @@ set_false_path -hold -from [get_clocks clk_core] -to $sync_inputs
 set_max_fanout 8 [current_design]
 
 # Output ports drive the chip's wiring, so their slew is held to 10% of the
-# core period rather than the library's limit.
-set_max_transition 0.75 [all_outputs]
+# functional core period rather than the library's limit.
+set_max_transition [expr {0.1 * $core_period}] [all_outputs]

@@ -6,6 +6,17 @@ export DESIGN        = maglic_prf
 export FLOW_THREADS ?= 6
 
 # ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# The 133 MHz grade. GRADE=150 reads flow/settings_150.mk after this file,
+# which names the other grade's level, design description and core period
+# and the settings by stage that differ.
+export LEVEL         = maglic_prf
+export DESIGN_JSON   = design.json
+export CORE_PERIOD   = 7.5
+
+# ----------------------------------------------------------------------------
 # Kit views
 # ----------------------------------------------------------------------------
 
@@ -55,9 +66,8 @@ export SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlyga
 
 export PLACE_SITE         = CoreSite
 export TARGET_UTIL        = 0.53
-# The side moves in steps of 6.72 um, about 0.65 points of utilization, and
-# snaps up, so the routed figure lands up to 0.65 points under the target.
-# The tolerance covers that step, no wider than the outline goal's window.
+# The specification's window of 53% +- 0.7% of the free area. With the
+# outline frozen, the floorplan holds the projected figure to it.
 export UTIL_TOLERANCE     = 0.007
 export MACRO_HALO         = 5.0
 # Core margins are whole sites in x and whole rows in y
@@ -85,11 +95,16 @@ export CHANNEL_TRACK_USE  = 0.5
 # gives 71.82 um and S stays 1,518.72 um (runs, r09).
 export CHANNEL_DENSITY    = 0.40
 
+# The die, rows, banks and pins as frozen with the RTL, which every grade's
+# floorplan takes
+export FROZEN_OUTLINE     = flow/frozen_outline.txt
+
+# Pin layers and the snapshot pins' reach from the notch's inner corner, as
+# the floorplan check holds them. The frozen pins stand eight vertical
+# tracks (3.84 um) apart.
 export PIN_LAYER_HOR      = Metal3
 export PIN_LAYER_VER      = Metal4
 export SNAP_PIN_REACH     = 200
-# Eight vertical tracks between pins
-export PIN_STEP           = 3.84
 
 # Scan twins, swapped right after the floorplan
 export SCAN_SWAP          = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 \
@@ -142,6 +157,13 @@ export REPAIR_CAP_MARGIN  = 20
 # Each switching port meets one of these first
 export PORT_BUFFER        = sg13g2_buf_4
 
+# Reset trees: 'repair' buffers the reset nets for fanout, slew and load
+# alone; 'planned' builds trees of sized buffers by region, RESET_TREE_FANOUT
+# loads a buffer and one size a level (specification, speed grades)
+export RESET_TREE         = repair
+export RESET_TREE_FANOUT  = 8
+export RESET_TREE_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+
 # Spare cells: the pools of the late change and the general pattern
 export SPARE_POOLS          = flow/spare_pools.txt
 export SPARE_GRID_PITCH     = 250.0
@@ -158,11 +180,17 @@ export CTS_LEAF_SINKS    = 6
 export CTS_LEAF_DIAMETER = 60
 export CTS_BUFFERS       = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUFFER   = sg13g2_buf_16
+# No bound on skew: the builder may spend spread on paths
+export CTS_MAX_SKEW      =
 # Clock nets keep the default width and spacing: the channel mouths have no
 # tracks to spare for wider rules
 export CTS_NDR           = none
 # The SRAM branch: two levels of strong buffers
 export CTS_SRAM_BUFFER   = sg13g2_buf_16
+# Buffers behind the leaves of the registers that drive the SRAM inputs,
+# none in this grade
+export CTS_SRAM_INPUT_STAGES = 0
+export CTS_SRAM_INPUT_BUFFER = sg13g2_buf_4
 # Clock slew at register pins at the slow corner; 0.272 ns there gave
 # 189 ps at the typical corner, over sign-off's 150 ps (runs, r10)
 export CTS_CLOCK_SLEW    = 0.2
@@ -250,3 +278,11 @@ export EQUIV_THREADS      = 3
 # drove up to 491 um with at most 0.18 ns of slew at the slow corner (runs,
 # r18).
 export SPARE_REACH = 400
+
+# Spare types beyond the x1 set that patch cells map onto as they are
+export SPARE_DIRECT_TYPES =
+
+# Provision at the write data pins of the ingress: slack from every
+# startpoint, the write enable's included, that the mapped change may take
+# (specification, section 9.1)
+export LATE_PIN_SLACK_MIN = 3.0

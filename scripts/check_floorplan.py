@@ -19,9 +19,10 @@ SOUTH_PATTERNS = ("reg_", "clk_", "rst_", "scan_", "test_mode")
 # Settings
 # ----------------------------------------------------------------------------
 
-def read_settings(path):
-    """Exported make variables of the flow's settings, with references expanded."""
-    text = open(path).read().replace("\\\n", " ")
+def read_settings(paths):
+    """Exported make variables of the flow's settings, with references expanded.
+    A later file overrides an earlier one, as the grade's settings do."""
+    text = "\n".join(open(path).read() for path in paths).replace("\\\n", " ")
     values = {}
     for line in text.splitlines():
         match = re.match(r"\s*export\s+(\w+)\s*[?:]?=\s*(.*?)\s*$", line)
@@ -415,8 +416,8 @@ class Checker:
                     "signals on Metal1 to Metal5, nothing on TopMetal2" if not faults else "; ".join(faults[:3]))
 
 
-def run(def_path, settings_path):
-    settings = read_settings(settings_path)
+def run(def_path, settings_paths):
+    settings = read_settings(settings_paths)
     sizes = read_lef_sizes([settings["CELL_LEF"], settings["SRAM_LEF"]])
     site = sizes[settings["PLACE_SITE"]]
     layout = read_def(def_path, site[:2])
@@ -430,7 +431,8 @@ def run(def_path, settings_path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", help="placed DEF")
-    parser.add_argument("--settings", required=True, help="flow settings (make include)")
+    parser.add_argument("--settings", required=True, action="append",
+                        help="flow settings (make include); a grade's file follows the common one")
     parser.add_argument("--selftest", metavar="BROKEN_DEF",
                         help="a deliberately broken DEF, which must be refused")
     options = parser.parse_args()

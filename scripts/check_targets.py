@@ -19,7 +19,7 @@ LEAD_MIN_NS          = 0.8
 LEAD_MAX_NS          = 1.2
 LEAD_CORNER          = "slow"
 SRAM_SLEW_MAX_NS     = 0.2
-LEAF_SINKS_MAX       = 6
+SELFTEST_LEAF_SINKS  = 6
 SPARES_USED_MAX      = 250
 CORE_CLOCK           = "clk_core"
 CORNERS              = ("slow", "typ", "fast")
@@ -48,7 +48,7 @@ def read_text(path, what):
 def floorplan_output(def_path, settings_path):
     """Output of the floorplan check on the final layout."""
     command = [sys.executable, os.path.join(HERE, "check_floorplan.py"),
-               "--def", def_path, "--settings", settings_path]
+               "--def", def_path] + [item for path in settings_path for item in ("--settings", path)]
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=600)
     except subprocess.TimeoutExpired:
@@ -282,9 +282,9 @@ def evaluate(options):
     def measure_leaves():
         report = report_of(LEAD_CORNER)
         value = figure_of(report, CORE_CLOCK, "leaf_sinks_max")
-        return f"{value:g}", value <= LEAF_SINKS_MAX
+        return f"{value:g}", value <= options.leaf_sinks_max
 
-    row(f"Sinks of a {CORE_CLOCK} leaf", f"<= {LEAF_SINKS_MAX}", measure_leaves)
+    row(f"Sinks of a {CORE_CLOCK} leaf", f"<= {options.leaf_sinks_max}", measure_leaves)
 
     # Changed revision on the base's spares
     if options.clip_summary:
@@ -346,7 +346,7 @@ def write_clock_report(folder, corner, lead, slew, sinks, result="FAIL"):
 def selftest_inputs(folder, case, utilization=None):
     """A set of inputs: 'good' passes everything, 'bad' misses every target,
     'broken' leaves every figure unreadable."""
-    options = argparse.Namespace(def_path=None, settings=None)
+    options = argparse.Namespace(def_path=None, settings=None, leaf_sinks_max=SELFTEST_LEAF_SINKS)
     options.floorplan_output = os.path.join(folder, "floorplan.txt")
     options.groute = os.path.join(folder, "groute.txt")
     options.signoff_report = os.path.join(folder, "report.json")
@@ -470,7 +470,10 @@ def main():
                         help="clock report of one corner, given once for each corner")
     parser.add_argument("--groute", help="global route summary")
     parser.add_argument("--def", dest="def_path", help="final DEF, for the floorplan check")
-    parser.add_argument("--settings", help="flow settings (make include), for the floorplan check")
+    parser.add_argument("--settings", action="append",
+                        help="flow settings (make include), for the floorplan check; a grade's file follows")
+    parser.add_argument("--leaf-sinks-max", type=int,
+                        help="most sinks of a clock leaf, the grade's CTS_LEAF_SINKS")
     parser.add_argument("--floorplan-output", help="saved output of the floorplan check on the final DEF")
     parser.add_argument("--clip-summary", help="layout summary of the changed revision (clip_eco.txt)")
     parser.add_argument("--base-summary", help="routed layout summary of the base (eco.txt)")
@@ -481,6 +484,8 @@ def main():
 
     if options.selftest:
         return selftest()
+    if options.leaf_sinks_max is None:
+        parser.error("--leaf-sinks-max is required")
 
     rows, notes = evaluate(options)
     text, failed = table(rows, notes)

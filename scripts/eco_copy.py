@@ -3,11 +3,12 @@
 # eco_copy.py - patched copy of the sources for the changed revision
 # ============================================================================
 #
-#   eco_copy.py --out build/maglic_prf_eco/src eco/clip_rtl.patch eco/clip_bench.patch
+#   eco_copy.py --design design.json --out build/maglic_prf_eco/src eco/clip_rtl.patch eco/clip_bench.patch
 #
-# The copy holds the RTL, bench, model, test cases and design.json. The
-# bench and the sign-off command run from the repository's root, so every
-# path in the copy's design.json is rewritten to start at the copy.
+# The copy holds the RTL, bench, model, test cases and, as design.json, the
+# speed grade's design description. The bench and the sign-off command run
+# from the repository's root, so every path in the copy's design.json is
+# rewritten to start at the copy.
 
 import argparse
 import json
@@ -17,7 +18,6 @@ import subprocess
 import sys
 
 TREES = ["rtl", "tb", "model", "tests/cases", "doc"]
-FILES = ["design.json"]
 
 
 def prefixed(path, root):
@@ -26,6 +26,7 @@ def prefixed(path, root):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--design", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("patches", nargs="+")
     args = parser.parse_args()
@@ -35,8 +36,7 @@ def main():
     os.makedirs(args.out)
     for tree in TREES:
         shutil.copytree(tree, os.path.join(args.out, tree))
-    for name in FILES:
-        shutil.copy2(name, os.path.join(args.out, name))
+    shutil.copy2(args.design, os.path.join(args.out, "design.json"))
 
     # Patches apply in the order given and must apply cleanly
     for patch in args.patches:

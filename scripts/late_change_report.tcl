@@ -17,12 +17,12 @@ set_thread_count 2
 # ----------------------------------------------------------------------------
 
 set data_slack_min_ns 2.0
-# From every startpoint, the write enable's copies among them: x1 zeroing
-# gates and the enable's spare buffers took 2.6 ns of it in a trial of run r18
-set pin_slack_min_ns  3.0
+# From every startpoint, the write enable's copies among them: the grade's
+# provision (specification, sections 9.1 and 10.7)
+set pin_slack_min_ns  $::env(LATE_PIN_SLACK_MIN)
 set data_levels_max   2
 set density_max       0.45
-set leaf_loads_max    6
+set leaf_loads_max    $::env(CTS_LEAF_SINKS)
 # The change's new flops: eight clip flags and the record bit's flop
 set spare_flops_min   9
 

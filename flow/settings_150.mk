@@ -1,0 +1,47 @@
+# ============================================================================
+# settings_150.mk - settings of the 150 MHz grade that differ, by stage
+# ============================================================================
+
+export LEVEL         = maglic_prf_150
+export DESIGN_JSON   = design_150.json
+export CORE_PERIOD   = 6.667
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# The placement gate is 5% of the period with ideal clocks
+export SETUP_WNS_LIMIT    = -0.333
+
+# Reset trees of sized buffers by region
+export RESET_TREE         = planned
+
+# The grade's own spare pools, derived from its patch, with three spare
+# types that its patch would otherwise take as two cells each
+export SPARE_POOLS        = flow/spare_pools_150.txt
+export SPARE_DIRECT_TYPES = nor2b_1 and2_1 a21o_1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Leaves of 8 sinks, the library's fanout limit: the spare flops are sinks
+# from the start, so no leaf takes a flop later. The spread is bounded to
+# about 5% of the period, so that the gated branches are balanced.
+export CTS_LEAF_SINKS     = 8
+export CTS_MAX_SKEW       = 0.35
+# The registers that drive the SRAM inputs stand early on this tree, by
+# 0.2 to 0.3 ns, and a 1 ns lead covers the macro's input hold: two buffers
+# behind their leaves restore it
+export CTS_SRAM_INPUT_STAGES = 2
+# Leaves may span 120 um, so that they fill to 8 sinks: at 60 um the tree
+# of the trial had 1,565 buffers in 1,103 leaves of 4 sinks on average
+export CTS_LEAF_DIAMETER  = 120
+
+# ----------------------------------------------------------------------------
+# Late change
+# ----------------------------------------------------------------------------
+
+# The write data pins' provision at 6.667 ns: the mapped patch's measured
+# cost of 1.2 ns (run r18) and 0.8 ns for spares further away
+export LATE_PIN_SLACK_MIN = 2.0
