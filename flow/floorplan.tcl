@@ -206,11 +206,47 @@ if {2 * $column > $side} {
 
 # Half the side stays a whole number of both track pitches and sites
 set side_step [expr {2 * 8 * $::env(TRACK_PITCH_Y)}]
-set side [snap $side $side_step up]
-set half [expr {$side / 2.0}]
+set derived_side [snap $side $side_step up]
 
 puts [format "floorplan: cells %.0f um2, scan swap +%.0f um2, growth %.2f, target %.2f" \
   $cell_area $scan_area $::env(AREA_GROWTH) $::env(TARGET_UTIL)]
+
+# ----------------------------------------------------------------------------
+# Frozen outline
+# ----------------------------------------------------------------------------
+
+# The die, rows, banks and pins were frozen with the RTL and hold for every
+# speed grade. The side derived above from the cell area would move them,
+# so it only checks the area: the cells, grown as the flow projects, must
+# fill the frozen core's free area within the utilization window.
+set frozen [open $::env(FROZEN_OUTLINE)]
+set frozen_banks {}
+set frozen_pins {}
+while {[gets $frozen line] >= 0} {
+  switch -- [lindex $line 0] {
+    units {
+      set frozen_units [lindex $line 1]
+    }
+    die {
+      set die_x {}
+      foreach point [lrange $line 1 end] {
+        lappend die_x [lindex [split $point ,] 0]
+      }
+    }
+    bank {
+      lappend frozen_banks [lrange $line 1 end]
+    }
+    pin {
+      lappend frozen_pins [lrange $line 1 end]
+    }
+  }
+}
+close $frozen
+if {![info exists frozen_units] || ![info exists die_x] || [llength $frozen_banks] != 8} {
+  error "floorplan: $::env(FROZEN_OUTLINE) lacks the units, the die or the eight banks"
+}
+set side [expr {[tcl::mathfunc::max {*}$die_x] / double($frozen_units)}]
+set half [expr {$side / 2.0}]
 
 # ----------------------------------------------------------------------------
 # Outline
@@ -226,8 +262,16 @@ set core_polygon [list $margin_x $margin_y  $core_right $margin_y  $core_right $
   $inner_x $inner_y  $inner_x $core_top  $margin_x $core_top]
 set core_area [expr {($core_right - $margin_x) * ($core_top - $margin_y) \
   - ($core_right - $inner_x) * ($core_top - $inner_y)}]
-puts [format "floorplan: S = %.2f um, core %.0f um2, banks with halos %.0f um2" \
+puts [format "floorplan: S = %.2f um (frozen), core %.0f um2, banks with halos %.0f um2" \
   $side $core_area $blocked]
+
+set projected [expr {($cell_area + $scan_area) * $::env(AREA_GROWTH) / ($core_area - $blocked)}]
+puts [format "floorplan: the area alone would give S = %.2f um; projected utilization %.2f%%" \
+  $derived_side [expr {100.0 * $projected}]]
+if {abs($projected - $::env(TARGET_UTIL)) > $::env(UTIL_TOLERANCE)} {
+  error [format "floorplan: projected utilization %.2f%% lies outside %.1f%% +- %.1f%% of the frozen core" \
+    [expr {100.0 * $projected}] [expr {100.0 * $::env(TARGET_UTIL)}] [expr {100.0 * $::env(UTIL_TOLERANCE)}]]
+}
 
 initialize_floorplan -die_area $die_polygon -core_area $core_polygon -site $::env(PLACE_SITE)
 
@@ -242,30 +286,39 @@ make_tracks TopMetal1
 # Bank columns
 # ----------------------------------------------------------------------------
 
-# Rows lie on the row-height grid from the die's origin, and so do the banks
-proc row_snap {y mode} {
-  return [snap $y $::row_height $mode]
-}
-
 set gap [expr {2 * $halo}]
 
-# Northwest arm: banks 3 (MX) to 0 (R0) upwards from the arm's inner end
-set west_x $margin_x
-set y3 [row_snap [expr {$half + $halo}] up]
-set y2 [row_snap [expr {$y3 + $sram_height + $channel}] up]
-set y1 [row_snap [expr {$y2 + $sram_height + $gap}] up]
-set y0 [row_snap [expr {$y1 + $sram_height + $channel}] up]
+# Banks 0 to 3 stand in the northwest arm and 4 to 7 in the southeast arm,
+# each pair facing across a channel, as frozen
+set places {}
+foreach bank $banks {
+  lassign $bank index inst
+  set name [string map {\\ {}} [$inst getName]]
+  set place {}
+  foreach entry $frozen_banks {
+    if {[lindex $entry 0] eq $name} {
+      lassign $entry name x y orient
+      set place [list [expr {$x / double($frozen_units)}] [expr {$y / double($frozen_units)}] \
+        [dict get {N R0 FS MX} $orient]]
+    }
+  }
+  if {$place eq ""} {
+    error "floorplan: bank $name is not in $::env(FROZEN_OUTLINE)"
+  }
+  lappend places $place
+}
 
-# Southeast arm: banks 4 (R0) to 7 (MX) downwards from the notch edge
-set east_x [snap [expr {$core_right - $sram_width}] $site_width down]
-set y4 [row_snap [expr {$inner_y - $sram_height}] down]
-set y5 [row_snap [expr {$y4 - $channel - $sram_height}] down]
-set y6 [row_snap [expr {$y5 - $gap - $sram_height}] down]
-set y7 [row_snap [expr {$y6 - $channel - $sram_height}] down]
-
-set places [list \
-  [list $west_x $y0 R0] [list $west_x $y1 MX] [list $west_x $y2 R0] [list $west_x $y3 MX] \
-  [list $east_x $y4 R0] [list $east_x $y5 MX] [list $east_x $y6 R0] [list $east_x $y7 MX]]
+# The channels between facing banks must still hold the nets that leave
+# each pair and the pair's own cells
+for {set pair 0} {$pair < 4} {incr pair} {
+  set upper [lindex $places [expr {2 * $pair}] 1]
+  set lower [lindex $places [expr {2 * $pair + 1}] 1]
+  set frozen_channel [expr {$upper - $lower - $sram_height}]
+  puts [format "floorplan: pair %d channel %.2f um as frozen, %.2f um needed" $pair $frozen_channel $channel]
+  if {$frozen_channel < $channel - 0.001} {
+    error [format "floorplan: the frozen channel of pair %d is narrower than the %.2f um needed" $pair $channel]
+  }
+}
 
 foreach bank $banks place $places {
   lassign $bank index inst
@@ -319,76 +372,14 @@ if {$notch_rows > 0} {
 # Pins
 # ----------------------------------------------------------------------------
 
-set pin_depth 1.0
-set pin_width 0.3
-set step      $::env(PIN_STEP)
-set layer_h   $::env(PIN_LAYER_HOR)
-set layer_v   $::env(PIN_LAYER_VER)
-
-proc port_bits {pattern} {
-  set names {}
-  foreach bterm [$::block getBTerms] {
-    set name [$bterm getName]
-    if {[string match $pattern $name]} {
-      lappend names $name
-    }
-  }
-  return [lsort -dictionary $names]
+# Each pin's layer, size and centre, as frozen
+foreach entry $frozen_pins {
+  lassign $entry name layer x0 y0 x1 y1 x y
+  set width  [expr {($x1 - $x0) / double($frozen_units)}]
+  set height [expr {($y1 - $y0) / double($frozen_units)}]
+  place_pin -pin_name $name -layer $layer -pin_size [list $width $height] \
+    -location [list [expr {$x / double($frozen_units)}] [expr {$y / double($frozen_units)}]]
 }
-
-# Pins on a horizontal edge use the vertical layer and face away from the core
-proc pins_along_x {names x_start y_edge inward} {
-  set x $x_start
-  foreach name $names {
-    set x_pin [snap $x $::env(TRACK_PITCH_X) near]
-    set y_pin [expr {$y_edge + $inward * $::pin_depth / 2.0}]
-    place_pin -pin_name $name -layer $::layer_v -location [list $x_pin $y_pin] \
-      -pin_size [list $::pin_width $::pin_depth]
-    set x [expr {$x + $::step}]
-  }
-}
-
-proc pins_along_y {names x_edge y_start inward} {
-  set y $y_start
-  foreach name $names {
-    set y_pin [snap $y $::env(TRACK_PITCH_Y) near]
-    set x_pin [expr {$x_edge + $inward * $::pin_depth / 2.0}]
-    place_pin -pin_name $name -layer $::layer_h -location [list $x_pin $y_pin] \
-      -pin_size [list $::pin_depth $::pin_width]
-    set y [expr {$y + $::step}]
-  }
-}
-
-# Snapshot stream on both inner edges of the notch, near the inner corner
-set snap_names [concat [port_bits snap_tvalid] [port_bits snap_tlast] [port_bits snap_tready] \
-  [port_bits snap_tdata*]]
-set snap_count [llength $snap_names]
-set snap_split [expr {($snap_count + 1) / 2}]
-set snap_step [expr {($::env(SNAP_PIN_REACH) - 20.0) / $snap_split}]
-set step $snap_step
-pins_along_x [lrange $snap_names 0 [expr {$snap_split - 1}]] [expr {$half + 20.0}] $half -1
-pins_along_y [lrange $snap_names $snap_split end] $half [expr {$half + 20.0}] -1
-set step $::env(PIN_STEP)
-
-# Target stream on the west edge of the southwest quadrant's lower half,
-# beside the formatter's region
-set tgt_names [concat [port_bits tgt_tvalid] [port_bits tgt_tlast] [port_bits tgt_tready] \
-  [port_bits tgt_tdata*]]
-set tgt_span [expr {[llength $tgt_names] * $step}]
-pins_along_y $tgt_names 0 [expr {$half / 4.0 - $tgt_span / 2.0}] 1
-
-# South edge: clk_core at the middle of the southwest quadrant, the register
-# port west of it under the register file, test and core ports east of it
-set clock_x [snap [expr {$half / 2.0}] $::env(TRACK_PITCH_X) near]
-set reg_names [concat [port_bits clk_reg] [port_bits rst_reg_n] [port_bits reg_req] \
-  [port_bits reg_we] [port_bits reg_addr*] [port_bits reg_wdata*] [port_bits reg_ack] \
-  [port_bits reg_rdata*] [port_bits reg_irq]]
-set reg_start [expr {max(2 * $step, $clock_x - ([llength $reg_names] + 2) * $step)}]
-pins_along_x $reg_names $reg_start 0 1
-pins_along_x [port_bits clk_core] $clock_x 0 1
-set east_names [concat [port_bits rst_core_n] [port_bits test_mode] [port_bits scan_en] \
-  [port_bits scan_in*] [port_bits scan_out*]]
-pins_along_x $east_names [expr {$clock_x + 2 * $step}] 0 1
 
 set unplaced {}
 foreach bterm [$block getBTerms] {
