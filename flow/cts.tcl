@@ -47,11 +47,17 @@ if {[llength $sram_pins] != 8} {
 # corner under sign-off's 150 ps
 set_max_transition $::env(CTS_CLOCK_SLEW) -clock_path [all_clocks]
 
-# Leaves of at most 6 sinks leave two places under the library's fanout
-# limit of 8 for flops added later
+# Leaves of at most CTS_LEAF_SINKS sinks. A bound on skew, where the grade
+# sets one, makes the builder balance the gated branches against the rest
+# instead of spending the spread on paths.
+set skew_options {}
+if {$::env(CTS_MAX_SKEW) ne ""} {
+  lappend skew_options -max_skew $::env(CTS_MAX_SKEW)
+}
 clock_tree_synthesis -sink_clustering_size $::env(CTS_LEAF_SINKS) \
   -sink_clustering_max_diameter $::env(CTS_LEAF_DIAMETER) \
-  -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -apply_ndr $::env(CTS_NDR)
+  -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -apply_ndr $::env(CTS_NDR) \
+  {*}$skew_options
 
 # The builder clusters register clock pins, but a net that drives clock
 # gates, or gates and buffers together, can hold more loads. Such a net's
@@ -102,6 +108,46 @@ foreach net [$block getNets] {
   puts "cts: $name drove [llength $loads] loads, $sinks of them clock sinks; now $groups copies of $cell"
 }
 puts "cts: $split_nets clock nets split to at most $::env(CTS_LEAF_SINKS) sinks"
+
+# ----------------------------------------------------------------------------
+# Useful skew at the banks
+# ----------------------------------------------------------------------------
+
+# The registers that drive the SRAM inputs can stand early on the tree, and
+# the macro's input hold then takes cells in the channels. Where the grade
+# asks for it, their clock pins get buffers of their own behind their leaf,
+# so that the SRAM branch leads them as planned. Their paths into the macro
+# have over 4 ns of setup to spare.
+set delayed 0
+if {$::env(CTS_SRAM_INPUT_STAGES) > 0} {
+  set leaf_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        continue
+      }
+      set flop [[$net getFirstOutput] getInst]
+      set clock [$flop findITerm CLK]
+      if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        continue
+      }
+      dict set leaf_pins [[$clock getNet] getName] "[$flop getName]/CLK" 1
+    }
+  }
+  foreach name [dict keys $leaf_pins] {
+    set pins [dict keys [dict get $leaf_pins $name]]
+    for {set stage 0} {$stage < $::env(CTS_SRAM_INPUT_STAGES)} {incr stage} {
+      insert_buffer -buffer_cell $::env(CTS_SRAM_INPUT_BUFFER) -load_pins [get_pins $pins] \
+        -buffer_name sram_input_clk_$delayed -net_name sram_input_clk_net_$delayed
+      incr delayed
+    }
+  }
+  puts "cts: $delayed buffers behind [dict size $leaf_pins] leaves of the SRAM input registers"
+}
 
 # ----------------------------------------------------------------------------
 # SRAM clock branch

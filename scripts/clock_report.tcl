@@ -20,7 +20,8 @@ set_thread_count 2
 # Targets
 # ----------------------------------------------------------------------------
 
-set leaf_sinks_limit 6
+# Leaves of the grade's tree: CTS_LEAF_SINKS sinks at most
+set leaf_sinks_limit $::env(CTS_LEAF_SINKS)
 set lead_min_ns      0.8
 set lead_max_ns      1.2
 set lead_corner      slow
@@ -169,6 +170,8 @@ foreach clock $clock_names {
 
   set pending [list $root]
   set seen [dict create]
+  # Each net's branch: the clock gate above it, or the free tree
+  set branch_of [dict create [get_full_name $root] free]
   while {[llength $pending] > 0} {
     set net [lindex $pending end]
     set pending [lrange $pending 0 end-1]
@@ -194,6 +197,7 @@ foreach clock $clock_names {
           set next [get_nets -quiet -of_objects $output]
           if {$next ni {"" NULL}} {
             lappend pending $next
+            dict set branch_of [get_full_name $next] [get_full_name $cell]
           }
         }
       } elseif {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
@@ -202,10 +206,12 @@ foreach clock $clock_names {
           set next [get_nets -quiet -of_objects $output]
           if {$next ni {"" NULL}} {
             lappend pending $next
+            dict set branch_of [get_full_name $next] [dict get $branch_of $net_name]
           }
         }
       } elseif {[get_property $lib_pin is_register_clock]} {
         lappend registers($clock) $pin
+        lappend branch_pins($clock,[dict get $branch_of $net_name]) $pin
         incr sinks
       } else {
         lappend others($clock) $pin
@@ -389,6 +395,23 @@ emit [format "%-48s %10s %10s %10s" Pin "Arrival ns" "Lead ns" "Slew ns"]
 foreach row [lsort -dictionary -index 0 $sram_rows($core_clock)] {
   lassign $row pin arrival lead slew
   emit [format "%-48s %10s %10s %10s" $pin [ns $arrival] [ns $lead] [ns $slew]]
+}
+emit ""
+
+# Register arrivals by branch: the free tree and each clock gate's branch
+emit "Register arrivals of $core_clock by branch"
+emit [format "%-48s %9s %9s %9s %9s" Branch Registers "Min ns" "Mean ns" "Max ns"]
+foreach key [lsort -dictionary [array names branch_pins $core_clock,*]] {
+  set arrivals {}
+  foreach pin $branch_pins($key) {
+    set arrival [timed_value $pin arrival_max_rise]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  lassign [summary $arrivals] low mean high
+  emit [format "%-48s %9d %9s %9s %9s" [string range $key [string length $core_clock,] end] \
+    [llength $branch_pins($key)] [ns $low] [ns $mean] [ns $high]]
 }
 emit ""
 

@@ -437,7 +437,9 @@ def derive(args):
 # Assignment
 # ----------------------------------------------------------------------------
 
-OUTPUT_OF = {"buf_4": "X", SPARE_FLOP: "Q"}
+# Output pins of the types whose output is not Y
+OUTPUT_OF = {"buf_4": "X", SPARE_FLOP: "Q", "and2_1": "X", "and3_1": "X", "and4_1": "X", "or2_1": "X",
+             "or3_1": "X", "or4_1": "X", "a21o_1": "X", "o21a_1": "X", "a22o_1": "X"}
 
 
 class Assignment:
@@ -969,6 +971,8 @@ def main():
     command.add_argument("--netlist", required=True, help="netlist of the layout")
     command.add_argument("--def", dest="def_file", required=True)
     command.add_argument("--pools", required=True)
+    command.add_argument("--direct", action="append", default=[],
+                         help="a further spare type that patch cells of its function map onto as they are")
     command = commands.add_parser("assign", help="spares taken for a patch on the base layout")
     command.add_argument("--patch", required=True)
     command.add_argument("--netlist", required=True, help="netlist of the base layout")
@@ -977,7 +981,12 @@ def main():
                          help="longest wire, in um, that a spare drives without a repeater")
     command.add_argument("--out", required=True)
     command.add_argument("--free", required=True)
+    command.add_argument("--direct", action="append", default=[],
+                         help="a further spare type that patch cells of its function map onto as they are")
     args = parser.parse_args()
+    # A grade whose pools hold a type that is otherwise decomposed, such as
+    # nor2b_1, maps those cells onto it in one spare
+    SPARE_LOGIC.extend(args.direct)
     if args.command == "derive":
         derive(args)
     else:
