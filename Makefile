@@ -79,7 +79,7 @@ PLACE_SETTINGS     := PLACE_DENSITY INGRESS_DENSITY CHANNEL_MOUTH_DEPTH CHANNEL_
                       SPARE_TIE_CELL SPARE_TIE_LOADS RESET_TREE RESET_TREE_FANOUT RESET_TREE_BUFFERS
 CTS_SETTINGS       := CELL_LIB_FAST SRAM_LIB_FAST CTS_LEAF_SINKS CTS_LEAF_DIAMETER CTS_BUFFERS \
                       CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_NDR CTS_SRAM_BUFFER CTS_SRAM_INPUT_STAGES CTS_SRAM_INPUT_BUFFER CTS_CLOCK_SLEW CTS_SETUP_MARGIN \
-                      CTS_HOLD_MARGIN
+                      CTS_HOLD_MARGIN CTS_RECOVER_POWER CTS_RECOVER_MARGIN
 GROUTE_SETTINGS    := ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER
 DROUTE_SETTINGS    := ANTENNA_DIODE ANTENNA_MARGIN DROUTE_BOTTOM_LAYER DROUTE_TOP_LAYER DROUTE_END_ITER \
                       FILL_CELLS RCX_RULES
@@ -645,10 +645,13 @@ ci:
 	$(MAKE) early
 	$(MAKE) ci-grade GRADE=150
 
-# The other grade: its bench at its period, its flow through placement with
-# the proofs and floorplan checks, and the early check on its placed layout
+# The other grade: both revisions' benches at its period, its flow through
+# placement with the proofs and floorplan checks, and the early check on its
+# placed layout
 ci-grade:
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench --out $(BUILD)/signoff_bench
+	$(MAKE) eco-src
+	signoff run signoff/$(LEVEL)_eco.toml --only lock,design,bench --out $(ECO_BUILD)/signoff_bench
 	$(MAKE) ci-flow
 	$(MAKE) early
 

@@ -117,7 +117,7 @@ puts "cts: $split_nets clock nets split to at most $::env(CTS_LEAF_SINKS) sinks"
 # the macro's input hold then takes cells in the channels. Where the grade
 # asks for it, their clock pins get buffers of their own behind their leaf,
 # so that the SRAM branch leads them as planned. Their paths into the macro
-# have over 4 ns of setup to spare.
+# have over 3 ns of setup to spare at 6.667 ns.
 set delayed 0
 if {$::env(CTS_SRAM_INPUT_STAGES) > 0} {
   set leaf_pins {}
@@ -260,6 +260,12 @@ estimate_parasitics -placement
 report_clock_latency -include_internal_latency > $out/latency_before_repair.txt
 
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+
+# Where the grade asks for it, cells on paths with slack to spare are sized
+# down, which pays for the faster logic inside the utilization window
+if {$::env(CTS_RECOVER_POWER) ne ""} {
+  repair_timing -recover_power $::env(CTS_RECOVER_POWER) -setup_margin $::env(CTS_RECOVER_MARGIN)
+}
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

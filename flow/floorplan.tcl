@@ -217,8 +217,10 @@ puts [format "floorplan: cells %.0f um2, scan swap +%.0f um2, growth %.2f, targe
 
 # The die, rows, banks and pins were frozen with the RTL and hold for every
 # speed grade. The side derived above from the cell area would move them,
-# so it only checks the area: the cells, grown as the flow projects, must
-# fill the frozen core's free area within the utilization window.
+# so it only checks the area: the logic, grown as the flow projects, must
+# fill the frozen core's free area within the utilization window, compared
+# in tenths of a point as printed. The spare cells come with placement, and
+# the floorplan check judges them there.
 set frozen [open $::env(FROZEN_OUTLINE)]
 set frozen_banks {}
 set frozen_pins {}
@@ -268,7 +270,10 @@ puts [format "floorplan: S = %.2f um (frozen), core %.0f um2, banks with halos %
 set projected [expr {($cell_area + $scan_area) * $::env(AREA_GROWTH) / ($core_area - $blocked)}]
 puts [format "floorplan: the area alone would give S = %.2f um; projected utilization %.2f%%" \
   $derived_side [expr {100.0 * $projected}]]
-if {abs($projected - $::env(TARGET_UTIL)) > $::env(UTIL_TOLERANCE)} {
+set projected_tenths [expr {round(1000.0 * $projected)}]
+set window_tenths [list [expr {round(1000.0 * ($::env(TARGET_UTIL) - $::env(UTIL_TOLERANCE)))}] \
+  [expr {round(1000.0 * ($::env(TARGET_UTIL) + $::env(UTIL_TOLERANCE)))}]]
+if {$projected_tenths < [lindex $window_tenths 0] || $projected_tenths > [lindex $window_tenths 1]} {
   error [format "floorplan: projected utilization %.2f%% lies outside %.1f%% +- %.1f%% of the frozen core" \
     [expr {100.0 * $projected}] [expr {100.0 * $::env(TARGET_UTIL)}] [expr {100.0 * $::env(UTIL_TOLERANCE)}]]
 }

@@ -199,6 +199,9 @@ export CTS_CLOCK_SLEW    = 0.2
 # overflowed the channel mouths (runs, r09).
 export CTS_SETUP_MARGIN  = 0.0
 export CTS_HOLD_MARGIN   = 0.03
+# No sizing down for area after the tree in this grade
+export CTS_RECOVER_POWER  =
+export CTS_RECOVER_MARGIN = 0.0
 
 # ----------------------------------------------------------------------------
 # Global route

@@ -13,6 +13,11 @@ export CORE_PERIOD   = 6.667
 # The placement gate is 5% of the period with ideal clocks
 export SETUP_WNS_LIMIT    = -0.333
 
+# Growth of the logic from placement to routing with this grade's smaller
+# tree and the sizing down after it: 625,437 um2 placed and 649,038 um2
+# routed (run r22)
+export GROWTH_AFTER_PLACE = 1.038
+
 # Reset trees of sized buffers by region
 export RESET_TREE         = planned
 
@@ -37,6 +42,10 @@ export CTS_SRAM_INPUT_STAGES = 2
 # Leaves may span 120 um, so that they fill to 8 sinks: at 60 um the tree
 # of the trial had 1,565 buffers in 1,103 leaves of 4 sinks on average
 export CTS_LEAF_DIAMETER  = 120
+# After setup repair every path keeps 0.1 ns and gives the rest of its slack
+# to smaller cells: 1,900 um2 (0.16 points) for 0.05 ns of setup (run r22)
+export CTS_RECOVER_POWER  = 100
+export CTS_RECOVER_MARGIN = 0.1
 
 # ----------------------------------------------------------------------------
 # Late change
