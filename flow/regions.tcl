@@ -275,17 +275,28 @@ foreach pair [lsort [array names pair_boxes]] {
 set mouth_share [expr {round(100.0 * $::env(CHANNEL_MOUTH_DENSITY) / $::env(PLACE_DENSITY))}]
 set mouth_depth $::env(CHANNEL_MOUTH_DEPTH)
 set mouth_reach [expr {$mouth_depth / 2.0}]
+set mouth_keepout $::env(CHANNEL_MOUTH_KEEPOUT)
 foreach mouth $channel_mouths {
   lassign $mouth x0 y0 x1 y1
   set y0 [expr {$y0 - $mouth_reach}]
   set y1 [expr {$y1 + $mouth_reach}]
   if {$x0 - $left < $right - $x1} {
     set band [list [expr {$x1 + $halo}] $y0 [expr {$x1 + $halo + $mouth_depth}] $y1]
+    set strip [list [expr {$x1 + $halo}] $y0 [expr {$x1 + $halo + $mouth_keepout}] $y1]
   } else {
     set band [list [expr {$x0 - $halo - $mouth_depth}] $y0 [expr {$x0 - $halo}] $y1]
+    set strip [list [expr {$x0 - $halo - $mouth_keepout}] $y0 [expr {$x0 - $halo}] $y1]
   }
   lappend density_blockages [create_blockage -region $band -max_density $mouth_share]
   puts [format "regions: mouth band     %8.1f %8.1f %8.1f %8.1f at %d%%" {*}$band $mouth_share]
+
+  # Where the grade asks for it, the strip of the band next to the mouth
+  # holds no cell through the whole flow, so that the wires that leave the
+  # channel and turn along the bank's edge find its tracks free
+  if {$mouth_keepout > 0} {
+    create_blockage -region $strip
+    puts [format "regions: mouth keepout  %8.1f %8.1f %8.1f %8.1f" {*}$strip]
+  }
 }
 
 puts "regions: $region_count regions made"

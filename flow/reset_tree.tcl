@@ -149,16 +149,38 @@ proc build_reset_tree {root_net name} {
     set loads [list $next]
     incr level
   }
+
+  # The top buffer stands beside the root's driver, so that the strong cell
+  # drives the long wires across the die and the weak one a short wire
+  set top [[lindex [lindex $loads 0 0] 2] getInst]
+  set root_driver [[$root_net getFirstOutput] getInst]
+  lassign [$root_driver getLocation] x y
+  $top setLocation $x $y
+  set region [$top getRegion]
+  if {$region ne "NULL"} {
+    $region removeInst $top
+  }
+  set region [region_at $x $y]
+  if {$region ne "NULL"} {
+    $region addInst $top
+  }
   puts [format "reset tree: %s reaches %d clear pins through %d levels of buffers, %d in all" \
     [$root_net getName] $clears $level $buffers]
   return [list $clears $level $buffers]
 }
 
 if {$::env(RESET_TREE) eq "planned"} {
+  # Each reset port meets a buffer again, as every switching port does
+  foreach port {rst_core_n rst_reg_n} {
+    insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets -of_objects [get_ports $port]] \
+      -buffer_name ${port}_buffer -net_name ${port}_buffered
+  }
+
   set roots {}
   foreach net [reset_nets] {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]
+        || [string match rst_*_n_buffer* [[$driver getInst] getName]]} {
       continue
     }
     lappend roots $net
@@ -172,14 +194,23 @@ if {$::env(RESET_TREE) eq "planned"} {
   close $summary
 }
 
-# Slew and load limits on the planned trees' long wires, or whole trees
-# for fanout, slew and load alone
-repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+# The repair-built trees are buffered for fanout, slew and load alone. The
+# planned trees are left as built: repair strung repeaters and fanout
+# buffers on them and sized their buffers down, fifteen cells deep.
+if {$::env(RESET_TREE) ne "planned"} {
+  repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+}
 
-# Timing repair leaves the new trees alone
+# Timing repair leaves the new trees alone: their nets, and in planned trees
+# the buffers too, which sizing down would otherwise shrink
 set kept 0
 foreach net [reset_nets] {
   $net setDoNotTouch 1
   incr kept
+  set driver [$net getFirstOutput]
+  if {$::env(RESET_TREE) eq "planned" && $driver ne "NULL"
+      && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    [$driver getInst] setDoNotTouch 1
+  }
 }
 puts "reset tree: [llength $chain] buffers taken out, $kept nets kept from timing repair"

@@ -146,6 +146,8 @@ export PLACE_DENSITY      = 0.60
 export INGRESS_DENSITY    = 0.45
 export CHANNEL_MOUTH_DEPTH   = 36.0
 export CHANNEL_MOUTH_DENSITY = 0.30
+# No strip kept free of cells in front of the mouths in this grade
+export CHANNEL_MOUTH_KEEPOUT = 0
 export SCAN_CHAINS_CORE   = 7
 export SCAN_CHAINS_REG    = 1
 export SCAN_BAND          = 40.0
@@ -159,10 +161,11 @@ export PORT_BUFFER        = sg13g2_buf_4
 
 # Reset trees: 'repair' buffers the reset nets for fanout, slew and load
 # alone; 'planned' builds trees of sized buffers by region, RESET_TREE_FANOUT
-# loads a buffer and one size a level (specification, speed grades)
+# loads a buffer and one size a level from buf_1 at the clear pins, which
+# recovery leaves room for (specification, section 10.4)
 export RESET_TREE         = repair
 export RESET_TREE_FANOUT  = 8
-export RESET_TREE_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export RESET_TREE_BUFFERS = sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 
 # Spare cells: the pools of the late change and the general pattern
 export SPARE_POOLS          = flow/spare_pools.txt

@@ -14,9 +14,19 @@ export CORE_PERIOD   = 6.667
 export SETUP_WNS_LIMIT    = -0.333
 
 # Growth of the logic from placement to routing with this grade's smaller
-# tree and the sizing down after it: 625,437 um2 placed and 649,038 um2
+# tree and the sizing down after it: 623,818 um2 placed and 643,163 um2
 # routed (run r22)
-export GROWTH_AFTER_PLACE = 1.038
+export GROWTH_AFTER_PLACE = 1.031
+
+# The ingress region at 42%, so that the change's wiring beside the grade's
+# larger flag pool finds tracks: at 45% the changed revision's global route
+# read two tracks over there that the base did not (run r22)
+export INGRESS_DENSITY    = 0.42
+
+# A strip of 12 um in front of each channel mouth holds no cell: the nets
+# that leave a channel and turn along the bank's edge crowded the corner of
+# bank 3 by one track in three of the grade's runs (run r22)
+export CHANNEL_MOUTH_KEEPOUT = 12
 
 # Reset trees of sized buffers by region
 export RESET_TREE         = planned
