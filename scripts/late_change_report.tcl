@@ -99,8 +99,8 @@ read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $sram_ref/lib/${sram_master}_slow_1p08V_125C.lib
 read_def $::env(LATE_DEF)
 
-set ::clock_tree_built 1
-read_sdc $::env(LATE_SDC)
+# Parasitics first: the constraints place the port budgets at the mean
+# clock arrival, which is only right once the wires are known
 if {$spef ne ""} {
   read_spef $spef
   set parasitics "extracted, $spef"
@@ -109,6 +109,8 @@ if {$spef ne ""} {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }
+set ::clock_tree_built 1
+read_sdc $::env(LATE_SDC)
 
 # ----------------------------------------------------------------------------
 # Write data paths

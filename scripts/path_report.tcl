@@ -43,9 +43,12 @@ read_lef $sram_ref/lef/$sram_master.lef
 read_liberty $platform/lib/sg13g2_stdcell_$cell_view.lib
 read_liberty $sram_ref/lib/${sram_master}_$sram_view.lib
 read_def $::env(PATHS_DEF)
+
+# Parasitics first: the constraints place the port budgets at the mean
+# clock arrival, which is only right once the wires are known
+read_spef $::env(PATHS_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(PATHS_SDC)
-read_spef $::env(PATHS_SPEF)
 
 # ----------------------------------------------------------------------------
 # Worst path per capturing clock
