@@ -243,6 +243,67 @@ R38   The plan did not say how the renamed spare  minor     Specification sectio
 R39   Figures that disagree: 90 ties against 88,  minor     Corrected in the specification and    this review
       chain lengths of 639 against 642 and 641,             the integration notes.
       1.4 ns against 1.6 ns for the detector.
+
+R40   Outline: S (1,497.83 um) sits 0.73 um       serious   After freeze the floorplan takes the  run r20 (S = 1,505.28 um from the
+      under its 6.72 um step, so about 770 um2              die, rows, banks and pins from the    area, 1,498.56 um frozen); check-
+      more synthesized area gives S = 1,505.28              frozen outline in every grade, and    outline in CI; run r23 (die area
+      um and moves the banks, pins and feed                 the derived side checks the area.     2,245,682 um2)
+      points, while the new box still passes the            The grade's die-area goal is the
+      2.22 to 2.27 mm2 goal.                                frozen box.
+
+R41   Period of the clip revision: its sources    serious   Each level names a design             run r23 (44,778 peaks/s for both
+      are copied with the root design                       description with its grade's period,  levels, period 6.667 ns in the sdc
+      description (7.5 ns), so the grade's clip             the clip copy takes the grade's, and  check); CI runs both benches of
+      revision would be benched and its power               each configuration includes its own   the grade
+      measured at 7.5 ns, and a configuration               locked limits.
+      copied from the 133 MHz one would pass.
+
+R42   Placement gate: run r17 placed at -0.391    moderate  The trial synthesized and placed at   run r20 (+0.152 ns placed, +0.347
+      ns with ideal clocks at 7.5 ns, -1.22 ns              6.667 ns against a gate of -0.333     ns routed, go, no RTL change)
+      at 6.667 ns against a 5% gate of -0.333               ns, with a go/no-go decision in its
+      ns.                                                   record.
+
+R43   Shift constraints keep 7.5 ns crossing      minor     Both modes' SDC take the period from  run r23 (sdc check in both modes)
+      bounds and a 0.75 ns output slew limit                CORE_PERIOD: crossings and reset
+      (10% of the old period), while                        inputs at one period, the scan pins'
+      max_delay_ns = 6.667 holds both modes.                40%, the output slew at 10%.
+
+R44   Area: the trial's logic (+6,876 um2) fills  serious   The grade pays inside the window:     run r22 (53.4% routed, budget in
+      the 6,580 um2 that run r17 left, so with              full clock leaves, planned reset      specification section 10.5); run
+      the reserve for the spread the grade must             trees, no hold cells at the channel   r23 (target check)
+      save 3,700 to 6,300 um2. The floorplan's              mouths, and sizing down that keeps
+      projection left the spares out and                    0.1 ns on every path. The floorplan
+      compared floats exactly.                              compares in tenths and names the
+                                                            logic alone; the floorplan check
+                                                            judges the spares at placement.
+
+R45   Provision: 2.0 ns at the write data pins    moderate  The cost is measured on the grade's   runs r22 and r23 (late-change
+      rests on a cost measured with release                 own pools, and the first trial's 2.6  report, setup of the changed
+      1.1's pools, and run r18's first trial                ns came before the local buffers for  paths)
+      (2.6 ns) would not fit the 2.35 ns left at            weak drivers (R36).
+      6.667 ns.
+
+R46   Reset tree figures: rst_reg_n reaches 228   moderate  Counts and depths come from the       run r23 (reset tree report,
+      clear pins, not 250, the grouping gives 3             stage's report (2,514 pins, 4 levels  recovery slack at the slow corner)
+      and 4 levels, not 4 and 5, and the +1.8 ns            and 364 buffers; 228, 3 and 34), and
+      recovery figure is the old chain's.                   recovery is measured on the planned
+                                                            tree.
+
+R47   Run r20 had no record while the             moderate  Record r20 with its synthesis,        runs/r20_grade_trial.rst
+      specification and the pools cite it.                  placement, routed figures, branch
+                                                            arrivals and decision.
+
+R48   The buffers behind the SRAM input           moderate  The buffers stand beside their loads  run r22 (no channel overflow at
+      registers' leaves stand in the channels,              in place of the trial's hold cells,   global route, 226 hold cells
+      and the later clock costs hold on paths               hold is repaired at the flow's        against 596)
+      into those registers.                                 margin, and the specification counts
+                                                            both.
+
+R49   CI checked only the grade's base bench, so  minor     ci-grade runs both levels' benches.   CI (make ci)
+      a clip copy at 7.5 ns would pass CI.
+
+R50   The SRAM address and write data setup is    minor     Stated once in section 10.2, and the  this review
+      given as over 4 ns, 3.4 ns and 3.6 ns.                flow's comment corrected.
 ====  ==========================================  ========  ====================================  ==================================
 
 Findings R1 to R19 came from the first pass over the plan and R20 to R23 from
@@ -253,7 +314,10 @@ cases of the change through it, and R2's changed-revision test now exists
 (+test=clip, a clipped then a clean packet into one bank). R28 to R32 are
 the cases that the plan of the metal-only change on spare cells had to meet,
 and R33 to R39 came from a review of that plan (specification, sections 7.7
-and 9, and the integration notes) that worked its cases through it.
+and 9, and the integration notes) that worked its cases through it. R40 to
+R43 are the cases that the plan of the 150 MHz grade had to meet, and R44 to
+R50 came from a review of that plan (specification, section 10, with the
+sections it builds on) that worked its cases through it.
 
 An entry of the form ``+test=NAME`` is a run of the top-level testbench
 (``tb/maglic_prf_tb.sv``), and r01 to r08 are the run records in ``runs/``.

@@ -100,17 +100,19 @@ is within 3% of the supply per rail, and its grid is designed for less than
 chip's TopMetal2 grid and pads add their own drop in front of the crossings.
 Where the chip allows 3% from the pads to the cells, the chip may spend 3%
 minus the block's signed-off figure on its own grid. The drops of both
-revisions are given in the following table.
+revisions of each grade are given in the following table.
 
-==============  ==========  ==========  ==========  ====================
-Revision        Power       VDD drop    VSS drop    Run
-==============  ==========  ==========  ==========  ====================
-Base            40.5 mW     0.62%       0.43%       r13
-Clip marking    40.65 mW    0.62%       0.43%       r15
-==============  ==========  ==========  ==========  ====================
+=====================  ==========  ==========  ==========  ====================
+Grade and revision     Power       VDD drop    VSS drop    Run
+=====================  ==========  ==========  ==========  ====================
+133 MHz, base          39.41 mW    0.43%       0.40%       r17
+133 MHz, clip marking  39.48 mW    0.44%       0.40%       r18
+150 MHz, base          42.49 mW    0.36%       0.72%       r23
+150 MHz, clip marking  42.56 mW    0.36%       0.72%       r23
+=====================  ==========  ==========  ==========  ====================
 
-The chip may therefore spend up to 2.38% on its own grid in front of the
-block.
+The chip may therefore spend up to 2.56% on its own grid in front of the
+133 MHz grade and 2.28% in front of the 150 MHz grade.
 
 4 Clocks and resets
 ===================
@@ -120,12 +122,14 @@ block.
 
 The clock requirements are given in the following table.
 
-============  =========  =========  ===============================
-Pin           ``func``   ``shift``  Setup uncertainty, with jitter
-============  =========  =========  ===============================
-``clk_core``  133.3 MHz  25 MHz     0.22 ns
-``clk_reg``   50 MHz     25 MHz     0.60 ns
-============  =========  =========  ===============================
+============  ==================  =========  ===============================
+Pin           ``func``            ``shift``  Setup uncertainty, with jitter
+============  ==================  =========  ===============================
+``clk_core``  133.3 MHz, or 150   25 MHz     0.22 ns
+              MHz in the 150 MHz
+              grade
+``clk_reg``   50 MHz              25 MHz     0.60 ns
+============  ==================  =========  ===============================
 
 The two clocks are asynchronous, and the block synchronizes every signal
 between them, so no phase relation is needed. The register port is timed on
@@ -135,7 +139,9 @@ clock insertion delay of each clock at each corner is given in the Liberty
 views and must be balanced by the chip's tree toward the gather unit, the
 interconnect and the host. In run r11 the mean insertion delay of
 ``clk_core`` at its registers is 1.70, 1.10 and 0.74 ns at the slow, typical
-and fast corners, and that of ``clk_reg`` 0.52, 0.34 and 0.23 ns.
+and fast corners, and that of ``clk_reg`` 0.52, 0.34 and 0.23 ns. The
+150 MHz grade's tree gives 1.40, 0.91 and 0.61 ns for ``clk_core`` and
+0.45, 0.29 and 0.20 ns for ``clk_reg`` (run r23).
 
 4.2 Resets
 ----------
@@ -259,3 +265,32 @@ SDC                constraints for each mode (``func`` and ``shift``)
 
 The chains are the same in both revisions (section 5): the clip flags and
 the record bit's flop are spare flops that the chains already pass.
+
+7 Speed grades
+==============
+
+The block is delivered in two speed grades, 133 MHz and 150 MHz, from the
+same RTL in the same outline, pins, rows, bank places, grid and supply feed
+points, each in both revisions. A chip places either grade in the same
+place and feeds it the same way. The grades differ in their core period,
+their timing views and their layout inside the outline. The views of each
+grade and revision are built in folders of their own, as given in the
+following table, with the same file names in each.
+
+================  ===================================  ===================================
+Revision          133 MHz grade                        150 MHz grade
+================  ===================================  ===================================
+Base              ``make views``, under                ``make GRADE=150 views``, under
+                  ``build/maglic_prf/``                ``build/maglic_prf_150/``
+Clip marking      ``make eco-views``, under            ``make GRADE=150 eco-views``, under
+                  ``build/maglic_prf_eco/``            ``build/maglic_prf_150_eco/``
+================  ===================================  ===================================
+
+The LEF abstracts of the two grades have the same outline, pins and supply
+pins, so the chip's floorplan does not change between them. The Liberty
+views, the SPEF, the netlists and the GDS belong to one grade and revision
+each, and so does the SDC: the 150 MHz grade's ``func`` constraints define
+``clk_core`` at 6.667 ns and bound the crossings to 6.667 ns in both modes.
+The scan chains have the same lengths in both grades (642, 641 and 250
+flops, the spare flops included), and the test pins are used as in
+section 5.

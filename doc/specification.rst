@@ -35,8 +35,10 @@ The main figures of the block are given in the following table.
 Item                        Value
 ==========================  ====================================================
 Process                     IHP SG13G2, signals on Metal1 to Metal5
-Level                       ``maglic_prf``, flat
-Core clock                  ``clk_core``, 133.3 MHz (7.5 ns)
+Level                       ``maglic_prf``, flat, and ``maglic_prf_150`` for
+                            the 150 MHz grade (section 10)
+Core clock                  ``clk_core``, 133.3 MHz (7.5 ns), or 150 MHz
+                            (6.667 ns) in the 150 MHz grade
 Register clock              ``clk_reg``, 50 MHz (20 ns), asynchronous to the core
 Scan shift clock            25 MHz on both clock pins
 Logic cells                 33,560 at four lanes after synthesis (section 2)
@@ -44,12 +46,13 @@ Placed cells                38,470 with buffers, ties and repair (run r08)
 Memories                    8 x RM_IHPSG13_1P_256x32_c2_bm_bist, one per bank
 Correlator lanes            ``LANES`` = 4, by the sizing rule of section 2
 Throughput                  39,811 four-iteration peaks per second, measured
-                            (section 3.3)
+                            (section 3.3), 44,778 in the 150 MHz grade
 Outline                     L-shaped, S = 1,498.56 um, frozen in run r13
                             (section 7.1)
 Supply grid                 Metal5 and TopMetal1, TopMetal2 left to the chip
 Revisions                   base, and clip marking made in metal and vias
-                            on the base's spare cells (section 9)
+                            on the base's spare cells (section 9), in each
+                            speed grade
 ==========================  ====================================================
 
 1.2 Targets
@@ -73,7 +76,8 @@ Utilization                      53% of the area free of macros and halos
 Static IR drop                   3% per rail, block share
 Global routing                   no overflow in the channels between SRAMs
 Throughput                       39,000 peaks per second (four lanes,
-                                 four iterations)
+                                 four iterations), 44,100 in the 150 MHz
+                                 grade
 ===============================  ===============================================
 
 1.3 Data flow
@@ -636,9 +640,10 @@ copies in the core, is stored inverted by synthesis. It is built as a flop
 that clears to 0 and holds the complement, because the kit's only flop with a
 set input is a scan flop that its library bars from use.
 
-The synchronized core reset drives about five thousand clear pins. It is
-given buffer trees of its own at placement, sized for fanout, slew and load,
-and timing repair leaves them alone. Repair would otherwise treat the net as a
+The synchronized core reset drives about 2,500 clear pins, and the flops
+without a reset take a tie. It is given buffer trees of its own at
+placement, sized for fanout, slew and load (planned trees by region in the
+150 MHz grade, section 10.4), and timing repair leaves them alone. Repair would otherwise treat the net as a
 late data net and string chains of the smallest buffers along it, which
 missed recovery by 2.6 ns in run r07.
 
@@ -1359,3 +1364,267 @@ synthesized cell counts do not include them. The placed and routed
 utilization do, and the floorplan check grows only the logic from placement
 to routing (section 7.7).
 
+
+10 Speed grades
+===============
+
+The block is delivered in two speed grades, 133 MHz and 150 MHz. Both are
+built from the same RTL, model and testbench, in the same outline, rows,
+pins, bank places, grid and supply feed points, and each comes in both
+revisions. The 150 MHz grade serves a sensor that asks for 44,000
+four-iteration peaks per second. The cycle behaviour does not change, so
+the throughput follows the clock alone: the workload run's 3,350 cycles per
+peak give 44,778 peaks per second at 6.667 ns, against the goal of 44,100
+(3,400 cycles). Nothing else of the requirements changes with the grade.
+
+10.1 Levels and files
+---------------------
+
+Each grade has its own levels, configurations, locked limits and build
+folders, as given in the following table. Clocks, modes, port prefixes and
+the scan architecture keep their names in both.
+
+=============================  ===========================  ==================================
+Item                           133 MHz grade                150 MHz grade
+=============================  ===========================  ==================================
+Level, base revision           ``maglic_prf``               ``maglic_prf_150``
+Level, clip-marking revision   ``maglic_prf_eco``           ``maglic_prf_150_eco``
+Design description             ``design.json``              ``design_150.json``
+``clk_core`` in ``func``       7.5 ns                       6.667 ns
+Longest ``set_max_delay``      7.5 ns                       6.667 ns
+Flow settings                  ``flow/settings.mk``         the same, then
+                                                            ``flow/settings_150.mk``
+Spare pools                    ``flow/spare_pools.txt``     ``flow/spare_pools_150.txt``
+Build folders                  ``build/maglic_prf``,        ``build/maglic_prf_150``,
+                               ``build/maglic_prf_eco``     ``build/maglic_prf_150_eco``
+Die area goal                  2.22 to 2.27 mm\ :sup:`2`    2,245,600 to 2,245,800
+                                                            um\ :sup:`2`, the frozen box
+Throughput goal                39,000 peaks/s               44,100 peaks/s
+=============================  ===========================  ==================================
+
+``make GRADE=150`` builds the other grade with the same rules, and
+``make signoff`` builds and signs off all four levels, the 133 MHz grade
+first. The clip revision's source copy takes the design description of its
+grade, so that its bench, power and drop are measured at the grade's
+period, and each configuration includes its own locked limits. The sign-off
+settings that all four levels share are in ``signoff/maglic_prf_common.toml``.
+
+Both modes' constraints take the core period from the variable
+``CORE_PERIOD``, which the flow settings and each sign-off mode set. Every
+bound that the period sets follows it: the crossings' and the reset inputs'
+``set_max_delay`` in both modes, the scan pins' 40% in ``func`` (2.667 ns)
+and the output slew limit of 10% of the period (0.667 ns). The shift period
+of 40 ns, the register port and every budget given in nanoseconds stay as
+they are.
+
+After freeze the floorplan takes the die, rows, banks and pins from the
+frozen outline (``flow/frozen_outline.txt``) in both grades. The side that
+the cell area alone would give is still derived. The floorplan stops if the
+logic, grown by the flow's growth factor, leaves the window of section 7.1
+on the frozen core (compared in tenths of a point, as printed), or if a
+frozen channel is narrower than its nets and cells need. The spare cells
+come with placement, where the floorplan check judges the utilization with
+them. The 133 MHz grade's routed DEF is unchanged by this, byte for byte.
+The trial synthesis at 6.667 ns gives S = 1,505.28 um from its area alone,
+one step over the frozen 1,498.56 um (runs, r20).
+
+10.2 Timing budgets at 6.667 ns
+-------------------------------
+
+The budgets of the 150 MHz grade at the slow corner, with 5% OCV and
+0.22 ns uncertainty on ``clk_core``, are given in the following table. The
+last column brings run r17 (133 MHz) to 6.667 ns by subtracting 0.833 ns.
+
+=================================  ====================================  ==================
+Path                               Budget at 6.667 ns                    Run r17, less 0.83
+=================================  ====================================  ==================
+SRAM clock to read data register   6.667 + 0.85 derated lead - 5.71      +1.7 ns
+                                   access - 0.22 - 0.34 setup = 1.25 ns
+                                   of wire
+Read data register to lane input   one cycle through the 8:1 select      not near the worst
+Fitter multiplier, lanes, zoom     one cycle each                        -0.39 ns
+Address and write data to SRAM     3.67 ns after the 1.2 ns lead         +4.2 ns
+Snapshot inputs                    6.667 - 3.0 = 3.67 ns inside, into    -
+                                   the boundary register
+``snap_tready``                    3.0 ns outside, from a flop           -
+Target outputs                     3.75 ns outside, from the output      +1.4 ns
+                                   register
+``tgt_tready``                     6.667 - 3.75 - 0.22 = 2.70 ns         +0.22 ns
+                                   inside, into the load enable
+Register port                      9.0 ns outside each way, of 20 ns     unchanged
+Scan pins, chains 0 to 6           2.667 ns outside each way (40%)       -
+Clock-domain crossings             6.667 ns without clock latency in     -
+                                   both modes, hold not checked
+Reset inputs                       6.667 ns to the synchronizer          -
+Reset recovery                     6.667 - 0.22 ns from the              -
+                                   synchronizer's clock through the
+                                   tree to every clear pin
+Output slew                        0.667 ns in both modes                -
+=================================  ====================================  ==================
+
+Hold is checked at the slow, typical and fast corners with 50 ps of
+uncertainty, and setup at the slow and fast corners, in both modes. The
+shift mode runs at 40 ns, so only its crossing bounds and output slew
+follow the core period. The typical and fast corners need no setup budget
+of their own, since their cell delays are about 0.7 and 0.5 times the slow
+corner's.
+
+The planned reset tree of section 10.4 is four buffers deep: the
+synchronizer's output mux, about 0.7 ns from its clock, then one buffer of
+each size, with up to 1 mm of wire at the top and 8 clear pins on each
+buf_1, about 2.1 ns in all. Recovery is measured at +2.45 ns at the slow
+corner (run r23), against +2.62 ns at 7.5 ns in run r17, whose tree was
+nine repair buffers deep.
+
+The trial placement is judged with ideal clocks against a gate of
+-0.333 ns, 5% of the period. Run r17 had placed at -0.391 ns at 7.5 ns,
+which is -1.22 ns at 6.667 ns, and its tree and repair recovered about
+1.2 ns from there. The trial (runs, r20) synthesized and placed at
+6.667 ns and read +0.152 ns placed and +0.347 ns routed at the slow corner,
+with no path that layout could not close, so it went on without an RTL
+change.
+
+10.3 Clock tree
+---------------
+
+The grade's tree keeps the structure of section 6.7 with these changes:
+
+- Leaves take up to 8 sinks, the library's fanout limit, over up to 120 um,
+  so that they fill. The spare flops are sinks from the start, so no leaf
+  takes a flop later. At 60 um the trial's leaves held 4 sinks on average.
+- The builder is given a bound on skew of 0.35 ns.
+- Useful skew is used in two places. The registers that drive the SRAM
+  inputs (address, write data and controls) stand early on this tree, and
+  two buffers behind each of their leaves put them back about 0.85 ns
+  behind the SRAM branch, which covers the macro's input hold. These 110
+  buffers stand in the channels beside their loads, in place of the hold
+  cells that the trial put at the channel mouths. The read data registers'
+  branches are left late, which gives the read path, the tightest budget of
+  section 10.2, more time than its 1.25 ns of wire.
+
+The aims are given in the following table with the figures of the routed
+layout at the slow corner (runs, r23), arrivals without derates.
+
+=======================================  ==============  ==============  ==============
+Figure                                   Aim             Grade, r23      Trial, r20
+=======================================  ==============  ==============  ==============
+Clock cells, both clocks                 under 1,446     1,053           1,459
+Spread of the free tree, lanes and       at most 0.6 ns  0.58 ns         0.56 ns
+fitter branches
+Fitter word branches after the fitter    at most 0.2 ns  0.16 ns         0.36 ns
+datapath branch, largest, by means
+Read data branches after the free        up to 0.7 ns    0.50 ns         0.81 ns
+tree, largest, by means (useful)
+SRAM lead over the mean                  0.8 to 1.2 ns   0.85 to 0.89    1.01 to 1.04
+=======================================  ==============  ==============  ==============
+
+The spread over every register, read data branches included, is 0.72 ns,
+against 0.73 ns in run r17 and 0.97 ns in the trial. Run r17's 1,446 clock
+cells are those of both clocks. The fanout limit puts the floor at about
+680 buffers for the 4,740 sinks and 60 gates, and the grade's 1,014 on
+``clk_core`` are what leaves of 120 um fill to, 110 of them behind the SRAM
+input registers' leaves.
+
+10.4 Reset tree
+---------------
+
+The 150 MHz grade builds its reset trees as planned trees. The placer's and
+repair's buffers on each reset net are taken out, and the clear pins of each
+unit's region are split at the median of the longer side until no group
+holds more than 8. A buffer at the centre of each group drives it, and the
+buffers are grouped again the same way across the die, one size larger a
+level (buf_1 at the clear pins, then buf_4 and buf_8, and buf_16 above), up
+to one buffer, which stands beside the synchronizer's output and drives the
+long wires across the die. The trees are left as built: their nets and
+buffers are kept from repair, which had strung repeaters on them and sized
+them down, fifteen cells deep (runs, r22). Each reset port keeps its
+buffer. The trees of run r23 are given in the following table
+(``build/maglic_prf_150/place/reset_tree.txt``).
+
+==============  ===========  ======  =======
+Reset           Clear pins   Levels  Buffers
+==============  ===========  ======  =======
+``rst_core_n``  2,514        4       364
+``rst_reg_n``   228          3       34
+==============  ===========  ======  =======
+
+The 20 bits of the hold word and the flops without a reset take a tie, and
+each synchronizer's own flops sit on its reset pin. The 133 MHz grade keeps
+the repair-built trees of release 1.1, which were nine buffers deep.
+
+10.5 Area
+---------
+
+The grade is held to the same window, 53% +/- 0.7% of the same free area of
+1,227,091 um\ :sup:`2`. The target check passes a routed figure that prints
+as 53.7% or less, up to 659,561 um\ :sup:`2`, and section 7.7 keeps 0.1 to
+0.3 points of that for the spread between runs, so the grade aims at 53.45%
+or less (655,880 um\ :sup:`2`). The trial synthesis at 6.667 ns gives
+511,837 um\ :sup:`2` of logic against 504,961 at 7.5 ns (+6,876, most of it
+in the lanes and the zoom unit), which alone fills the room that run r17
+left. The budget by item is given in the following table, measured on the
+routed layouts.
+
+=====================  =============  =============  =============
+Item (um\ :sup:`2`)    Run r17        Trial, r20     Grade, r23
+=====================  =============  =============  =============
+Logic and repair       616,159        631,059        616,723
+Clock tree             25,233         25,050         19,323
+Reset trees            in repair      in repair      3,344
+Hold cells             4,309          5,690          2,250
+Port buffers           1,520          1,455          1,522
+Spares and ties        5,759          5,759          5,913
+Routed                 652,981        669,013        649,076
+Free area              53.21%         54.52%         52.90%
+=====================  =============  =============  =============
+
+The faster logic is paid for by the clock tree (5,910 um\ :sup:`2` under
+run r17), by the hold cells that the SRAM lead spares, by reset trees
+without repair chains, and by sizing down after the tree: every path keeps
+0.1 ns of setup slack and gives the rest to smaller cells. The floorplan
+check projects the grade's placed logic by the growth that the grade
+measured, 1.031 (runs, r22).
+
+10.6 Late change at 6.667 ns
+----------------------------
+
+The clip marking is made in metal on the grade's own spare cells, as in
+section 9.3, with at most 250 spares used. The patch synthesized at
+6.667 ns holds more two-cell functions than the 133 MHz grade's
+(nine nor2b against four), and mapped onto the x1 set alone it needed 257
+spares. The grade's pools therefore hold nor2b_1, and2_1 and a21o_1 as
+spare types too, onto which those cells map as they are, and their counts
+are the grade's own patch's need, raised by 15% and at least by two, as in
+section 9.4. The buffers, stations and the general pool are those of
+section 9.4. The pools are given in the following table
+(``flow/spare_pools_150.txt``).
+
+=================  =====  =====  ============================================
+Pool               Cells  Flops  Difference from section 9.4
+=================  =====  =====  ============================================
+ingress_data       142    0      fewer nor2, nor3 and a221oi, nor2b added,
+                                 no nand2 or nand3
+ingress_flags      115    10     more nor2, nor3 and nand3, and a21o, and2,
+                                 nor2b, o21ai, a221oi and nor4 added
+format_record      14     3      no inv
+regs_rdata         42     2      nor2b, nand3 and nor3 added, no nand2 or
+                                 nor4
+station0 to 2      18     0      the same
+general            94     4      the same
+=================  =====  =====  ============================================
+
+The change used 237 spares (14 buffers, 199 logic cells, 9 flops and 15
+repeaters) in run r23. The ingress region is placed at 42% in this grade,
+since the changed revision's wiring beside the larger flag pool crowded the
+global route at 45% (runs, r22).
+
+The provision at the write data pins shrinks with the period. At 7.5 ns it
+was at least 3 ns from every startpoint, 3.18 ns in run r17, and the mapped
+patch took 1.2 ns of it in run r18. The first trial of run r18 took 2.6 ns,
+before x1 drivers far from a station got a buffer beside them (section 9.3),
+and that mapping is no longer made. The grade's base leaves 3.14 ns at
+6.667 ns (run r23), and the change on the grade's pools kept every changed
+path's setup positive with 0.83 ns to spare. The grade's provision is
+2 ns from every startpoint: the measured 1.2 ns and 0.8 ns for a patch
+mapped onto spares further away. The other provisions of section 9.1 hold
+unchanged, and the leaves that carry spare flops hold at most 8 loads.

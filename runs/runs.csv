@@ -42,3 +42,19 @@ spare pools after the review; mouth bands past the corners; base signed off,r17,
 clip marking in metal on the spares (244 used); signed off,r18,425a635,signoff,0.409,0.0,0.070,1,0,652981
 release 1.1 from a clean checkout with --release: base revision,r19,046e7ca,signoff,0.439,0.0,0.071,1,0,652981
 release 1.1 from a clean checkout with --release: clip marking,r19,046e7ca,signoff,0.409,0.0,0.070,1,0,652981
+150 MHz trial: synthesis and placement at 6.667 ns (go),r20,57b0cfa,place,0.152,0.0,-0.580,-,-,630344
+150 MHz trial: global route stopped at the channel mouth,r20g,57b0cfa,groute,0.232,0.0,-0.063,7,-,-
+150 MHz trial: routed past the stop,r20r,57b0cfa,eco,0.347,0.0,0.065,-,-,669013
+grade trees: no buffers behind the SRAM input leaves,r21a,7251eca+,groute,0.175,0.0,-0.065,4,-,-
+grade trees: one buffer behind the SRAM input leaves,r21b,7251eca+,groute,0.197,0.0,-0.002,1,-,-
+grade trees: two buffers behind the SRAM input leaves,r21,7251eca+,eco,0.341,0.0,0.082,0,-,-
+leaves of 120 um,r22a,7251eca+,groute,0.233,0.0,0.009,0,-,-
+grade pools with direct types; base signed off,r22b,57b0cfa,signoff,0.268,0.0,0.063,0,0,656882
+grade pools: clip marking signed off on r22b,r22c,57b0cfa,signoff,0.269,0.0,0.064,0,0,656882
+sizing down after the tree with 0.1 ns kept,r22d,57b0cfa+,eco,0.232,0.0,0.082,0,-,654951
+reset trees kept as built; one track over at bank 3's corner,r22e,1dc375c+,groute,0.240,0.0,0.003,1,-,-
+band of 36 um before the mouths kept free of cells,r22f,1dc375c+,eco,0.254,0.0,0.075,0,-,663308
+strip of 12 um kept free and buf_1 reset leaves,r22g,1dc375c+,eco,0.323,0.0,0.070,0,-,653037
+ingress at 42%: the grade's layout,r22,1dc375c+,eco,0.226,0.0,0.062,0,-,649076
+150 MHz grade signed off with figures recorded: base revision,r23,3254c50,signoff,0.228,0.0,0.043,0,0,649076
+150 MHz grade signed off with figures recorded: clip marking,r23,3254c50,signoff,0.227,0.0,0.042,0,0,649076
