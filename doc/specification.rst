@@ -749,8 +749,10 @@ inset by a margin m = 3.84 um, which gives
    (S - 2m)\ :sup:`2` - S\ :sup:`2` / 4 = g (A\ :sub:`syn` + A\ :sub:`scan`) / u + 8 A\ :sub:`bank`
 
 S is then rounded up to a step of 6.72 um, so that half the side is a whole
-number of sites and of horizontal track pitches. The floorplan derives S from
-the synthesized netlist at every run.
+number of sites and of horizontal track pitches. Up to the freeze the
+floorplan derived S from the synthesized netlist at every run. Since then it
+takes the die from the frozen outline and keeps the derivation as a check of
+the area (sections 7.6 and 10.1).
 
 The growth g is the one measured on the first routed layout. Run r11 routed
 649,201 um\ :sup:`2` of cells from 580,858 um\ :sup:`2` synthesized with scan
@@ -993,14 +995,16 @@ Pins                            200 signal pins, each with its layer, shape
                                 and place
 ==============================  ==============================================
 
-``flow/frozen_outline.txt`` holds the die's polygon, the rows and every pin.
-It is written by ``scripts/outline.py`` from the routed DEF (``make
-freeze-outline``) and checked against every placed layout in CI (``make
-check-outline``), which fails on any moved, added or missing pin. The
-floorplan still derives S and the pins from the netlist, so an RTL change
-that moved them would fail that check. After the freeze an RTL change needs
-a reason from a report, a review finding or a failing test, and is recorded
-in ``runs/``.
+``flow/frozen_outline.txt`` holds the die's polygon, the rows, the bank
+places and every pin. It is written by ``scripts/outline.py`` from the
+routed DEF (``make freeze-outline``, last from the layout of run r17, which
+added the bank places) and checked against every placed layout in CI
+(``make check-outline``), which fails on any moved, added or missing pin or
+bank. The floorplan of every grade takes the die, rows, banks and pins from
+it, and still derives S from the netlist to check the area and the
+channels (section 10.1). After the freeze an RTL change needs a reason from
+a report, a review finding or a failing test, and is recorded in
+``runs/``.
 
 7.7 Spare cells
 ---------------
