@@ -58,3 +58,7 @@ strip of 12 um kept free and buf_1 reset leaves,r22g,1dc375c+,eco,0.323,0.0,0.07
 ingress at 42%: the grade's layout,r22,1dc375c+,eco,0.226,0.0,0.062,0,-,649076
 150 MHz grade signed off with figures recorded: base revision,r23,3254c50,signoff,0.228,0.0,0.043,0,0,649076
 150 MHz grade signed off with figures recorded: clip marking,r23,3254c50,signoff,0.227,0.0,0.042,0,0,649076
+release 1.2 from a clean checkout with --release: 133 MHz base,r24,39e86db,signoff,0.439,0.0,0.071,0,0,652981
+release 1.2 from a clean checkout with --release: 133 MHz clip marking,r24,39e86db,signoff,0.409,0.0,0.070,0,0,652981
+release 1.2 from a clean checkout with --release: 150 MHz base,r24,39e86db,signoff,0.228,0.0,0.043,0,0,649076
+release 1.2 from a clean checkout with --release: 150 MHz clip marking,r24,39e86db,signoff,0.227,0.0,0.042,0,0,649076
