@@ -70,3 +70,10 @@ min    = 39000
 figure = "die_area_um2"
 min    = 2220000
 max    = 2270000
+
+# Power on the workload run at the typical corner, with every idle unit
+# clock-gated: 12% under the 39.41 mW of the ungated units
+
+[[goal]]
+figure = "power_mw"
+max    = 34.7

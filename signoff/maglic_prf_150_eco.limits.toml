@@ -76,3 +76,10 @@ min    = 44100
 figure = "die_area_um2"
 min    = 2245600
 max    = 2245800
+
+# Power on the workload run at the typical corner, with every idle unit
+# clock-gated: 12% under the 42.49 mW of the ungated units
+
+[[goal]]
+figure = "power_mw"
+max    = 37.4
