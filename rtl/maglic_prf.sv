@@ -83,6 +83,7 @@ module maglic_prf
   prf_ingress u_ingress (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
+    .test_enable   (test_enable),
     .core_ready    (core_ready),
     .snap_tvalid   (snap_tvalid),
     .snap_tready   (snap_tready),
@@ -198,6 +199,7 @@ module maglic_prf
   ) u_array_ctrl (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
+    .test_enable        (test_enable),
     .q_valid            (q_valid),
     .q_bank             (q_bank),
     .q_bin              (q_bin),
@@ -253,6 +255,7 @@ module maglic_prf
   ) u_zoom (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
+    .test_enable    (test_enable),
     .peak_start     (peak_start),
     .peak_bank      (peak_bank),
     .peak_bin       (peak_bin),
@@ -342,6 +345,7 @@ module maglic_prf
   prf_format u_format (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
+    .test_enable   (test_enable),
     .fit_valid     (fit_valid),
     .fit_claim     (fit_claim),
     .fit_bank      (fit_bank),
@@ -373,6 +377,7 @@ module maglic_prf
     .rst_reg_n     (reg_rst_n),
     .clk_core      (clk_core),
     .rst_core_n    (core_rst_n),
+    .test_enable   (test_enable),
     .reg_req       (reg_req),
     .reg_we        (reg_we),
     .reg_addr      (reg_addr),

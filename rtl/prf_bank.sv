@@ -21,9 +21,34 @@ module prf_bank (
   logic        wen_q;
   logic        ren_q;
 
-  always_ff @(posedge clk) begin
+  // Address and write data load only with an access of this bank, so an
+  // idle bank's macro pins keep their last values.
+  logic access;
+  logic addr_clk;
+  logic din_clk;
+
+  assign access = wr_en | rd_en;
+
+  prf_clock_gate u_addr_gate (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (test_enable),
+    .gated_clk   (addr_clk)
+  );
+
+  prf_clock_gate u_din_gate (
+    .clk         (clk),
+    .enable      (wr_en),
+    .test_enable (test_enable),
+    .gated_clk   (din_clk)
+  );
+
+  always_ff @(posedge addr_clk) begin
     addr_q <= wr_en ? wr_addr : rd_addr;
-    din_q  <= wr_data;
+  end
+
+  always_ff @(posedge din_clk) begin
+    din_q <= wr_data;
   end
 
   // A write wins over a read of the same bank, which the controllers never issue

@@ -7,6 +7,7 @@ module prf_ingress
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        core_ready,
   input  logic        snap_tvalid,
   output logic        snap_tready,
@@ -151,22 +152,53 @@ module prf_ingress
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= EXPECT_DESC;
-      index_q <= '0;
       bank_q  <= '0;
-      bin_q   <= '0;
-      tag_q   <= '0;
     end else begin
       state_q <= state_next;
-      if (capture) begin
-        bin_q <= in_data_q[7:0];
-        tag_q <= in_data_q[15:8];
-      end
       if (allocate) begin
-        bank_q  <= free_lowest;
-        index_q <= '0;
-      end else if (write) begin
-        index_q <= index_q + 8'd1;
+        bank_q <= free_lowest;
       end
+    end
+  end
+
+  // Descriptor fields
+  logic descriptor_clk;
+
+  prf_clock_gate u_descriptor_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (test_enable),
+    .gated_clk   (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_q <= '0;
+      tag_q <= '0;
+    end else begin
+      bin_q <= in_data_q[7:0];
+      tag_q <= in_data_q[15:8];
+    end
+  end
+
+  // Sample index
+  logic index_load;
+  logic index_clk;
+
+  assign index_load = allocate | write;
+
+  prf_clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (index_load),
+    .test_enable (test_enable),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge index_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      index_q <= '0;
+    end else begin
+      index_q <= allocate ? 8'd0 : index_q + 8'd1;
     end
   end
 
@@ -229,16 +261,32 @@ module prf_ingress
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wr_en   <= '0;
-      wr_addr <= '0;
-      wr_data <= '0;
+      wr_en <= '0;
     end else begin
       wr_en <= '0;
       if (write) begin
         wr_en[bank_q] <= 1'b1;
-        wr_addr       <= index_q;
-        wr_data       <= in_data_q;
       end
+    end
+  end
+
+  // Write address and data
+  logic write_clk;
+
+  prf_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_addr <= '0;
+      wr_data <= '0;
+    end else begin
+      wr_addr <= index_q;
+      wr_data <= in_data_q;
     end
   end
 
@@ -249,7 +297,7 @@ module prf_ingress
   // Eight entries hold every bank at once, so the queue cannot overflow
   localparam int ENTRY_W = 3 + 8 + 8;
 
-  logic [ENTRY_W-1:0] queue_q [BANKS];
+  logic [ENTRY_W-1:0] queue_entry [BANKS];
   logic [3:0]         queue_write_q;
   logic [3:0]         queue_read_q;
 
@@ -257,13 +305,9 @@ module prf_ingress
     if (!rst_n) begin
       queue_write_q <= '0;
       queue_read_q  <= '0;
-      for (int entry = 0; entry < BANKS; entry++) begin
-        queue_q[entry] <= '0;
-      end
     end else begin
       if (complete) begin
-        queue_q[queue_write_q[2:0]] <= {bank_q, bin_q, tag_q};
-        queue_write_q               <= queue_write_q + 4'd1;
+        queue_write_q <= queue_write_q + 4'd1;
       end
       if (q_pop) begin
         queue_read_q <= queue_read_q + 4'd1;
@@ -271,8 +315,31 @@ module prf_ingress
     end
   end
 
+  // One gate for each entry
+  for (genvar entry = 0; entry < BANKS; entry++) begin : g_queue
+    logic               entry_clk;
+    logic [ENTRY_W-1:0] entry_q;
+
+    prf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (complete && queue_write_q[2:0] == 3'(entry)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_q <= '0;
+      end else begin
+        entry_q <= {bank_q, bin_q, tag_q};
+      end
+    end
+
+    assign queue_entry[entry] = entry_q;
+  end
+
   assign q_valid = queue_write_q != queue_read_q;
-  assign {q_bank, q_bin, q_tag} = queue_q[queue_read_q[2:0]];
+  assign {q_bank, q_bin, q_tag} = queue_entry[queue_read_q[2:0]];
 
   // ==========================================================================
   // Events

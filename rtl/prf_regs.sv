@@ -9,6 +9,7 @@ module prf_regs
   input  logic        rst_reg_n,
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        test_enable,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [7:0]  reg_addr,
@@ -114,17 +115,33 @@ module prf_regs
     .q     (cfg_req_core)
   );
 
-  // The hold word is stable while the request is open
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      cfg_ack_q     <= 1'b0;
+      cfg_ack_q <= 1'b0;
+    end else begin
+      cfg_ack_q <= cfg_req_core;
+    end
+  end
+
+  // The hold word is stable while the request is open
+  logic cfg_load;
+  logic cfg_clk;
+
+  assign cfg_load = cfg_req_core & ~cfg_ack_q;
+
+  prf_clock_gate u_cfg_gate (
+    .clk         (clk_core),
+    .enable      (cfg_load),
+    .test_enable (test_enable),
+    .gated_clk   (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       cfg_limit     <= LIMIT_RESET;
       cfg_threshold <= THRESHOLD_RESET;
     end else begin
-      cfg_ack_q <= cfg_req_core;
-      if (cfg_req_core && !cfg_ack_q) begin
-        {cfg_limit, cfg_threshold} <= hold_word_q;
-      end
+      {cfg_limit, cfg_threshold} <= hold_word_q;
     end
   end
 
@@ -272,30 +289,107 @@ module prf_regs
   logic        irq_status_q;
   logic        irq_enable_q;
 
-  // A write and an event in one cycle: the write clears, the event counts
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
       limit_q      <= LIMIT_RESET;
-      threshold_q  <= THRESHOLD_RESET;
-      peaks_q      <= '0;
-      records_q    <= '0;
-      errors_q     <= '0;
       irq_status_q <= 1'b0;
       irq_enable_q <= 1'b0;
     end else begin
       if (write && addr_q == ADDR_CONFIG) begin
         limit_q <= wdata_q[3:0];
       end
-      if (write && addr_q == ADDR_THRESHOLD) begin
-        threshold_q <= wdata_q[15:0];
-      end
       if (write && addr_q == ADDR_IRQ_ENABLE) begin
         irq_enable_q <= wdata_q[0];
       end
-      peaks_q      <= ((write && addr_q == ADDR_PEAKS) ? 32'd0 : peaks_q) + 32'(diff_peak);
-      records_q    <= ((write && addr_q == ADDR_RECORDS) ? 32'd0 : records_q) + 32'(diff_record);
-      errors_q     <= ((write && addr_q == ADDR_ERRORS) ? 32'd0 : errors_q) + 32'(diff_error);
       irq_status_q <= (irq_status_q & ~(write && addr_q == ADDR_IRQ_STATUS && wdata_q[0])) | (diff_error != 3'd0);
+    end
+  end
+
+  // Threshold
+  // Registers that a read can see before their first load keep their gates
+  // open in reset. The clear needs no clock, but simulation sees no reset
+  // edge at time zero and would leave them at their start values.
+  logic threshold_write;
+  logic threshold_clk;
+
+  assign threshold_write = write & (addr_q == ADDR_THRESHOLD);
+
+  prf_clock_gate u_threshold_gate (
+    .clk         (clk_reg),
+    .enable      (threshold_write | ~rst_reg_n),
+    .test_enable (test_enable),
+    .gated_clk   (threshold_clk)
+  );
+
+  always_ff @(posedge threshold_clk or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      threshold_q <= THRESHOLD_RESET;
+    end else begin
+      threshold_q <= wdata_q[15:0];
+    end
+  end
+
+  // Event counters
+  // A write and an event in one cycle: the write clears, the event counts
+  logic peaks_clear;
+  logic records_clear;
+  logic errors_clear;
+  logic peaks_load;
+  logic records_load;
+  logic errors_load;
+  logic peaks_clk;
+  logic records_clk;
+  logic errors_clk;
+
+  assign peaks_clear   = write & (addr_q == ADDR_PEAKS);
+  assign records_clear = write & (addr_q == ADDR_RECORDS);
+  assign errors_clear  = write & (addr_q == ADDR_ERRORS);
+  assign peaks_load    = peaks_clear | (settled & (gray_delay_q[2:0] != gray_last_q[2:0])) | ~rst_reg_n;
+  assign records_load  = records_clear | (settled & (gray_delay_q[8:6] != gray_last_q[8:6])) | ~rst_reg_n;
+  assign errors_load   = errors_clear | (settled & (gray_delay_q[5:3] != gray_last_q[5:3])) | ~rst_reg_n;
+
+  prf_clock_gate u_peaks_gate (
+    .clk         (clk_reg),
+    .enable      (peaks_load),
+    .test_enable (test_enable),
+    .gated_clk   (peaks_clk)
+  );
+
+  prf_clock_gate u_records_gate (
+    .clk         (clk_reg),
+    .enable      (records_load),
+    .test_enable (test_enable),
+    .gated_clk   (records_clk)
+  );
+
+  prf_clock_gate u_errors_gate (
+    .clk         (clk_reg),
+    .enable      (errors_load),
+    .test_enable (test_enable),
+    .gated_clk   (errors_clk)
+  );
+
+  always_ff @(posedge peaks_clk or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      peaks_q <= '0;
+    end else begin
+      peaks_q <= (peaks_clear ? 32'd0 : peaks_q) + 32'(diff_peak);
+    end
+  end
+
+  always_ff @(posedge records_clk or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      records_q <= '0;
+    end else begin
+      records_q <= (records_clear ? 32'd0 : records_q) + 32'(diff_record);
+    end
+  end
+
+  always_ff @(posedge errors_clk or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      errors_q <= '0;
+    end else begin
+      errors_q <= (errors_clear ? 32'd0 : errors_q) + 32'(diff_error);
     end
   end
 
@@ -327,10 +421,17 @@ module prf_regs
     end
   end
 
-  always_ff @(posedge clk_reg) begin
-    if (send) begin
-      hold_word_q <= {limit_q, threshold_q};
-    end
+  logic hold_clk;
+
+  prf_clock_gate u_hold_gate (
+    .clk         (clk_reg),
+    .enable      (send),
+    .test_enable (test_enable),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_word_q <= {limit_q, threshold_q};
   end
 
   // ==========================================================================

@@ -9,6 +9,7 @@ module prf_zoom
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
 
   input  logic                  peak_start,
   input  logic [2:0]            peak_bank,
@@ -48,25 +49,43 @@ module prf_zoom
 
   logic [4:0] point_next;
   logic       last_in_pass;
+  logic       scan_start;
+  logic       point_load;
+  logic       point_clk;
 
   assign point_next = point_q + 5'd1;
   assign last_in_pass = (lane_q == 3'(LANES - 1)) || (point_q == 5'd15);
+  assign scan_start = res_strobe & res_chirp;
+  assign point_load = scan_start | scan_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      scan_q  <= 1'b0;
+      scan_q <= 1'b0;
+    end else if (scan_start) begin
+      scan_q <= 1'b1;
+    end else if (scan_q && last_in_pass) begin
+      scan_q <= 1'b0;
+    end
+  end
+
+  // Lane and point of the scan
+  prf_clock_gate u_point_gate (
+    .clk         (clk),
+    .enable      (point_load),
+    .test_enable (test_enable),
+    .gated_clk   (point_clk)
+  );
+
+  always_ff @(posedge point_clk or negedge rst_n) begin
+    if (!rst_n) begin
       lane_q  <= 3'd0;
       point_q <= 5'd0;
-    end else if (res_strobe && res_chirp) begin
-      scan_q  <= 1'b1;
+    end else if (scan_start) begin
       lane_q  <= 3'd0;
       point_q <= 5'(res_pass) * 5'(LANES);
-    end else if (scan_q) begin
+    end else begin
       lane_q  <= lane_q + 3'd1;
       point_q <= point_next;
-      if (last_in_pass) begin
-        scan_q <= 1'b0;
-      end
     end
   end
 
@@ -142,11 +161,34 @@ module prf_zoom
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Previous point
+  logic previous_load;
+  logic previous_clk;
+
+  assign previous_load = mag_valid_q & ~peak_start;
+
+  prf_clock_gate u_previous_gate (
+    .clk         (clk),
+    .enable      (previous_load),
+    .test_enable (test_enable),
+    .gated_clk   (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk or negedge rst_n) begin
     if (!rst_n) begin
       rising_q         <= 1'b0;
       previous_q       <= 27'd0;
       previous_point_q <= 4'd0;
+    end else begin
+      rising_q         <= (mag_point_q == 4'd0) || mag_q > previous_q;
+      previous_q       <= mag_q;
+      previous_point_q <= mag_point_q;
+    end
+  end
+
+  // Two best maxima
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       best1_valid_q    <= 1'b0;
       best1_q          <= 27'd0;
       best1_point_q    <= 4'd0;
@@ -160,11 +202,6 @@ module prf_zoom
       finish_q      <= 1'b0;
     end else begin
       finish_q <= mag_valid_q && mag_point_q == 4'd15;
-      if (mag_valid_q) begin
-        rising_q         <= (mag_point_q == 4'd0) || mag_q > previous_q;
-        previous_q       <= mag_q;
-        previous_point_q <= mag_point_q;
-      end
       if (judge && candidate) begin
         if (!best1_valid_q || candidate_value > best1_q) begin
           best1_valid_q <= 1'b1;
@@ -205,39 +242,74 @@ module prf_zoom
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      decide_q       <= 1'b0;
-      seed_valid     <= 1'b0;
-      seed_f1        <= '0;
-      seed_f2        <= '0;
-      seed_two       <= 1'b0;
-      seed_none      <= 1'b0;
+      decide_q   <= 1'b0;
+      seed_valid <= 1'b0;
+    end else begin
+      decide_q <= finish_q;
+      if (peak_start) begin
+        seed_valid <= 1'b0;
+      end else if (decide_q) begin
+        seed_valid <= 1'b1;
+      end else if (seed_valid && seed_ready) begin
+        seed_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Peak fields
+  logic peak_clk;
+
+  prf_clock_gate u_peak_gate (
+    .clk         (clk),
+    .enable      (peak_start),
+    .test_enable (test_enable),
+    .gated_clk   (peak_clk)
+  );
+
+  always_ff @(posedge peak_clk or negedge rst_n) begin
+    if (!rst_n) begin
       seed_bank      <= 3'd0;
       seed_bin       <= 8'd0;
       seed_tag       <= 8'd0;
       seed_limit     <= 4'd0;
       seed_threshold <= 16'd0;
     end else begin
-      decide_q <= finish_q;
-      if (peak_start) begin
-        seed_valid     <= 1'b0;
-        seed_bank      <= peak_bank;
-        seed_bin       <= peak_bin;
-        seed_tag       <= peak_tag;
-        seed_limit     <= peak_limit;
-        seed_threshold <= peak_threshold;
-      end else if (decide_q) begin
-        seed_valid <= 1'b1;
-        seed_none  <= best1_q < NO_SIGNAL_LEVEL;
-        seed_two   <= two;
-        if (two) begin
-          seed_f1 <= low_freq;
-          seed_f2 <= high_freq;
-        end else begin
-          seed_f1 <= best_freq - SEED_SPREAD;
-          seed_f2 <= best_freq + SEED_SPREAD;
-        end
-      end else if (seed_valid && seed_ready) begin
-        seed_valid <= 1'b0;
+      seed_bank      <= peak_bank;
+      seed_bin       <= peak_bin;
+      seed_tag       <= peak_tag;
+      seed_limit     <= peak_limit;
+      seed_threshold <= peak_threshold;
+    end
+  end
+
+  // Seed frequencies
+  logic seed_load;
+  logic seed_clk;
+
+  assign seed_load = decide_q & ~peak_start;
+
+  prf_clock_gate u_seed_gate (
+    .clk         (clk),
+    .enable      (seed_load),
+    .test_enable (test_enable),
+    .gated_clk   (seed_clk)
+  );
+
+  always_ff @(posedge seed_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seed_f1   <= '0;
+      seed_f2   <= '0;
+      seed_two  <= 1'b0;
+      seed_none <= 1'b0;
+    end else begin
+      seed_none <= best1_q < NO_SIGNAL_LEVEL;
+      seed_two  <= two;
+      if (two) begin
+        seed_f1 <= low_freq;
+        seed_f2 <= high_freq;
+      end else begin
+        seed_f1 <= best_freq - SEED_SPREAD;
+        seed_f2 <= best_freq + SEED_SPREAD;
       end
     end
   end
