@@ -1,6 +1,6 @@
 diff -ruN a/rtl/maglic_prf.sv b/rtl/maglic_prf.sv
---- a/rtl/maglic_prf.sv	2026-12-22 21:48:03.837419520 +0000
-+++ b/rtl/maglic_prf.sv	2026-12-22 21:48:03.995709923 +0000
+--- a/rtl/maglic_prf.sv	2026-12-23 15:51:55.073623064 +0000
++++ b/rtl/maglic_prf.sv	2026-12-23 15:51:55.259651221 +0000
 @@ -79,6 +79,7 @@
    logic                  evt_peak;
    logic                  evt_error;
@@ -9,7 +9,7 @@ diff -ruN a/rtl/maglic_prf.sv b/rtl/maglic_prf.sv
  
    prf_ingress u_ingress (
      .clk           (clk_core),
-@@ -99,7 +100,8 @@
+@@ -100,7 +101,8 @@
      .release_valid (release_valid),
      .release_bank  (release_bank),
      .evt_peak      (evt_peak),
@@ -19,7 +19,7 @@ diff -ruN a/rtl/maglic_prf.sv b/rtl/maglic_prf.sv
    );
  
    // ==========================================================================
-@@ -355,6 +357,7 @@
+@@ -359,6 +361,7 @@
      .fit_range1    (fit_range1),
      .fit_amp1      (fit_amp1),
      .fit_phase1    (fit_phase1),
@@ -28,9 +28,9 @@ diff -ruN a/rtl/maglic_prf.sv b/rtl/maglic_prf.sv
      .tgt_tready    (tgt_tready),
      .tgt_tdata     (tgt_tdata),
 diff -ruN a/rtl/prf_format.sv b/rtl/prf_format.sv
---- a/rtl/prf_format.sv	2026-12-22 21:48:03.837852490 +0000
-+++ b/rtl/prf_format.sv	2026-12-22 21:48:03.995522883 +0000
-@@ -20,6 +20,7 @@
+--- a/rtl/prf_format.sv	2026-12-23 15:51:55.073779226 +0000
++++ b/rtl/prf_format.sv	2026-12-23 15:51:55.259962073 +0000
+@@ -21,6 +21,7 @@
    input  logic [17:0]         fit_range1,
    input  logic [15:0]         fit_amp1,
    input  logic [11:0]         fit_phase1,
@@ -38,7 +38,7 @@ diff -ruN a/rtl/prf_format.sv b/rtl/prf_format.sv
    output logic                tgt_tvalid,
    input  logic                tgt_tready,
    output logic [RECORD_W-1:0] tgt_tdata,
-@@ -117,6 +118,7 @@
+@@ -134,6 +135,7 @@
    logic [56:0] out_high_q;
    logic [5:0]  out_low_q;
    logic [2:0]  out_bank_q;
@@ -46,7 +46,7 @@ diff -ruN a/rtl/prf_format.sv b/rtl/prf_format.sv
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -125,6 +127,7 @@
+@@ -142,6 +144,7 @@
        out_high_q <= '0;
        out_low_q  <= '0;
        out_bank_q <= '0;
@@ -54,7 +54,7 @@ diff -ruN a/rtl/prf_format.sv b/rtl/prf_format.sv
      end else if (load) begin
        tgt_tvalid <= record_ready;
        if (record_ready) begin
-@@ -132,12 +135,12 @@
+@@ -149,12 +152,12 @@
          out_high_q <= record_high;
          out_low_q  <= record_low;
          out_bank_q <= buffer_bank_q;
@@ -70,9 +70,9 @@ diff -ruN a/rtl/prf_format.sv b/rtl/prf_format.sv
    // ==========================================================================
    // Bank release and events
 diff -ruN a/rtl/prf_ingress.sv b/rtl/prf_ingress.sv
---- a/rtl/prf_ingress.sv	2026-12-22 21:48:03.837893928 +0000
-+++ b/rtl/prf_ingress.sv	2026-12-22 21:48:03.995255442 +0000
-@@ -23,7 +23,8 @@
+--- a/rtl/prf_ingress.sv	2026-12-23 15:51:55.073842044 +0000
++++ b/rtl/prf_ingress.sv	2026-12-23 15:51:55.260197895 +0000
+@@ -24,7 +24,8 @@
    input  logic        release_valid,
    input  logic [2:0]  release_bank,
    output logic        evt_peak,
@@ -82,7 +82,7 @@ diff -ruN a/rtl/prf_ingress.sv b/rtl/prf_ingress.sv
  );
  
    // ==========================================================================
-@@ -203,6 +204,37 @@
+@@ -235,6 +236,37 @@
    end
  
    // ==========================================================================
@@ -120,16 +120,16 @@ diff -ruN a/rtl/prf_ingress.sv b/rtl/prf_ingress.sv
    // Stream ready
    // ==========================================================================
  
-@@ -237,7 +269,7 @@
-       if (write) begin
-         wr_en[bank_q] <= 1'b1;
-         wr_addr       <= index_q;
--        wr_data       <= in_data_q;
-+        wr_data       <= clipped ? 32'd0 : in_data_q;
-       end
+@@ -286,7 +318,7 @@
+       wr_data <= '0;
+     end else begin
+       wr_addr <= index_q;
+-      wr_data <= in_data_q;
++      wr_data <= clipped ? 32'd0 : in_data_q;
      end
    end
-@@ -295,5 +327,6 @@
+ 
+@@ -362,5 +394,6 @@
    assert property (@(posedge clk) q_pop |-> q_valid);
    assert property (@(posedge clk) release_valid |-> bank_busy_q[release_bank]);
    assert property (@(posedge clk) (state_q == EXPECT_BANK) |-> !beat);
@@ -137,9 +137,9 @@ diff -ruN a/rtl/prf_ingress.sv b/rtl/prf_ingress.sv
  
  endmodule
 diff -ruN a/rtl/prf_regs.sv b/rtl/prf_regs.sv
---- a/rtl/prf_regs.sv	2026-12-22 21:48:03.838021387 +0000
-+++ b/rtl/prf_regs.sv	2026-12-22 21:48:03.995891012 +0000
-@@ -27,7 +27,7 @@
+--- a/rtl/prf_regs.sv	2026-12-23 15:51:55.073894682 +0000
++++ b/rtl/prf_regs.sv	2026-12-23 15:51:55.260437103 +0000
+@@ -28,7 +28,7 @@
    input  logic        evt_record
  );
  
