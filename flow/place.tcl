@@ -128,6 +128,12 @@ puts "placement: $port_buffers ports buffered beside buffer_ports"
 estimate_parasitics -placement
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 source flow/reset_tree.tcl
+
+# Legal places first: a cell of a unit placed freely can land in another
+# unit's region, and the legalizer then moves it out to the region's edge,
+# hundreds of um from its neighbours. Repair must see those places.
+detailed_placement
+estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement -verbose
