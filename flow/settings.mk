@@ -75,10 +75,11 @@ export CORE_MARGIN_X      = 3.84
 export CORE_MARGIN_Y      = 3.78
 
 # Area growth from the scan netlist to the routed block (clock tree, scan_en
-# tree, repair buffers and resizing), as measured in run r11: 649,201 um2
-# routed over 580,858 um2 synthesized with scan flops. The scan swap itself
-# is counted exactly.
-export AREA_GROWTH        = 1.118
+# tree, repair buffers, resizing and the spare pools), as measured on the
+# gated RTL's trial (runs, r25): 646,033 um2 routed, spares included, over
+# 570,917 um2 synthesized with scan flops. Run r11, before the spare pools,
+# had 1.118. The scan swap itself is counted exactly.
+export AREA_GROWTH        = 1.132
 
 # Part of that growth still to come after placement (clock tree, hold
 # buffers, repair on routed wires), by which the floorplan check projects the
