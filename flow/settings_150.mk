@@ -28,6 +28,12 @@ export INGRESS_DENSITY    = 0.42
 # bank 3 by one track in three of the grade's runs (run r22)
 export CHANNEL_MOUTH_KEEPOUT = 12
 
+# The band in front of each mouth at 40% instead of 50%: with the gated RTL,
+# repair buffers of the fitter and the write enables stood at bank 3's corner
+# and the read data leaving the channel between banks 2 and 3 read two
+# tracks over at global route (runs, r25)
+export CHANNEL_MOUTH_DENSITY = 0.24
+
 # Reset trees of sized buffers by region
 export RESET_TREE         = planned
 
