@@ -1,6 +1,6 @@
 diff -ruN a/rtl/maglic_prf.sv b/rtl/maglic_prf.sv
---- a/rtl/maglic_prf.sv	2026-12-23 15:51:55.073623064 +0000
-+++ b/rtl/maglic_prf.sv	2026-12-23 15:51:55.259651221 +0000
+--- a/rtl/maglic_prf.sv	2026-12-23 18:02:18.419278805 +0000
++++ b/rtl/maglic_prf.sv	2026-12-23 18:03:41.652910394 +0000
 @@ -79,6 +79,7 @@
    logic                  evt_peak;
    logic                  evt_error;
@@ -19,7 +19,7 @@ diff -ruN a/rtl/maglic_prf.sv b/rtl/maglic_prf.sv
    );
  
    // ==========================================================================
-@@ -359,6 +361,7 @@
+@@ -358,6 +360,7 @@
      .fit_range1    (fit_range1),
      .fit_amp1      (fit_amp1),
      .fit_phase1    (fit_phase1),
@@ -28,9 +28,9 @@ diff -ruN a/rtl/maglic_prf.sv b/rtl/maglic_prf.sv
      .tgt_tready    (tgt_tready),
      .tgt_tdata     (tgt_tdata),
 diff -ruN a/rtl/prf_format.sv b/rtl/prf_format.sv
---- a/rtl/prf_format.sv	2026-12-23 15:51:55.073779226 +0000
-+++ b/rtl/prf_format.sv	2026-12-23 15:51:55.259962073 +0000
-@@ -21,6 +21,7 @@
+--- a/rtl/prf_format.sv	2026-12-23 18:02:18.423647366 +0000
++++ b/rtl/prf_format.sv	2026-12-23 18:03:41.860646573 +0000
+@@ -20,6 +20,7 @@
    input  logic [17:0]         fit_range1,
    input  logic [15:0]         fit_amp1,
    input  logic [11:0]         fit_phase1,
@@ -38,7 +38,7 @@ diff -ruN a/rtl/prf_format.sv b/rtl/prf_format.sv
    output logic                tgt_tvalid,
    input  logic                tgt_tready,
    output logic [RECORD_W-1:0] tgt_tdata,
-@@ -134,6 +135,7 @@
+@@ -117,6 +118,7 @@
    logic [56:0] out_high_q;
    logic [5:0]  out_low_q;
    logic [2:0]  out_bank_q;
@@ -46,7 +46,7 @@ diff -ruN a/rtl/prf_format.sv b/rtl/prf_format.sv
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -142,6 +144,7 @@
+@@ -125,6 +127,7 @@
        out_high_q <= '0;
        out_low_q  <= '0;
        out_bank_q <= '0;
@@ -54,7 +54,7 @@ diff -ruN a/rtl/prf_format.sv b/rtl/prf_format.sv
      end else if (load) begin
        tgt_tvalid <= record_ready;
        if (record_ready) begin
-@@ -149,12 +152,12 @@
+@@ -132,12 +135,12 @@
          out_high_q <= record_high;
          out_low_q  <= record_low;
          out_bank_q <= buffer_bank_q;
@@ -70,8 +70,8 @@ diff -ruN a/rtl/prf_format.sv b/rtl/prf_format.sv
    // ==========================================================================
    // Bank release and events
 diff -ruN a/rtl/prf_ingress.sv b/rtl/prf_ingress.sv
---- a/rtl/prf_ingress.sv	2026-12-23 15:51:55.073842044 +0000
-+++ b/rtl/prf_ingress.sv	2026-12-23 15:51:55.260197895 +0000
+--- a/rtl/prf_ingress.sv	2026-12-23 18:02:18.415709421 +0000
++++ b/rtl/prf_ingress.sv	2026-12-23 18:03:41.643589980 +0000
 @@ -24,7 +24,8 @@
    input  logic        release_valid,
    input  logic [2:0]  release_bank,
@@ -137,8 +137,8 @@ diff -ruN a/rtl/prf_ingress.sv b/rtl/prf_ingress.sv
  
  endmodule
 diff -ruN a/rtl/prf_regs.sv b/rtl/prf_regs.sv
---- a/rtl/prf_regs.sv	2026-12-23 15:51:55.073894682 +0000
-+++ b/rtl/prf_regs.sv	2026-12-23 15:51:55.260437103 +0000
+--- a/rtl/prf_regs.sv	2026-12-23 18:02:18.415877756 +0000
++++ b/rtl/prf_regs.sv	2026-12-23 18:03:41.643657166 +0000
 @@ -28,7 +28,7 @@
    input  logic        evt_record
  );

@@ -345,7 +345,6 @@ module maglic_prf
   prf_format u_format (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
-    .test_enable   (test_enable),
     .fit_valid     (fit_valid),
     .fit_claim     (fit_claim),
     .fit_bank      (fit_bank),

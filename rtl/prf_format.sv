@@ -7,7 +7,6 @@ module prf_format
 (
   input  logic                clk,
   input  logic                rst_n,
-  input  logic                test_enable,
   input  logic                fit_valid,
   output logic                fit_claim,
   input  logic [2:0]          fit_bank,
@@ -63,37 +62,10 @@ module prf_format
   // the claim so that the range compare starts from the buffer registers.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      buffer_full_q   <= 1'b0;
-      buffer_sorted_q <= 1'b0;
-      buffer_swap_q   <= 1'b0;
-      buffer_second_q <= 1'b0;
-    end else begin
-      if (fit_claim) begin
-        buffer_full_q   <= 1'b1;
-        buffer_sorted_q <= 1'b0;
-        buffer_second_q <= 1'b0;
-      end else if (buffer_full_q && !buffer_sorted_q) begin
-        buffer_sorted_q <= 1'b1;
-        buffer_swap_q   <= buffer_two_q & (buffer_target1_q[TARGET_W-1 -: 18] < buffer_target0_q[TARGET_W-1 -: 18]);
-      end else if (advance) begin
-        buffer_full_q   <= ~record_last;
-        buffer_second_q <= 1'b1;
-      end
-    end
-  end
-
-  // Result fields
-  logic claim_clk;
-
-  prf_clock_gate u_claim_gate (
-    .clk         (clk),
-    .enable      (fit_claim),
-    .test_enable (test_enable),
-    .gated_clk   (claim_clk)
-  );
-
-  always_ff @(posedge claim_clk or negedge rst_n) begin
-    if (!rst_n) begin
+      buffer_full_q    <= 1'b0;
+      buffer_sorted_q  <= 1'b0;
+      buffer_swap_q    <= 1'b0;
+      buffer_second_q  <= 1'b0;
       buffer_bank_q    <= '0;
       buffer_tag_q     <= '0;
       buffer_two_q     <= 1'b0;
@@ -102,13 +74,24 @@ module prf_format
       buffer_target0_q <= '0;
       buffer_target1_q <= '0;
     end else begin
-      buffer_bank_q    <= fit_bank;
-      buffer_tag_q     <= fit_tag;
-      buffer_two_q     <= fit_two;
-      buffer_quality_q <= fit_quality;
-      buffer_iters_q   <= fit_iters;
-      buffer_target0_q <= {fit_range0, fit_amp0, fit_phase0};
-      buffer_target1_q <= {fit_range1, fit_amp1, fit_phase1};
+      if (fit_claim) begin
+        buffer_full_q    <= 1'b1;
+        buffer_sorted_q  <= 1'b0;
+        buffer_second_q  <= 1'b0;
+        buffer_bank_q    <= fit_bank;
+        buffer_tag_q     <= fit_tag;
+        buffer_two_q     <= fit_two;
+        buffer_quality_q <= fit_quality;
+        buffer_iters_q   <= fit_iters;
+        buffer_target0_q <= {fit_range0, fit_amp0, fit_phase0};
+        buffer_target1_q <= {fit_range1, fit_amp1, fit_phase1};
+      end else if (buffer_full_q && !buffer_sorted_q) begin
+        buffer_sorted_q <= 1'b1;
+        buffer_swap_q   <= buffer_two_q & (buffer_target1_q[TARGET_W-1 -: 18] < buffer_target0_q[TARGET_W-1 -: 18]);
+      end else if (advance) begin
+        buffer_full_q   <= ~record_last;
+        buffer_second_q <= 1'b1;
+      end
     end
   end
 
