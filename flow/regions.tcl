@@ -223,12 +223,18 @@ proc outer_region {name keys boxes} {
   make_region $name $keys $boxes
 }
 
-outer_region zoom [keys_of u_zoom] [list \
+# The zoom takes the east strip's outer end and the corner below the east
+# column, where it placed itself in every run that met timing, beside the
+# fitter, two lanes and the array controller. Left free, it once went to
+# the far end of the west strip, 1.5 mm from lanes 1 and 3 (runs, r25).
+if {$::env(ZOOM_REGION)} {
+  outer_region zoom [keys_of u_zoom] [list \
+    [list $half $bottom $east_strip_right $east_y] \
+    [list $east_strip_right $bottom $right [expr {$east_column_bottom - $halo}]]]
+}
+outer_region fit [keys_of u_fit] [list \
   [list $west_strip_left $west_y $half $top] \
   [list $left [expr {$west_column_top + $halo}] $west_strip_left $top]]
-outer_region fit [keys_of u_fit] [list \
-  [list $half $bottom $east_strip_right $east_y] \
-  [list $east_strip_right $bottom $right [expr {$east_column_bottom - $halo}]]]
 
 # Formatter along the west edge under the target pins, register file along
 # the south edge under its port

@@ -145,6 +145,8 @@ export CHIP_TM2_VSS_OFFSET = 75.6
 
 export PLACE_DENSITY      = 0.60
 export INGRESS_DENSITY    = 0.45
+# The zoom in a region of its own, south of lane 3 and the east column
+export ZOOM_REGION        = 1
 export CHANNEL_MOUTH_DEPTH   = 36.0
 export CHANNEL_MOUTH_DENSITY = 0.30
 # No strip kept free of cells in front of the mouths in this grade

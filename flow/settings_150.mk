@@ -23,6 +23,11 @@ export GROWTH_AFTER_PLACE = 1.031
 # read two tracks over there that the base did not (run r22)
 export INGRESS_DENSITY    = 0.42
 
+# The zoom left to the placer: its 70,759 um2 at 6.667 ns in the region
+# south of lane 3 stopped global placement, and free it places itself there
+# (runs, r25)
+export ZOOM_REGION        = 0
+
 # A strip of 12 um in front of each channel mouth holds no cell: the nets
 # that leave a channel and turn along the bank's edge crowded the corner of
 # bank 3 by one track in three of the grade's runs (run r22)
