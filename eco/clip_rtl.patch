@@ -1,6 +1,6 @@
 diff -ruN a/rtl/maglic_prf.sv b/rtl/maglic_prf.sv
---- a/rtl/maglic_prf.sv	2026-12-23 18:02:18.419278805 +0000
-+++ b/rtl/maglic_prf.sv	2026-12-23 18:03:41.652910394 +0000
+--- a/rtl/maglic_prf.sv	2026-12-23 18:13:28.723371351 +0000
++++ b/rtl/maglic_prf.sv	2026-12-23 18:13:37.111583011 +0000
 @@ -79,6 +79,7 @@
    logic                  evt_peak;
    logic                  evt_error;
@@ -19,7 +19,7 @@ diff -ruN a/rtl/maglic_prf.sv b/rtl/maglic_prf.sv
    );
  
    // ==========================================================================
-@@ -358,6 +360,7 @@
+@@ -357,6 +359,7 @@
      .fit_range1    (fit_range1),
      .fit_amp1      (fit_amp1),
      .fit_phase1    (fit_phase1),
@@ -28,8 +28,8 @@ diff -ruN a/rtl/maglic_prf.sv b/rtl/maglic_prf.sv
      .tgt_tready    (tgt_tready),
      .tgt_tdata     (tgt_tdata),
 diff -ruN a/rtl/prf_format.sv b/rtl/prf_format.sv
---- a/rtl/prf_format.sv	2026-12-23 18:02:18.423647366 +0000
-+++ b/rtl/prf_format.sv	2026-12-23 18:03:41.860646573 +0000
+--- a/rtl/prf_format.sv	2026-12-23 18:13:24.434321915 +0000
++++ b/rtl/prf_format.sv	2026-12-23 18:13:37.104962253 +0000
 @@ -20,6 +20,7 @@
    input  logic [17:0]         fit_range1,
    input  logic [15:0]         fit_amp1,
@@ -70,8 +70,8 @@ diff -ruN a/rtl/prf_format.sv b/rtl/prf_format.sv
    // ==========================================================================
    // Bank release and events
 diff -ruN a/rtl/prf_ingress.sv b/rtl/prf_ingress.sv
---- a/rtl/prf_ingress.sv	2026-12-23 18:02:18.415709421 +0000
-+++ b/rtl/prf_ingress.sv	2026-12-23 18:03:41.643589980 +0000
+--- a/rtl/prf_ingress.sv	2026-12-23 18:13:24.434373421 +0000
++++ b/rtl/prf_ingress.sv	2026-12-23 18:13:37.105275399 +0000
 @@ -24,7 +24,8 @@
    input  logic        release_valid,
    input  logic [2:0]  release_bank,
@@ -137,8 +137,8 @@ diff -ruN a/rtl/prf_ingress.sv b/rtl/prf_ingress.sv
  
  endmodule
 diff -ruN a/rtl/prf_regs.sv b/rtl/prf_regs.sv
---- a/rtl/prf_regs.sv	2026-12-23 18:02:18.415877756 +0000
-+++ b/rtl/prf_regs.sv	2026-12-23 18:03:41.643657166 +0000
+--- a/rtl/prf_regs.sv	2026-12-23 18:13:24.434586981 +0000
++++ b/rtl/prf_regs.sv	2026-12-23 18:13:37.105313261 +0000
 @@ -28,7 +28,7 @@
    input  logic        evt_record
  );

@@ -199,7 +199,6 @@ module maglic_prf
   ) u_array_ctrl (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
-    .test_enable        (test_enable),
     .q_valid            (q_valid),
     .q_bank             (q_bank),
     .q_bin              (q_bin),

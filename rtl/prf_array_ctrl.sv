@@ -9,7 +9,6 @@ module prf_array_ctrl
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
-  input  logic                    test_enable,
   input  logic                    q_valid,
   input  logic [2:0]              q_bank,
   input  logic [7:0]              q_bin,
@@ -81,7 +80,6 @@ module prf_array_ctrl
   logic              launch_chirp;
   logic [PASS_W-1:0] launch_pass;
   logic              fetch;
-  logic              take;
 
   assign pass_end  = ctl_valid & (rd_addr == 8'(SAMPLES - 1));
   assign phase_end = pass_end & (pass_q == (chirp_q ? PASS_W'(CHIRP_PASSES - 1) : PASS_W'(ITER_PASSES - 1)));
@@ -116,14 +114,18 @@ module prf_array_ctrl
   assign q_pop      = state_q == CHIRP_START;
   assign peak_start = state_q == CHIRP_START;
   assign iter_ack   = state_q == ITER_START;
-  assign take       = (state_q == IDLE) & q_valid & ~fit_result_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state_q      <= IDLE;
-      chirp_q      <= 1'b0;
-      pass_q       <= '0;
-      final_iter_q <= 1'b0;
+      state_q        <= IDLE;
+      chirp_q        <= 1'b0;
+      pass_q         <= '0;
+      final_iter_q   <= 1'b0;
+      peak_bank      <= '0;
+      peak_bin       <= '0;
+      peak_tag       <= '0;
+      peak_limit     <= '0;
+      peak_threshold <= '0;
     end else begin
       if (launch) begin
         chirp_q <= launch_chirp;
@@ -132,8 +134,13 @@ module prf_array_ctrl
 
       case (state_q)
         IDLE: begin
-          if (take) begin
-            state_q <= CHIRP_START;
+          if (q_valid && !fit_result_pending) begin
+            peak_bank      <= q_bank;
+            peak_bin       <= q_bin;
+            peak_tag       <= q_tag;
+            peak_limit     <= cfg_limit;
+            peak_threshold <= cfg_threshold;
+            state_q        <= CHIRP_START;
           end
         end
 
@@ -163,32 +170,6 @@ module prf_array_ctrl
     end
   end
 
-  // Peak fields and configuration
-  logic peak_clk;
-
-  prf_clock_gate u_peak_gate (
-    .clk         (clk),
-    .enable      (take),
-    .test_enable (test_enable),
-    .gated_clk   (peak_clk)
-  );
-
-  always_ff @(posedge peak_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      peak_bank      <= '0;
-      peak_bin       <= '0;
-      peak_tag       <= '0;
-      peak_limit     <= '0;
-      peak_threshold <= '0;
-    end else begin
-      peak_bank      <= q_bank;
-      peak_bin       <= q_bin;
-      peak_tag       <= q_tag;
-      peak_limit     <= cfg_limit;
-      peak_threshold <= cfg_threshold;
-    end
-  end
-
   // ==========================================================================
   // Jobs
   // ==========================================================================
@@ -199,24 +180,13 @@ module prf_array_ctrl
   logic [FREQ_W-1:0] iter_f1_q;
   logic [FREQ_W-1:0] iter_f2_q;
   logic [FREQ_W-1:0] iter_diff_q;
-  logic              iter_load;
-  logic              iter_clk;
 
-  assign iter_load = (state_q == WAIT_FIT) & iter_req;
-
-  prf_clock_gate u_iter_gate (
-    .clk         (clk),
-    .enable      (iter_load),
-    .test_enable (test_enable),
-    .gated_clk   (iter_clk)
-  );
-
-  always_ff @(posedge iter_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       iter_f1_q   <= '0;
       iter_f2_q   <= '0;
       iter_diff_q <= '0;
-    end else begin
+    end else if (state_q == WAIT_FIT && iter_req) begin
       iter_f1_q   <= iter_f1;
       iter_f2_q   <= iter_f2;
       iter_diff_q <= iter_f2 - iter_f1;
