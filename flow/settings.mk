@@ -143,7 +143,10 @@ export CHIP_TM2_VSS_OFFSET = 75.6
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY      = 0.60
+# Uniform density of the placer. The cells placed freely (fitter, repair)
+# share what the regions leave, and with the zoom's region 0.60 was under
+# what that space needs (GPL-0302, runs, r25).
+export PLACE_DENSITY      = 0.62
 export INGRESS_DENSITY    = 0.45
 # The zoom in a region of its own, south of lane 3 and the east column
 export ZOOM_REGION        = 1

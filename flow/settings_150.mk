@@ -17,6 +17,9 @@ export SETUP_WNS_LIMIT    = -0.333
 # tree and the sizing down after it: 623,818 um2 placed and 643,163 um2
 # routed (run r22)
 export GROWTH_AFTER_PLACE = 1.031
+# Growth from the scan netlist to the routed block, spares included, on the
+# grade's own gated base: 644,317 um2 over about 580,400 um2 (runs, r25)
+export AREA_GROWTH        = 1.110
 
 # The ingress region at 42%, so that the change's wiring beside the grade's
 # larger flag pool finds tracks: at 45% the changed revision's global route
