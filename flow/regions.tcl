@@ -111,7 +111,7 @@ set east_strip_width [expr {$east_strip_right - $half}]
 
 set region_count 0
 
-proc make_region {name keys boxes} {
+proc make_region {name keys boxes {type INCLUSIVE}} {
   set count 0
   foreach key $keys {
     if {[info exists ::members($key)]} {
@@ -122,7 +122,7 @@ proc make_region {name keys boxes} {
     return
   }
   set region [odb::dbRegion_create $::block $name]
-  $region setRegionType INCLUSIVE
+  $region setRegionType $type
   foreach box $boxes {
     lassign $box x0 y0 x1 y1
     set x0 [expr {max($x0, $::left)}]
@@ -196,7 +196,7 @@ foreach key $lane_keys {
     set box [list $half [expr {$east_y - $height}] $east_strip_right $east_y]
     set east_y [expr {$east_y - $height}]
   }
-  make_region lane_[string map {: _} $key] [list $key] [list $box]
+  make_region lane_[string map {: _} $key] [list $key] [list $box] EXCLUSIVE
   incr lane
 }
 
