@@ -304,6 +304,72 @@ R49   CI checked only the grade's base bench, so  minor     ci-grade runs both l
 
 R50   The SRAM address and write data setup is    minor     Stated once in section 10.2, and the  this review
       given as over 4 ns, 3.4 ns and 3.6 ns.                flow's comment corrected.
+
+U1    Power estimate: the gating rules alone      serious   Each bank's address and write data    sign-off power of all four levels,
+      save about 4.3 mW (11%), under the 12%                registers gated on the bank's own     power by unit before and after
+      goal, since the banks' registers and the              access; macro controls, the           (runs, r25 and r26)
+      formatter's output register have no hold              formatter's output register free.
+      path to replace.
+
+U2    Utilization: up to 7,500 um2 falls away,    moderate  Trial routed in both grades as the    runs, r25 (133 MHz at 52.09% with
+      and the 150 MHz grade would read 52.3%                go/no-go; the 150 MHz sizing down     every group gated; formatter and
+      with 0.03 points to spare.                            given up first, then the groups with  array controller groups ungated);
+                                                            the least saving per area removed     target check of runs r26
+                                                            left ungated. No cell added.
+
+U3    Clip patch: the new test enable ports       moderate  Patch written again against the       make clip-eco and the proof of
+      shift the patch, which the copy script                gated RTL, zeroing on the gated       both clip-marking levels
+      rejects at an offset, and the zeroing hunk            write data register's D input,        (runs, r26)
+      loses its context.                                    flags and clip bit on free clocks.
+
+U4    Workload: new cases before index 14 would   minor     No case added; the workload's 14      workload case list in the sign-off
+      change the peaks in the power window.                 cases are those of release 1.2.       run record (runs, r26)
+
+U5    Power-only mutants on the bank gate         minor     Recorded survivors with their         mutants check of the base levels
+      enables change only the SRAM's idle pins.             reason, counted against the bar; the  (runs, r26)
+                                                            design is not changed.
+
+R51   Under ``test_mode`` every gate is open in   moderate  Not adopted: the test enable of       listed as a weakness (README)
+      capture, so a stuck enable of a new gate              every gate follows section 6.6, as
+      (the write register's, a queue entry's) is            for the 60 gates of release 1.2.
+      not observable by scan.                               Functional tests cover the enables.
+
+R52   A go line of 52.5% leaves 0.25 points over  moderate  The go/no-go is judged on the routed  runs, r25 and r26
+      the window's edge against a spread of 0.1             layout with the pools derived again,
+      to 0.3, and the pools shrank after the                not on a projection.
+      trial was judged.
+
+R53   Section 11 cited results it did not hold:   moderate  Section 11.9 gives the measured       specification, section 11.9
+      power by unit, enable slack on the routed             power by unit and the routed enable
+      layout (ideal clocks hide the gate's early            slack of both grades.
+      clock pin).
+
+R54   The area fallback could raise power over    moderate  A group is left ungated only while    runs, r25 and r26 (power under the
+      the locked goal, and without the bank                 the measured power stays under the    goals with the two groups ungated)
+      gates the 133 MHz estimate is 4.48 mW                 goal; the bank gates are kept.
+      against a need of 4.71 mW.
+
+R55   34.7 and 37.4 mW are 11.95% and 11.98%      minor     Stated as about 12%.                  specification, section 11.1
+      under release 1.2, not 12%.
+
+R56   The 150 MHz split is not release 1.2's      minor     The grade's own split is given from   specification, section 11.9
+      scaled by the clock (42.49 / 39.41 =                  run r23's table.
+      1.078, its tree is smaller).
+
+R57   The ``~rst_reg_n`` terms in four register   minor     Not adopted as a change: the terms    +test=registers, and the reset
+      file gate enables are a simulation                    are kept where the testbench needs    simulation of every level
+      workaround in silicon, and the core's                 them (threshold), and the copy reads
+      configuration copy reads 0 in two-state               its reset values in silicon and in
+      simulation until the first transfer.                  the four-state reset simulation.
+
+R58   Mutants that drop the unreachable           minor     Recorded survivors with their         mutants check (runs, r26)
+      ``~peak_start`` terms of two zoom enables,            reasons; the design is not changed
+      or open the bank gates, survive.                      to remove a mutant.
+
+R59   No aim for the new gated branches' skew,    minor     The spread of the gated branches is   specification, section 11.9
+      and the spare flops' leaf rule rested on              measured; the spare flops are on
+      the wrong reason.                                     free leaves because they join the
+                                                            port net before the tree is built.
 ====  ==========================================  ========  ====================================  ==================================
 
 Findings R1 to R19 came from the first pass over the plan and R20 to R23 from
@@ -317,7 +383,10 @@ and R33 to R39 came from a review of that plan (specification, sections 7.7
 and 9, and the integration notes) that worked its cases through it. R40 to
 R43 are the cases that the plan of the 150 MHz grade had to meet, and R44 to
 R50 came from a review of that plan (specification, section 10, with the
-sections it builds on) that worked its cases through it.
+sections it builds on) that worked its cases through it. U1 to U5 are the
+cases that the plan of the clock gating had to meet, and R51 to R59 came
+from a review of that plan (specification, section 11, with the RTL and
+the patch) that worked its cases through it.
 
 An entry of the form ``+test=NAME`` is a run of the top-level testbench
 (``tb/maglic_prf_tb.sv``), and r01 to r08 are the run records in ``runs/``.

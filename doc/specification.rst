@@ -1632,3 +1632,235 @@ path's setup positive with 0.83 ns to spare. The grade's provision is
 2 ns from every startpoint: the measured 1.2 ns and 0.8 ns for a patch
 mapped onto spares further away. The other provisions of section 9.1 hold
 unchanged, and the leaves that carry spare flops hold at most 8 loads.
+
+11 Clock gating
+===============
+
+Release 1.3 completes the clock gating that section 6.6 names. In release
+1.2 the lanes, the fitter and the read data registers sat behind 60 gates,
+and every other unit ran on free leaves, so its flops took a clock edge
+every cycle while their data almost never moved. The same RTL change is
+made in both grades, and each grade is closed again in its frozen outline,
+pins, bank places, grid and supply feed points. The reason for every RTL
+change of this release is the workload power report of section 11.1.
+
+11.1 Power on the workload
+--------------------------
+
+Power is measured by the sign-off power check at the typical corner on the
+locked testbench's workload run, with the same 14 cases, window and
+settings in every release. ``scripts/power_units.py`` splits the check's
+per-instance table by unit into flops, clock cells and logic. A clock cell
+counts for a unit when every sink behind it belongs to that unit, and the
+rest is the shared tree. Release 1.2's figures are given in the following
+table (133 MHz grade, run r17).
+
+================  =====  ========  ========  ========  ========
+Unit              Flops  Flops mW  Clock mW  Logic mW  Total mW
+================  =====  ========  ========  ========  ========
+``u_lane`` (4)    1,744  9.08      4.11      6.50      19.69
+``u_bank`` (8)    608    2.45      2.12      0.68      5.24
+``u_fit``         1,208  2.18      1.14      0.32      3.64
+``u_ingress``     283    1.61      0.50      0.01      2.12
+``u_zoom``        229    1.12      0.35      0.01      1.47
+``u_format``      188    0.90      0.36      0.00      1.27
+``u_regs``        285    0.77      0.27      0.00      1.04
+``u_array_ctrl``  148    0.75      0.25      0.01      1.01
+``u_select``      24     0.12      0.01      0.35      0.48
+Shared tree       -      -         1.98      -         1.98
+Top and repair    23     0.12      0.01      1.32      1.45
+Total             4,740  19.12     11.11     9.18      39.41
+================  =====  ========  ========  ========  ========
+
+The banks' logic column holds the SRAMs (0.65 mW). The 150 MHz grade's
+total is 42.49 mW (run r23): 21.42 mW in flops, 10.77 mW in clock cells and
+10.31 mW in logic and SRAMs, with a smaller tree than the 133 MHz grade's
+(section 10.3), so it is not the 133 MHz split scaled by the clock. The
+locked limits hold every level to about 12% under release 1.2: at most
+34.7 mW in the 133 MHz grade and 37.4 mW in the 150 MHz grade, both
+revisions.
+
+11.2 Rules for a gate
+---------------------
+
+- A gate replaces a load enable. The gated group is written without a hold
+  path, so synthesis builds no feedback logic beside the gate. A group of
+  fewer than about 8 flops keeps its enable, since a gate (30.84 um\ :sup:`2`)
+  costs more than such a group saves.
+- Every gate is the clock gate wrapper, and its test enable is
+  ``scan_en | test_mode``, as for the existing gates (section 6.6).
+- An enable comes from registers of the block through a few levels of
+  logic, never from an input port. A gate's clock pin stands ahead of the
+  leaves, so an enable has less than a period. The snapshot and register
+  port boundary registers therefore stay free-running, and gating starts
+  behind them, and so does the formatter's output register, which loads on
+  ``tgt_tready``.
+- Registers that must clear, or that load in most cycles, stay free-running.
+- Each bank's address and write data registers, which loaded every cycle,
+  are gated on the bank's own access although their enables come from the
+  ingress and the array controller, 1 to 1.9 mm away: both are registered
+  at their source and keep more than 3.5 ns at the gate at 6.667 ns. The
+  macro reads these registers only with its enable, so only its idle pins
+  change. The macro controls and ``read_pending_q`` stay free-running.
+- The asynchronous clears act whatever a gate does. Four register file
+  groups that a read can see before their first load (the threshold and the
+  three event counters) also open their gates while ``rst_reg_n`` is low.
+  Silicon needs no clock to clear them, but a two-state simulation that
+  starts in reset sees no falling reset edge and would leave them at their
+  start values.
+- Spare flops stay on free-running leaves (section 11.7).
+- A group is left ungated for area (section 11.4) only while the measured
+  power stays under the goal, and the bank gates are always kept.
+
+11.3 Gated groups
+-----------------
+
+The release adds 37 gates with 817 flops behind them, given in the
+following table. The block then holds 97 gates.
+
+=================  ================================================  =====  ==========================================
+Unit               Registers                                         Flops  Enable
+=================  ================================================  =====  ==========================================
+``u_ingress``      descriptor fields ``bin_q``, ``tag_q``            16     descriptor capture
+``u_ingress``      sample index ``index_q``                          8      bank allocation or sample write
+``u_ingress``      ``wr_addr``, ``wr_data``                          40     sample write
+``u_ingress``      ready queue, one gate for each of 8 entries       152    queue write at that entry
+``u_zoom``         lane and point of the scan                        8      scan start or scan running
+``u_zoom``         previous point and its flags                      32     point valid, not at peak start
+``u_zoom``         peak fields ``seed_bank`` to ``seed_threshold``   39     peak start
+``u_zoom``         seeds ``seed_f1``, ``seed_f2``, ``seed_two``,     50     decision, not at peak start
+                   ``seed_none``
+``u_regs``         configuration copy on ``clk_core``                20     ``cfg_req_core & ~cfg_ack_q``
+``u_regs``         threshold register                                16     threshold write, or register reset
+``u_regs``         event counters, one gate each                     96     clearing write or settled count change,
+                                                                            or register reset
+``u_regs``         hold word                                         20     transfer send
+``u_bank`` (8)     ``din_q``                                         8 x 32 ``wr_en`` of the bank
+``u_bank`` (8)     ``addr_q``                                        8 x 8  ``wr_en | rd_en`` of the bank
+=================  ================================================  =====  ==========================================
+
+The configuration copy is gated on ``clk_core`` by its synchronized load
+condition. A gate on ``clk_reg`` there would break the transfer of section
+6.3, and the synchronizer stages stay ungated.
+
+The groups left free-running are given in the following table.
+
+================  =====  ==========================================================
+Unit              Flops  Reason
+================  =====  ==========================================================
+``u_ingress``     67     boundary register fed from ``snap_*`` (35); busy flags,
+                         write enables, ready and events that load or clear every
+                         cycle; state, bank and queue pointers under 8 flops each
+``u_zoom``        100    magnitude stage, which loads every cycle (32); the two
+                         best maxima (64), whose enable is two cascaded 27-bit
+                         compares; single flags that clear
+``u_format``      188    output register (68), loaded on ``tgt_tready``; result
+                         buffer (111), kept for the area (section 11.4); release,
+                         event and buffer flags
+``u_array_ctrl``  148    peak fields and iteration frequencies (111), kept for
+                         the area (section 11.4); read enables, strobes and delay
+                         line, which clear or shift every cycle; ``rd_addr``,
+                         which loads in every cycle of a pass; small counters
+``u_regs``        133    synchronizers (24); port boundary registers (26); read
+                         data and interrupt (33); Gray delay registers (18);
+                         groups under 8 flops
+``u_bank`` (8)    4 x 8  ``men_q``, ``wen_q``, ``ren_q``, ``read_pending_q``,
+                         which must clear
+================  =====  ==========================================================
+
+11.4 Expected saving and area
+-----------------------------
+
+Behind the gates of section 11.3 stood 4.28 mW of flop power in release
+1.2 at 133 MHz and 4.83 mW at 150 MHz, from the per-instance tables of runs
+r17 and r23. The gates stay closed in most cycles of the workload, so most
+of that goes, together with the free leaves that fed those flops. Section
+11.9 gives the measured saving by unit.
+
+The hold paths that the gates replace took cells. With every group of the
+first draft gated (40 gates, 1,039 flops), synthesis at 7.5 ns gave
+496,609 um\ :sup:`2` of logic against 504,961 um\ :sup:`2` (ingress
+-3,435, formatter -1,905, array controller -1,902, zoom -1,594, register
+file -608, banks +538), more than the 0.3 to 0.6 points of the free area
+that the plan allowed for. The trial was therefore judged on the routed
+layout of each grade, with the pools derived again, against the go line of
+52.5% and the window's edge of 52.3% as printed. The 133 MHz grade routed
+at 52.09% once the zoom had its region (section 11.6), under the edge. The
+groups that save the least power for the area that they remove were then
+left with their load enables: the formatter's result buffer (about 0.5 mW
+for 1,905 um\ :sup:`2`) and the array controller's peak and iteration
+registers (about 0.5 mW for 1,902 um\ :sup:`2`). In the 150 MHz grade the
+sizing down after the tree (section 10.5) was taken off first, as the plan
+asked, but the grade then routed at 53.5% and 54.2%, over the window's
+upper edge, so it stays. The routed area of either grade moves by up to
+0.7 points between runs of the same RTL, with the repair that timing needs.
+Both grades' figures are in section 11.9, and no cell was added to reach a
+size.
+
+11.5 Enable timing
+------------------
+
+A gate's enable is timed to the rising edge at the gate's clock pin, which
+arrives ahead of the leaves behind it, and the latch holds the enable
+through the high phase. Every enable of section 11.3 comes from registers
+through at most a few levels of logic. Before layout, with ideal clocks,
+each new enable keeps at least 4.8 ns at 7.5 ns and 4.0 ns at 6.667 ns
+(worst, the ready queue's entry 7). Ideal clocks do not show the gate's
+clock pin standing ahead of its leaves, and the bank gates' enables are the
+longest wires, so section 11.9 gives the enable slack on the routed
+layouts.
+
+11.6 Layout
+-----------
+
+Placement now legalizes before timing repair. The zoom and the fitter are
+placed freely (section 7.3), and a fitter cell that the placer put inside a
+lane's region was moved out to the region's edge by the legalizer after
+repair, hundreds of um from its neighbours. With the gated RTL that left
+the fitter's multiplier paths 3.7 ns (133 MHz) and 6.3 ns (150 MHz) short
+after placement, and repair from legal places met both. The lanes'
+regions are now exclusive, so that the placer itself keeps the fitter's
+and the zoom's cells out of them: placement repair then started at
+-0.50 ns in the 133 MHz grade instead of -9.75 ns in a 150 MHz run, and
+the routed area no longer moved with that repair (runs, r25). In the 133 MHz grade
+the zoom, which had been placed freely, takes a region south of lane 3 and
+the east column, where it stood in every run that met timing. Left free, it
+went once to the far end of the west strip, 1.5 mm from lanes 1 and 3, and
+missed setup and recovery by 0.39 ns. The placer's uniform density is 0.62,
+since the cells placed freely share what the regions leave. In the 150 MHz
+grade the zoom stays free, because its larger logic did not fit that region
+at the placer's density. The area growth of section 7.1 was measured again
+with the spare pools counted, 1.132 in the 133 MHz grade and 1.110 in the
+150 MHz grade, so that the floorplan's projection matches the routed
+figure. In the 150 MHz
+grade the band in front of each channel mouth is held to 40% density
+instead of 50%: repair buffers at bank 3's corner took the tracks on which
+the read data of banks 2 and 3 leave their channel (runs, r25).
+
+11.7 Clock tree, scan and test mode
+-----------------------------------
+
+Each gate is a sink of the tree, and the builder gives each gate's branch
+a tree of its own behind it, with the leaf limits of sections 6.7 and 10.3.
+The gates sit beside their registers. In the 150 MHz grade the SRAM input
+registers keep two buffers behind each of their leaves (section 10.3), now
+behind the bank gates, whose delay adds to the lead. Spare flops join the
+``clk_core`` port net before the tree is built, so the builder can put them
+on free leaves only. A spare flop on a gated leaf could hold only a
+register whose every load falls in cycles when that gate is open.
+
+Every new gate takes ``scan_en | test_mode`` on its test enable, so it is
+open through shift and capture, and the scan chains pass the gated flops
+like any other. The chains are stitched again by location, and the scan
+shift simulation covers every chain. The four-state reset simulation
+covers the new gates, whose latches start unknown.
+
+11.8 Late change
+----------------
+
+The clip-marking patch is written against the gated RTL. The zeroing acts
+on the D input of the gated write data register, and the clip flags and
+the record's clip bit sit on free-running clocks. The patch is proved as
+in section 9.2, each grade's spare pools are derived again from its patch
+on its new base, and the change is made again in metal on each new base,
+with at most 250 spares used and the frozen items of section 9.3.
