@@ -52,7 +52,7 @@ RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 export SYNTH_FILES ?= $(RTL_FILES)
 endif
 
-.PHONY: synth count floorplan pdn place cts groute droute eco final views picture equiv early check-floorplan \
+.PHONY: layer-density synth count floorplan pdn place cts groute droute eco final views picture equiv early check-floorplan \
 	check-floorplan-selftest ci-flow ci clean-flow \
 	late-change-report late-change-report-selftest eco-src clip-eco clip-layout \
 	clip-equiv clip-eco-equiv eco-views FORCE
@@ -607,6 +607,12 @@ layer-diff: clip-eco
 # Passes only when a moved Activ box fails and moved wires pass
 layer-diff-selftest:
 	python3 scripts/layer_diff.py --selftest --layers $(LAYER_PROPERTIES)
+
+# Drawn density of each layer over the outline, for the chip's fill plan
+layer-density: $(FINAL_GDS)
+	python3 scripts/layer_density.py --gds $(FINAL_GDS) --def $(FINAL_DEF) --top $(DESIGN) \
+		> $(BUILD)/final/density.txt
+	@cat $(BUILD)/final/density.txt
 
 eco-signoff: eco-views
 	@status=0; \
