@@ -169,13 +169,15 @@ proc build_reset_tree {root_net name} {
   return [list $clears $level $buffers]
 }
 
-if {$::env(RESET_TREE) eq "planned"} {
-  # Each reset port meets a buffer again, as every switching port does
-  foreach port {rst_core_n rst_reg_n} {
-    insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets -of_objects [get_ports $port]] \
-      -buffer_name ${port}_buffer -net_name ${port}_buffered
-  }
+# Each reset port meets a buffer again, as every switching port does. The
+# repair below buffers a reset net only for its loads, and the register
+# port's reset, with its synchronizer and test bypass, has only three.
+foreach port {rst_core_n rst_reg_n} {
+  insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets -of_objects [get_ports $port]] \
+    -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
 
+if {$::env(RESET_TREE) eq "planned"} {
   set roots {}
   foreach net [reset_nets] {
     set driver [$net getFirstOutput]

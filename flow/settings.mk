@@ -243,7 +243,10 @@ export RCX_RULES           = $(PLATFORM_DIR)/rcx_patterns.rules
 # Sign-off's fast corner takes the minimum RC, under the flow's nominal one,
 # and found inputs 0.024 ns short of hold after a margin of 0.03 (runs, r10)
 export ECO_HOLD_MARGIN  = 0.08
-export ECO_SETUP_MARGIN = 0.0
+# Setup margin of the routed repair, by the flow's extraction. On the gated
+# 133 MHz base the flow read +0.318 ns where sign-off read -0.022 ns on the
+# fitter's longest path, a long wire behind a weak driver (runs, r26).
+export ECO_SETUP_MARGIN = 0.4
 # Register clock pins over this slew at the slow corner (nominal RC) get a
 # stronger or nearer leaf driver; 0.205 ns there read 0.160 ns at the
 # typical corner (runs, r10)

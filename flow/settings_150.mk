@@ -79,3 +79,7 @@ export CTS_RECOVER_MARGIN = 0.1
 # The write data pins' provision at 6.667 ns: the mapped patch's measured
 # cost of 1.2 ns (run r18) and 0.8 ns for spares further away
 export LATE_PIN_SLACK_MIN = 2.0
+
+# The grade's routed repair keeps no setup margin: its sign-off met setup
+# with none (runs, r26)
+export ECO_SETUP_MARGIN   = 0.0
