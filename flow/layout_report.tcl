@@ -21,8 +21,15 @@ foreach {limit option} {slew -max_slew load -max_capacitance fanout -max_fanout}
 }
 close $summary
 
-# The router writes no report when nothing is crowded
+# The router writes no report when nothing is crowded, and a route that
+# finds nothing crowded keeps the markers of the stage's incremental routes
+# in the database and writes those into the report (GRT-1279): they are
+# cleared first, so that the report holds this route's alone
 file delete $out/congestion_full.rpt
+set stale [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$stale ne "NULL" && $stale ne ""} {
+  odb::dbMarkerCategory_destroy $stale
+}
 global_route -allow_congestion -congestion_report_file $out/congestion_full.rpt
 set overflow 0
 if {[file exists $out/congestion_full.rpt]} {
