@@ -83,10 +83,11 @@ export AREA_GROWTH        = 1.132
 
 # Part of that growth still to come after placement (clock tree, hold
 # buffers, repair on routed wires), by which the floorplan check projects the
-# placed logic to the routed one; spare cells do not grow. Measured: 617,375
-# um2 of placed logic and 647,222 um2 routed in run r17 (1.048). Run r13 had
-# 1.06, with the ingress and formatter leaves split to 4 sinks.
-export GROWTH_AFTER_PLACE = 1.048
+# placed logic to the routed one; spare cells do not grow. Measured on the
+# gated base of run r26: 602,384 um2 of placed logic and 637,052 um2 routed
+# (1.058), with the routed repair's setup margin of 0.4 ns. Run r17 had
+# 1.048 on release 1.2's RTL.
+export GROWTH_AFTER_PLACE = 1.058
 
 # Share of the Metal3 and Metal5 tracks across a channel that the nets
 # leaving the channel may take; the rest serves the channel's own cells.

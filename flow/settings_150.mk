@@ -14,9 +14,9 @@ export CORE_PERIOD   = 6.667
 export SETUP_WNS_LIMIT    = -0.333
 
 # Growth of the logic from placement to routing with this grade's smaller
-# tree and the sizing down after it: 623,818 um2 placed and 643,163 um2
-# routed (run r22)
-export GROWTH_AFTER_PLACE = 1.031
+# tree and the sizing down after it: 624,901 um2 placed and 643,413 um2
+# routed on the gated base of run r26 (1.030; run r22 had 1.031)
+export GROWTH_AFTER_PLACE = 1.030
 # Growth from the scan netlist to the routed block, spares included, on the
 # grade's own gated base: 644,317 um2 over about 580,400 um2 (runs, r25)
 export AREA_GROWTH        = 1.110
