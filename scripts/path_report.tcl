@@ -9,6 +9,7 @@
 # For each clock, the path with the least setup (max) or hold (min) slack
 # that the clock captures, in full, and a summary line with its start, end,
 # slack and logic levels. Buffers and delay cells are not logic levels.
+# Then the enable slack of every clock gate, the ten worst listed.
 
 set_thread_count 2
 
@@ -85,6 +86,33 @@ foreach clock {clk_core clk_reg} {
   lappend data_ends [get_property $end endpoint]
   puts $report [format "%-9s slack %.3f ns, %d logic levels, from %s to %s" $clock [get_property $end slack] \
     [logic_levels $path] [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+}
+
+# ----------------------------------------------------------------------------
+# Clock gate enables
+# ----------------------------------------------------------------------------
+# Each gate's enable is timed to the rising edge at the gate's own clock pin,
+# ahead of the leaves behind it. Every gate in the layout must show a path;
+# the bank gates, whose enables come from across the die, are named apart.
+set gate_slacks {}
+foreach inst [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+  set pin [get_pins [get_full_name $inst]/GATE]
+  set found [find_timing_paths -path_delay $check -to $pin]
+  if {$found eq ""} {
+    puts $report "gate [get_full_name $inst]: no path to its enable"
+    incr missing
+    continue
+  }
+  lappend gate_slacks [list [get_property [lindex $found 0] slack] [get_full_name $inst] \
+    [get_full_name [get_property [lindex $found 0] startpoint]]]
+}
+set gate_slacks [lsort -real -index 0 $gate_slacks]
+set bank_slacks [lsearch -all -inline -regexp $gate_slacks {u_bank\[}]
+puts $report [format "clock gates: %d with enable paths; worst %.3f ns, worst of the %d bank gates %.3f ns" \
+  [llength $gate_slacks] [lindex $gate_slacks 0 0] [llength $bank_slacks] \
+  [expr {[llength $bank_slacks] ? [lindex $bank_slacks 0 0] : "nan"}]]
+foreach entry [lrange $gate_slacks 0 9] {
+  puts $report [format "  %7.3f ns  %s from %s" {*}$entry]
 }
 close $report
 foreach pin $data_ends {
