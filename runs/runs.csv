@@ -62,3 +62,22 @@ release 1.2 from a clean checkout with --release: 133 MHz base,r24,39e86db,signo
 release 1.2 from a clean checkout with --release: 133 MHz clip marking,r24,39e86db,signoff,0.409,0.0,0.070,0,0,652981
 release 1.2 from a clean checkout with --release: 150 MHz base,r24,39e86db,signoff,0.228,0.0,0.043,0,0,649076
 release 1.2 from a clean checkout with --release: 150 MHz clip marking,r24,39e86db,signoff,0.227,0.0,0.042,0,0,649076
+gated RTL trial: 133 MHz legalize before repair,r25,df29a9c,eco,0.064,-,0.017,-,-,-
+gated RTL: 133 MHz pools derived again,r25,8f4b046,eco,-0.390,-,0.052,-,-,-
+gated RTL: 133 MHz zoom in a region,r25,5029342,eco,0.152,-,0.053,-,-,-
+gated RTL: 133 MHz formatter result buffer ungated,r25,0e72506,eco,0.261,-,0.046,-,-,-
+gated RTL: 133 MHz array controller groups ungated and density 0.62,r25,cc2b085+,eco,0.471,-,0.055,-,-,-
+gated RTL: 133 MHz pools derived again,r25,76f27e7,eco,0.171,-,0.034,-,-,-
+gated RTL: 133 MHz lane regions exclusive,r25,65d7743,eco,0.319,-,0.058,-,-,-
+gated RTL trial: 150 MHz legalize before repair,r25,df29a9c,eco,0.255,-,0.071,-,-,-
+gated RTL: 150 MHz formatter ungated and mouth bands at 40%,r25,1cc8fca,eco,0.311,-,0.011,-,-,-
+gated RTL: 150 MHz no sizing down and area growth 1.110,r25,604d6ab,eco,0.009,-,0.064,-,-,-
+gated RTL: 150 MHz pools derived again,r25,76f27e7,eco,0.215,-,0.069,-,-,-
+gated RTL: 150 MHz sizing down restored,r25,3a07259,eco,0.210,-,0.080,-,-,-
+gated RTL: 150 MHz lane regions exclusive,r25,65d7743,eco,0.133,-,0.019,-,-,-
+first sign-off of the gated 133 MHz base: slack and electrical failed,r26a,2929826,signoff,-0.022,-,-,-,-,-
+first sign-off of the gated 150 MHz base: passed (change level cut off),r26b,2929826,signoff,-,-,-,-,-,-
+gated RTL signed off with figures recorded: 133 MHz base,r26,4cf8dea,signoff,0.150,0.0,0.038,0,0,642504
+gated RTL signed off with figures recorded: 133 MHz clip marking,r26,4cf8dea,signoff,0.136,0.0,0.038,0,0,642504
+gated RTL signed off with figures recorded: 150 MHz base,r26,4cf8dea,signoff,0.023,0.0,0.029,0,0,648650
+gated RTL signed off with figures recorded: 150 MHz clip marking,r26,4cf8dea,signoff,0.023,0.0,0.036,0,0,648650
