@@ -105,14 +105,16 @@ revisions of each grade are given in the following table.
 =====================  ==========  ==========  ==========  ====================
 Grade and revision     Power       VDD drop    VSS drop    Run
 =====================  ==========  ==========  ==========  ====================
-133 MHz, base          39.41 mW    0.43%       0.40%       r17
-133 MHz, clip marking  39.48 mW    0.44%       0.40%       r18
-150 MHz, base          42.49 mW    0.36%       0.72%       r23
-150 MHz, clip marking  42.56 mW    0.36%       0.72%       r23
+133 MHz, base          33.98 mW    0.53%       0.44%       r26
+133 MHz, clip marking  34.05 mW    0.53%       0.44%       r26
+150 MHz, base          35.43 mW    0.31%       0.39%       r26
+150 MHz, clip marking  35.49 mW    0.31%       0.39%       r26
 =====================  ==========  ==========  ==========  ====================
 
-The chip may therefore spend up to 2.56% on its own grid in front of the
-133 MHz grade and 2.28% in front of the 150 MHz grade.
+The chip may therefore spend up to 2.47% on its own grid in front of the
+133 MHz grade and 2.61% in front of the 150 MHz grade. Release 1.3 gates the
+clocks of the idle register groups, and the workload power is 14% (133 MHz)
+and 17% (150 MHz) under release 1.2's 39.41 and 42.49 mW.
 
 4 Clocks and resets
 ===================
@@ -137,11 +139,12 @@ between them, so no phase relation is needed. The register port is timed on
 clock, that clock, or its phase, must be the one delivered to ``clk_reg``. The
 clock insertion delay of each clock at each corner is given in the Liberty
 views and must be balanced by the chip's tree toward the gather unit, the
-interconnect and the host. In run r11 the mean insertion delay of
-``clk_core`` at its registers is 1.70, 1.10 and 0.74 ns at the slow, typical
-and fast corners, and that of ``clk_reg`` 0.52, 0.34 and 0.23 ns. The
-150 MHz grade's tree gives 1.40, 0.91 and 0.61 ns for ``clk_core`` and
-0.45, 0.29 and 0.20 ns for ``clk_reg`` (run r23).
+interconnect and the host. In run r26 the mean insertion delay of
+``clk_core`` at its registers is 1.69, 1.10 and 0.74 ns at the slow, typical
+and fast corners, and that of ``clk_reg`` 0.83, 0.53 and 0.36 ns. The
+150 MHz grade's tree gives 1.54, 1.01 and 0.68 ns for ``clk_core`` and
+0.76, 0.49 and 0.33 ns for ``clk_reg``. The register port's clock gates of
+release 1.3 add about 0.3 ns to ``clk_reg`` against release 1.2.
 
 4.2 Resets
 ----------
@@ -168,7 +171,7 @@ Interface*, section 7.
 
 Full scan uses eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains
 0 to 6 carry the ``clk_core`` flops and chain 7 the ``clk_reg`` flops. The
-chain lengths are reported with each netlist. In the layout of run r17 chains
+chain lengths are reported with each netlist. In the layouts of runs r17 and r26 chains
 0 to 2 hold 642 flops, chains 3 to 6 hold 641 and chain 7 holds 250, the
 spare flops included. The test pins are used as given
 in the following table.
@@ -222,7 +225,7 @@ the fill, the clock tree, the grid, the macros and the pins are the base's.
 The two revisions therefore share every base layer, and the choice between
 them is made at the metal masks, which can follow the base layers once the
 record format is approved. The layers of the block's GDS are given in the
-following table, as compared between the two revisions of run r18
+following table, as compared between the two revisions of runs r18 and r26
 (``make layer-diff``).
 
 =====================================  =========================================
@@ -294,3 +297,32 @@ each, and so does the SDC: the 150 MHz grade's ``func`` constraints define
 The scan chains have the same lengths in both grades (642, 641 and 250
 flops, the spare flops included), and the test pins are used as in
 section 5.
+
+8 Metal fill and density
+========================
+
+Metal fill and the density rules belong to the chip. The kit's density
+deck holds TopMetal2, which the chip owns, to a global density of at least
+25%, and the block draws no TopMetal2, so the block cannot pass that deck on
+its own. The block draws no fill shapes on any layer. The chip's fill plan
+can start from the block's drawn density per layer over its L outline of
+1,684,262 um\ :sup:`2`, SRAMs included, measured on the merged GDS of each
+base revision (``make layer-density``), as given in the following table.
+
+==========  ===============  ===============
+Layer       133 MHz grade    150 MHz grade
+==========  ===============  ===============
+Activ       34.7%            34.6%
+GatPoly     22.3%            22.0%
+Metal1      29.5%            29.7%
+Metal2      16.6%            16.5%
+Metal3      19.6%            19.1%
+Metal4      19.8%            19.6%
+Metal5      10.7%            10.2%
+TopMetal1   2.9%             2.9%
+TopMetal2   0.0%             0.0%
+==========  ===============  ===============
+
+The clip-marking revisions differ from their bases on Metal1 to Metal5 and
+their vias alone, by the wires of the change, and their density is the
+base's to within 0.1 points on each layer.
