@@ -1864,3 +1864,81 @@ the record's clip bit sit on free-running clocks. The patch is proved as
 in section 9.2, each grade's spare pools are derived again from its patch
 on its new base, and the change is made again in metal on each new base,
 with at most 250 spares used and the frozen items of section 9.3.
+
+11.9 Results
+------------
+
+Both grades were closed again in their frozen outline, pins, bank places,
+grid and feed points, and all four levels were signed off (runs, r26). The
+workload power by unit is given in the following table, in mW, with release
+1.2's own split of each grade (runs r17 and r23, whose commit, built again,
+gave the same totals).
+
+================  ========  ========  ========  ========
+Unit              133, 1.2  133, 1.3  150, 1.2  150, 1.3
+================  ========  ========  ========  ========
+``u_lane`` (4)    19.69     19.99     21.31     20.78
+``u_bank`` (8)    5.24      2.27      6.07      2.38
+``u_fit``         3.64      3.63      3.74      3.88
+``u_ingress``     2.12      0.69      2.25      0.74
+``u_zoom``        1.47      1.19      1.58      0.73
+``u_format``      1.27      1.27      1.33      1.31
+``u_regs``        1.04      0.52      1.06      0.51
+``u_array_ctrl``  1.01      1.06      1.01      1.04
+``u_select``      0.48      0.48      0.53      0.62
+Shared tree       1.98      1.58      2.00      1.76
+Top and repair    1.45      1.28      1.60      1.70
+Flops             19.12     15.43     21.42     17.25
+Clock cells       11.11     9.52      10.77     7.83
+Logic and SRAMs   9.18      9.01      10.31     10.35
+Total             39.41     33.98     42.49     35.43
+================  ========  ========  ========  ========
+
+The 133 MHz grade saves 5.43 mW (13.8%) and the 150 MHz grade 7.06 mW
+(16.6%), under the goals of 34.7 and 37.4 mW; the clip-marking revisions
+draw 34.05 and 35.49 mW. The banks, the ingress, the register file and the
+zoom save what section 11.4 expected. In the 133 MHz grade the zoom's clock
+cells rose from 0.35 to 0.72 mW, since its region gives it a branch of its
+own, which counts to the unit and no longer to the shared tree. The lanes,
+the fitter, the formatter and the array controller did not change and move
+by up to 0.6 mW with placement and repair.
+
+The gated layouts route at 52.4% (133 MHz) and 52.9% (150 MHz) of the free
+area, with 642,504 and 648,650 um\ :sup:`2` of cells against 652,981 and
+649,076 um\ :sup:`2` in release 1.2. The 133 MHz grade's routed repair keeps
+a setup margin of 0.4 ns, since sign-off read a long fitter wire 0.34 ns
+worse than the flow's extraction did.
+
+Sign-off timing at the slow corner with OCV is +0.150 ns (133 MHz) and
++0.023 ns (150 MHz) in ``func``, and hold at the fast corner +0.038 and
++0.029 ns, the least in any release. The worst gate enable keeps +2.314 ns
+at 7.5 ns and +1.399 ns at 6.667 ns at the slow corner, both at fitter word
+gates, and the bank gates, whose enables cross the die, keep +2.857 and
++3.361 ns; enable hold at the fast corner is +0.290 and +0.293 ns (the
+project's path report, ``make path-report``).
+
+The trees hold 1,538 clock cells on both clocks in the 133 MHz grade (1,449
+in release 1.2) and 1,062 in the 150 MHz grade (1,053), with at most 6 and
+8 sinks a leaf. At the slow corner the free tree's registers arrive within
+1.38 to 1.90 ns (133 MHz) and 1.42 to 1.94 ns (150 MHz). The new gates'
+branches outside the banks arrive within 1.51 to 2.03 ns and 1.37 to
+1.72 ns, and the banks' address and write data branches within 1.59 to
+2.35 ns and 1.66 to 2.51 ns; those registers feed only their SRAM. The
+latest branches of the 133 MHz grade are the read data registers' (up to
+2.47 ns), which are late on purpose (section 10.3). The spread of
+``clk_core`` over every register is 1.09 and 1.23 ns, against 0.73 and
+0.77 ns in release 1.2, and setup and hold meet at every corner with it.
+The SRAM clock lead is 1.097 to 1.134 ns and 0.935 to 1.000 ns. The register file's gates
+add about 0.3 ns to the insertion of ``clk_reg`` (integration notes,
+section 4.1). ``rst_core_n`` reaches its 2,514 clear pins through 8 repair
+buffers (133 MHz) and 4 planned buffers (150 MHz), with +3.06 and +2.50 ns
+of recovery slack.
+
+The clip patch maps onto 199 spares (133 MHz) and 149 (150 MHz), against
+244 and 237 in release 1.2, with every frozen item kept and no overflow on
+a full route of either revision. Scan shift passes through all eight
+chains of every level, and the four-state reset simulation finds no unknown
+output or reset register with the new gates. The mutation check kills 26 of
+30 design mutants: the test enable of the register file's peak counter gate
+held open survives, since the counter then loads its own value and only
+its clock power changes, beside release 1.2's three survivors.

@@ -192,7 +192,23 @@ The survivors are given in the following list.
 - 14, 20 and 26: the three survivors of release 1.2, whose reasons are in
   run r12.
 
-6 Not checked here
+The draw held no mutant on a bank gate's enable, so the case of design
+review U5 did not arise in this run; survivor 12 is of the same kind, a
+mutant that changes only a clock's activity.
+
+6 Workload
+==========
+
+The power check's workload is the locked testbench's workload run, which
+takes the first 14 cases of four iterations in file order. The test cases,
+the testbench and the model are those of release 1.2 (no file under
+``tests/cases/``, ``tb/`` or ``model/`` differs from commit 39e86db), and
+the workload window is the same in all four levels and in release 1.2:
+103,856 to 355,046 ns at 7.5 ns and 92,448 to 315,773 ns at 6.667 ns
+(``bench_workload_from_ns`` and ``bench_workload_to_ns`` in
+``runs/signoff.csv``).
+
+7 Not checked here
 ==================
 
 The release bars (``--release``) are applied by run r27. Fill and metal
