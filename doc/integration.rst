@@ -307,7 +307,7 @@ deck holds TopMetal2, which the chip owns, to a global density of at least
 its own. The block draws no fill shapes on any layer. The chip's fill plan
 can start from the block's drawn density per layer over its L outline of
 1,684,262 um\ :sup:`2`, SRAMs included, measured on the merged GDS of each
-base revision (``make layer-density``), as given in the following table.
+base revision (``make layer-density``, on the layouts of run r26), as given in the following table.
 
 ==========  ===============  ===============
 Layer       133 MHz grade    150 MHz grade
