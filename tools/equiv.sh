@@ -25,7 +25,7 @@ write_job() {
     echo "verilog_design1_top: '$golden_top'"
     echo "verilog_design2_top: '$candidate_top'"
     echo "liberty_files: $libraries"
-    echo "golden_x: free"
+    echo "golden_x: ${GOLDEN_X:-free}"
     echo "control_rule: off"
     echo "threads: $EQUIV_THREADS"
     echo "budget_wall_s: $EQUIV_BUDGET"
@@ -98,7 +98,15 @@ case "$step" in
           rst*) resets="$resets${resets:+, }$port: 0" ;;
         esac
       done
-      write_job "$folder" "'in/ref.v', 'in/ref.v.boxes'" "'in/net.v', 'in/ref.v.boxes'" \
+      # The zoom's lane counter, open under test_enable, counts past the
+      # last lane, and the RTL's part select of res_i and res_q beyond the
+      # lanes is x there: that x may be any value. Every other unit keeps an
+      # x of the RTL as a free input that the netlist must match.
+      case "$module" in
+        prf_zoom) golden_x=dont_care ;;
+        *)        golden_x=free ;;
+      esac
+      GOLDEN_X=$golden_x write_job "$folder" "'in/ref.v', 'in/ref.v.boxes'" "'in/net.v', 'in/ref.v.boxes'" \
         "$module" "$variant" "mode: replace" "coarse_cells: true" "clock: [$clocks]" \
         "reset: {$resets}" "reset_cycles: 4" "hints: ['in/stages']"
     done < "$work/top/in/units.txt"
