@@ -39,7 +39,9 @@ set selftest [expr {[info exists ::env(LATE_SELFTEST)] && $::env(LATE_SELFTEST) 
 if {$selftest} {
   set data_slack_min_ns 100.0
   set pin_slack_min_ns  100.0
-  set data_levels_max   0
+  # The gated write data register has no hold mux, so its path can have
+  # no level at all: only a negative limit is out of reach
+  set data_levels_max   -1
   set density_max       0.01
   set leaf_loads_max    1
   set spare_flops_min   100000
