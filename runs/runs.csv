@@ -81,3 +81,7 @@ gated RTL signed off with figures recorded: 133 MHz base,r26,4cf8dea,signoff,0.1
 gated RTL signed off with figures recorded: 133 MHz clip marking,r26,4cf8dea,signoff,0.136,0.0,0.038,0,0,642504
 gated RTL signed off with figures recorded: 150 MHz base,r26,4cf8dea,signoff,0.023,0.0,0.029,0,0,648650
 gated RTL signed off with figures recorded: 150 MHz clip marking,r26,4cf8dea,signoff,0.023,0.0,0.036,0,0,648650
+release 1.3 from a clean checkout with --release: 133 MHz base,r27,ef2fb95,signoff,0.150,0.0,0.038,0,0,642504
+release 1.3 from a clean checkout with --release: 133 MHz clip marking,r27,ef2fb95,signoff,0.136,0.0,0.038,0,0,642504
+release 1.3 from a clean checkout with --release: 150 MHz base,r27,ef2fb95,signoff,0.023,0.0,0.029,0,0,648650
+release 1.3 from a clean checkout with --release: 150 MHz clip marking,r27,ef2fb95,signoff,0.023,0.0,0.036,0,0,648650
