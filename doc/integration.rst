@@ -219,8 +219,8 @@ Software that does not know the changed revision can ignore bit 6, which is
 0 in every record of a peak without a clipped sample.
 
 The changed revision is made on the base's routed database in metal and
-vias alone, from spare cells that the base carries (*Maglic-PRF Peak Refiner
-Specification*, sections 9.3 and 9.4). Every cell, its place and orientation,
+vias alone, from spare cells that the base carries (*Maglic-PRF Range Peak
+Refiner Specification*, sections 9.3 and 9.4). Every cell, its place and orientation,
 the fill, the clock tree, the grid, the macros and the pins are the base's.
 The two revisions therefore share every base layer, and the choice between
 them is made at the metal masks, which can follow the base layers once the
