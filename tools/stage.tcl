@@ -14,6 +14,8 @@ set stage_checks [dict create \
   droute.tcl     {clocked placement power_grid routed antennas} \
   eco.tcl        {clocked placement power_grid routed antennas} \
   clip_eco.tcl   {clocked placement power_grid routed antennas} \
+  routed_report.tcl  {clocked placement power_grid routed antennas} \
+  endpoint_slack.tcl {} \
   views.tcl      {} \
   abstract.tcl   {} \
   mode_sdc.tcl   {} \
@@ -47,7 +49,9 @@ set stage_allow [dict create \
   groute.tcl   {STA-1556 STA-9764} \
   droute.tcl   {STA-1556 STA-9764 DRT-9890 DRT-9950 DRT-9910} \
   eco.tcl      {STA-1556 STA-9764 DRT-9890 DRT-9950 DRT-9910} \
-  clip_eco.tcl {STA-1556 STA-9764 STA-3192 DRT-9890 DRT-9950 DRT-9910}]
+  clip_eco.tcl {STA-1556 STA-9764 STA-3192 DRT-9890 DRT-9950 DRT-9910} \
+  routed_report.tcl  {STA-1556 STA-9764} \
+  endpoint_slack.tcl {STA-1556 STA-9764}]
 
 set stage_name [file tail $::env(STAGE_SCRIPT)]
 if {![dict exists $stage_checks $stage_name]} {
