@@ -34,6 +34,7 @@ BASE_FINAL_DB := $(BASE_BUILD)/final/$(DESIGN).odb
 BASE_FINAL_V  := $(BASE_BUILD)/final/$(DESIGN).v
 BASE_SYNTH_V  := $(BASE_BUILD)/synth/$(DESIGN).v
 BASE_CHAINS   := $(BASE_BUILD)/place/scan_chains.txt
+BASE_SPEF     := $(BASE_BUILD)/views/$(DESIGN)
 CLIP_REF_V    := $(ECO_BUILD)/synth/$(DESIGN)_ref.v
 CLIP_DIR      := $(ECO_BUILD)/clip_eco
 CLIP_POINTS   := $(CLIP_DIR)/points.txt
@@ -52,7 +53,7 @@ RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 export SYNTH_FILES ?= $(RTL_FILES)
 endif
 
-.PHONY: layer-density synth count floorplan pdn place cts groute droute eco final views picture equiv early check-floorplan \
+.PHONY: layer-density synth count floorplan pdn place cts groute droute eco final spef views picture equiv early check-floorplan \
 	check-floorplan-selftest ci-flow ci clean-flow \
 	late-change-report late-change-report-selftest eco-src clip-eco clip-layout \
 	clip-equiv clip-eco-equiv eco-views FORCE
@@ -83,7 +84,11 @@ CTS_SETTINGS       := CELL_LIB_FAST SRAM_LIB_FAST CTS_LEAF_SINKS CTS_LEAF_DIAMET
 GROUTE_SETTINGS    := ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER
 DROUTE_SETTINGS    := ANTENNA_DIODE ANTENNA_MARGIN DROUTE_BOTTOM_LAYER DROUTE_TOP_LAYER DROUTE_END_ITER \
                       FILL_CELLS RCX_RULES
-ECO_SETTINGS       := ECO_HOLD_MARGIN ECO_SETUP_MARGIN REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN ECO_CLOCK_SLEW
+ECO_SETTINGS       := ECO_HOLD_MARGIN ECO_SETUP_MARGIN REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN ECO_CLOCK_SLEW \
+                      ECO_PASSES
+# The corners' capacitance factors, which the estimates of every layout
+# stage and the extraction of the routed layouts take
+RC_SETTINGS        := CAP_FACTOR_slow CAP_FACTOR_typ CAP_FACTOR_fast
 
 define stamp
 	@mkdir -p $(dir $(1))
@@ -135,6 +140,12 @@ DROUTE_DB    := $(BUILD)/droute/$(DESIGN).odb
 ECO_DB       := $(BUILD)/eco/$(DESIGN).odb
 
 STAGE_COMMON := flow/load.tcl tools/stage.tcl
+RC_COMMON    := flow/corner_rc.tcl flow/load_corners.tcl
+
+# One extraction of a routed layout, one SPEF for each corner:
+# $(call run_spef,def,prefix,corners) writes prefix_CORNER.spef
+run_spef = SPEF_DEF=$(1) SPEF_PREFIX=$(2) SPEF_CORNERS="$(foreach corner,$(3),$(corner) $(CAP_FACTOR_$(corner)))" \
+	openroad -no_init -no_splash -exit flow/spef.tcl > $(2)_spef.log 2>&1 || { tail -20 $(2)_spef.log; exit 1; }
 
 $(BUILD)/floorplan/inputs.sha: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$@,$< $(SDC_FUNC) $(FROZEN_OUTLINE) flow/floorplan.tcl flow/scan_swap.tcl $(STAGE_COMMON),\
@@ -156,8 +167,8 @@ $(PDN_DB): $(BUILD)/pdn/inputs.sha
 
 $(BUILD)/place/inputs.sha: $(PDN_DB) FORCE
 	$(call stamp,$@,$< $(SDC_FUNC) flow/place.tcl flow/regions.tcl flow/spares.tcl $(SPARE_POOLS) \
-		flow/scan_stitch.tcl flow/reset_tree.tcl flow/supply_check.tcl $(STAGE_COMMON),\
-		$(KIT_SETTINGS) $(PLACE_SETTINGS) TARGET_UTIL AREA_GROWTH MACRO_HALO)
+		flow/scan_stitch.tcl flow/reset_tree.tcl flow/supply_check.tcl $(STAGE_COMMON) $(RC_COMMON),\
+		$(KIT_SETTINGS) $(PLACE_SETTINGS) $(RC_SETTINGS) TARGET_UTIL AREA_GROWTH MACRO_HALO)
 
 $(PLACE_DB): $(BUILD)/place/inputs.sha
 	@echo "placement: $(@D)"
@@ -166,39 +177,59 @@ $(PLACE_DB): $(BUILD)/place/inputs.sha
 $(PLACE_DEF): $(PLACE_DB)
 
 $(BUILD)/cts/inputs.sha: $(PLACE_DB) FORCE
-	$(call stamp,$@,$< $(SDC_FUNC) flow/cts.tcl flow/load_corners.tcl flow/supply_check.tcl flow/check_endpoints.tcl tools/stage.tcl,\
-		$(KIT_SETTINGS) $(CTS_SETTINGS) ROUTE_LAYERS MACRO_HALO)
+	$(call stamp,$@,$< $(SDC_FUNC) flow/cts.tcl $(RC_COMMON) flow/supply_check.tcl flow/check_endpoints.tcl tools/stage.tcl,\
+		$(KIT_SETTINGS) $(CTS_SETTINGS) $(RC_SETTINGS) ROUTE_LAYERS MACRO_HALO)
 
 $(CTS_DB): $(BUILD)/cts/inputs.sha
 	@echo "clock tree: $(@D)"
 	$(call run_pnr,flow/cts.tcl,$(PLACE_DB),$(@D))
 
 $(BUILD)/groute/inputs.sha: $(CTS_DB) FORCE
-	$(call stamp,$@,$< $(SDC_FUNC) flow/groute.tcl flow/load_corners.tcl flow/check_endpoints.tcl $(STAGE_COMMON),\
-		$(KIT_SETTINGS) $(GROUTE_SETTINGS) CELL_LIB_FAST SRAM_LIB_FAST ROUTE_LAYERS TIMING_DERATE MACRO_HALO)
+	$(call stamp,$@,$< $(SDC_FUNC) flow/groute.tcl $(RC_COMMON) flow/check_endpoints.tcl $(STAGE_COMMON),\
+		$(KIT_SETTINGS) $(GROUTE_SETTINGS) $(RC_SETTINGS) CELL_LIB_FAST SRAM_LIB_FAST ROUTE_LAYERS TIMING_DERATE MACRO_HALO)
 
 $(GROUTE_DB): $(BUILD)/groute/inputs.sha
 	@echo "global route: $(@D)"
 	$(call run_pnr,flow/groute.tcl,$(CTS_DB),$(@D))
 
 $(BUILD)/droute/inputs.sha: $(GROUTE_DB) FORCE
-	$(call stamp,$@,$< $(SDC_FUNC) flow/droute.tcl flow/load_corners.tcl flow/check_endpoints.tcl \
+	$(call stamp,$@,$< $(SDC_FUNC) flow/droute.tcl $(RC_COMMON) flow/check_endpoints.tcl \
 		flow/check_route.tcl flow/supply_check.tcl $(STAGE_COMMON),\
-		$(KIT_SETTINGS) $(GROUTE_SETTINGS) $(DROUTE_SETTINGS) CELL_LIB_FAST SRAM_LIB_FAST ROUTE_LAYERS)
+		$(KIT_SETTINGS) $(GROUTE_SETTINGS) $(DROUTE_SETTINGS) $(RC_SETTINGS) CELL_LIB_FAST SRAM_LIB_FAST ROUTE_LAYERS)
 
 $(DROUTE_DB): $(BUILD)/droute/inputs.sha
 	@echo "detailed route: $(@D)"
 	$(call run_pnr,flow/droute.tcl,$(GROUTE_DB),$(@D))
 
 $(BUILD)/eco/inputs.sha: $(DROUTE_DB) FORCE
-	$(call stamp,$@,$< $(SDC_FUNC) flow/eco.tcl flow/load_corners.tcl flow/check_endpoints.tcl \
-		flow/check_route.tcl flow/supply_check.tcl flow/layout_report.tcl $(STAGE_COMMON),\
-		$(KIT_SETTINGS) $(GROUTE_SETTINGS) $(DROUTE_SETTINGS) $(ECO_SETTINGS) CELL_LIB_FAST SRAM_LIB_FAST \
-		ROUTE_LAYERS)
+	$(call stamp,$@,$< $(SDC_FUNC) flow/eco.tcl flow/spef.tcl flow/routed_report.tcl $(RC_COMMON) \
+		flow/check_endpoints.tcl flow/check_route.tcl flow/supply_check.tcl flow/layout_report.tcl \
+		$(STAGE_COMMON),\
+		$(KIT_SETTINGS) $(GROUTE_SETTINGS) $(DROUTE_SETTINGS) $(ECO_SETTINGS) $(RC_SETTINGS) \
+		CELL_LIB_FAST SRAM_LIB_FAST ROUTE_LAYERS)
 
+# Passes of repair, each timed on the extraction of the layout before it,
+# until one finds every margin met on its own extraction or ECO_PASSES have
+# run; the last layout is then extracted and reported
 $(ECO_DB): $(BUILD)/eco/inputs.sha
 	@echo "timing repair on the routed layout: $(@D)"
-	$(call run_pnr,flow/eco.tcl,$(DROUTE_DB),$(@D))
+	@rm -rf $(@D)/pass_* $(@D)/parasitics $(@D)/eco.txt
+	@layout=$(DROUTE_DB); for pass in $$(seq 1 $(ECO_PASSES)); do \
+		folder=$(@D)/pass_$$pass; mkdir -p $$folder; \
+		$(call run_spef,$${layout%.odb}.def,$$folder/in,slow fast); \
+		export ECO_PASS=$$pass ECO_SPEF=$$folder/in; \
+		$(call run_pnr,flow/eco.tcl,$$layout,$$folder); \
+		layout=$$folder/$(DESIGN).odb; \
+		[ -e $$folder/met ] && break; \
+	done; \
+	mkdir -p $(@D)/parasitics; \
+	$(call run_spef,$${layout%.odb}.def,$(@D)/parasitics/$(DESIGN),slow fast); \
+	{ sed -n 's/^setup_ns  */before_setup_ns     /p; s/^hold_slow_ns  */before_hold_slow_ns /p; \
+		s/^hold_fast_ns  */before_hold_fast_ns /p' $(@D)/pass_1/pass.txt; \
+		echo "repair_passes       $$(ls -d $(@D)/pass_* | wc -l)"; \
+		echo "margins_met         $$(ls $(@D)/pass_*/met 2>/dev/null | wc -l)"; } > $(@D)/eco.txt; \
+	export REPORT_SPEF=$(@D)/parasitics/$(DESIGN) REPORT_SUMMARY=eco.txt; \
+		$(call run_pnr,flow/routed_report.tcl,$$layout,$(@D))
 
 eco: $(ECO_DB)
 
@@ -231,12 +262,13 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/gds_merge.py
 
 final: $(FINAL_GDS) $(FINAL_V)
 
-# Parasitics at each corner, each in a session of its own
-$(VIEWS)/$(DESIGN)_%.spef: $(FINAL_DEF) flow/spef.tcl
-	@mkdir -p $(@D)
-	SPEF_DEF=$(FINAL_DEF) SPEF_CORNER=$* SPEF_FACTOR=$(SPEF_FACTOR_$*) SPEF_OUT=$@ \
-		openroad -no_init -no_splash -exit flow/spef.tcl > $(VIEWS)/spef_$*.log 2>&1 \
-		|| { tail -20 $(VIEWS)/spef_$*.log; exit 1; }
+# Parasitics at each corner from one extraction, as the sign-off command
+# writes them
+$(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef) &: $(FINAL_DEF) flow/spef.tcl
+	@mkdir -p $(VIEWS)
+	$(call run_spef,$(FINAL_DEF),$(VIEWS)/$(DESIGN),$(CORNERS))
+
+spef: $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
 
 # Timing models, each corner in a session of its own, from constraints
 # without driving cells
@@ -412,6 +444,29 @@ clock-report-selftest: $(PLACE_DEF)
 
 SIGNOFF_OUT := build/signoff/$(LEVEL)
 
+# The flow's timing of the final layout against the sign-off command's slack
+# check, and the project's SPEF of each corner against the sign-off's
+CORRELATION_DIR      := $(BUILD)/correlation
+CORRELATION_BOUND_PS := 30
+
+correlation: $(FINAL_DB) $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
+	export ENDPOINT_SPEF_SLOW=$(VIEWS)/$(DESIGN)_slow.spef ENDPOINT_SPEF_FAST=$(VIEWS)/$(DESIGN)_fast.spef; \
+		$(call run_pnr,scripts/endpoint_slack.tcl,$(FINAL_DB),$(CORRELATION_DIR))
+	@status=0; \
+	python3 scripts/spef_compare.py --project $(VIEWS)/$(DESIGN) --signoff $(SIGNOFF_OUT)/parasitics \
+		--out $(CORRELATION_DIR)/spef.txt || status=1; \
+	python3 scripts/correlate.py --flow $(CORRELATION_DIR) --signoff $(SIGNOFF_OUT) \
+		--bound-ps $(CORRELATION_BOUND_PS) --out $(CORRELATION_DIR)/correlation.txt || status=1; \
+	exit $$status
+
+# Pass only when a slow file at nominal capacitance and flow slacks shifted
+# past the bound are refused
+correlation-selftest:
+	python3 scripts/spef_compare.py --selftest --project tests/cases/spef/project \
+		--signoff tests/cases/spef/signoff
+	python3 scripts/correlate.py --selftest --flow tests/cases/correlation/flow \
+		--signoff tests/cases/correlation/signoff --bound-ps $(CORRELATION_BOUND_PS)
+
 # The changed revision is routed incrementally on the base's global route,
 # whose summary stands for both
 check-targets:
@@ -517,15 +572,23 @@ $(CLIP_ASSIGN) $(CLIP_FREE) &: $(CLIP_PATCH) $(BASE_FINAL_V) $(BASE_BUILD)/final
 
 $(CLIP_LAYOUT)/inputs.sha: $(BASE_FINAL_DB) $(CLIP_ASSIGN) FORCE
 	$(call stamp,$@,$(BASE_FINAL_DB) $(CLIP_ASSIGN) $(SDC_FUNC) flow/clip_eco.tcl \
-		flow/load_corners.tcl flow/check_route.tcl flow/supply_check.tcl flow/check_endpoints.tcl \
+		$(BASE_SPEF)_slow.spef $(BASE_SPEF)_fast.spef flow/spef.tcl flow/routed_report.tcl \
+		$(RC_COMMON) flow/check_route.tcl flow/supply_check.tcl flow/check_endpoints.tcl \
 		flow/layout_report.tcl \
-		$(STAGE_COMMON),$(KIT_SETTINGS) $(GROUTE_SETTINGS) $(DROUTE_SETTINGS) \
+		$(STAGE_COMMON),$(KIT_SETTINGS) $(GROUTE_SETTINGS) $(DROUTE_SETTINGS) $(RC_SETTINGS) \
 		CELL_LIB_FAST SRAM_LIB_FAST ROUTE_LAYERS)
 
+# The change is timed first on the base's parasitics, then on its own
+# extraction
 $(CLIP_DB): $(CLIP_LAYOUT)/inputs.sha
 	@echo "clip-marking change in metal: $(@D)"
-	export ECO_CLIP_ASSIGNMENT=$(CLIP_ASSIGN); \
-		$(call run_pnr,flow/clip_eco.tcl,$(BASE_FINAL_DB),$(@D))
+	export ECO_CLIP_ASSIGNMENT=$(CLIP_ASSIGN) ECO_BASE_SPEF=$(BASE_SPEF); \
+		$(call run_pnr,flow/clip_eco.tcl,$(BASE_FINAL_DB),$(@D)/change)
+	@mkdir -p $(@D)/parasitics
+	$(call run_spef,$(@D)/change/$(DESIGN).def,$(@D)/parasitics/$(DESIGN),slow fast)
+	cp $(@D)/change/clip_eco.txt $(@D)/clip_eco.txt
+	export ECO_CLIP_ASSIGNMENT=$(CLIP_ASSIGN) REPORT_SPEF=$(@D)/parasitics/$(DESIGN) REPORT_SUMMARY=clip_eco.txt; \
+		$(call run_pnr,flow/routed_report.tcl,$(@D)/change/$(DESIGN).odb,$(@D))
 
 clip-layout: $(FINAL_GDS) $(FINAL_V)
 	@cat $(CLIP_LAYOUT)/clip_eco.txt
@@ -549,7 +612,7 @@ endif
 # Entry points from the base: the base layout first, then the revision
 ECO_MAKE = $(MAKE) REVISION=clip BUILD=$(ECO_BUILD) SIGNOFF_OUT=build/signoff/$(LEVEL)_eco
 
-clip-eco: final eco-src
+clip-eco: final spef eco-src
 	$(ECO_MAKE) clip-layout
 
 clip-eco-equiv: clip-eco
@@ -582,6 +645,7 @@ signoff-grade: views
 	$(MAKE) check-targets || status=1; \
 	$(MAKE) late-change-report || status=1; \
 	$(MAKE) path-report || status=1; \
+	$(MAKE) correlation || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
@@ -625,6 +689,7 @@ eco-signoff: eco-views
 	$(ECO_MAKE) clock-report || status=1; \
 	$(ECO_MAKE) check-targets || status=1; \
 	$(ECO_MAKE) path-report || status=1; \
+	$(ECO_MAKE) correlation || status=1; \
 	exit $$status
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
@@ -646,6 +711,7 @@ ci:
 	$(MAKE) clock-report-selftest
 	$(MAKE) check-targets-selftest
 	$(MAKE) late-change-report-selftest
+	$(MAKE) correlation-selftest
 	$(MAKE) check-eco-grid-selftest
 	$(MAKE) layer-diff-selftest
 	$(MAKE) early
@@ -764,7 +830,7 @@ xsim-selftest: $(SYNTH_NETLIST) $(SIM_MODELS)
 	! grep -q 'XSIM PASS' $(XSIM_DIR)/broken/sim.log
 	@echo "xsim-selftest: the broken RTL failed as required"
 
-.PHONY: scan-sim scan-sim-selftest xsim xsim-selftest clock-report clock-report-selftest \
+.PHONY: scan-sim scan-sim-selftest xsim xsim-selftest clock-report clock-report-selftest correlation correlation-selftest \
 	picture-routed freeze-outline check-outline check-outline-selftest supply-points check-supply-points \
 	check-eco-grid check-eco-grid-selftest layer-diff layer-diff-selftest eco-signoff path-report \
 	check-targets check-targets-selftest signoff signoff-grade ci-grade

@@ -4,10 +4,14 @@
 
 source flow/load_corners.tcl
 
+# The base's parasitics at each corner, ahead of the constraints, which
+# place the port budgets at the mean clock arrival
 read_db $::env(STAGE_IN)
+read_spef -corner slow $::env(ECO_BASE_SPEF)_slow.spef
+read_spef -corner fast $::env(ECO_BASE_SPEF)_fast.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
-source $::env(LAYER_RC)
+source flow/corner_rc.tcl
 
 set out   $::env(STAGE_OUT)
 set block [ord::get_db_block]
@@ -17,7 +21,6 @@ set_routing_layers -signal $::env(ROUTE_LAYERS)
 set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_M2)
 set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_M3)
 set_global_routing_layer_adjustment Metal4-Metal5 $::env(ROUTE_ADJUST_UPPER)
-set_extraction_rules_file $::env(RCX_RULES)
 
 proc um {value} {
   return [expr {$value / double($::dbu)}]
@@ -62,7 +65,6 @@ proc find_net {name} {
 # Base layout
 # ----------------------------------------------------------------------------
 
-extract_parasitics -for_timing
 set before [list [worst_slack -max -corner slow] [worst_slack -min -corner slow] \
   [worst_slack -min -corner fast]]
 puts [format "clip eco: base, setup %.3f ns, hold %.3f ns slow and %.3f ns fast" {*}$before]
@@ -218,26 +220,8 @@ if {[llength $changed_cells] > 0} {
 # Reports
 # ----------------------------------------------------------------------------
 
-set antenna_violations [check_antennas -report_file $out/antenna.rpt]
-extract_parasitics -for_timing
-report_checks -path_delay max -group_path_count 20 -scenes slow > $out/setup_paths.txt
-report_checks -path_delay min -group_path_count 20 -scenes fast > $out/hold_paths_fast.txt
-report_checks -path_delay min -group_path_count 20 -scenes slow > $out/hold_paths_slow.txt
-source flow/check_endpoints.tcl
-
-# Paths into the flops that the change feeds: the spare flops put to use
-# and the registers whose data pins were rewired
-set new_pins {}
-foreach entry $joins {
-  lassign $entry name pin
-  if {$pin eq "D"} {
-    lappend new_pins [get_pins "[[find_inst $name] getName]/D"]
-  }
-}
-report_checks -path_delay max -to $new_pins -group_path_count 10 -scenes slow > $out/new_setup_paths.txt
-report_checks -path_delay min -to $new_pins -group_path_count 10 -scenes fast > $out/new_hold_paths.txt
-set new_setup [get_property [lindex [find_timing_paths -path_delay max -to $new_pins -scenes slow] 0] slack]
-set new_hold [get_property [lindex [find_timing_paths -path_delay min -to $new_pins -scenes fast] 0] slack]
+# Timing and limits come from the changed layout's own extraction
+# (flow/routed_report.tcl)
 
 # Spares put to use by type and role
 set by_type [dict create]
@@ -264,14 +248,6 @@ puts $summary [format "antenna_rounds      %d" $antenna_rounds]
 puts $summary [format "base_setup_ns       %.3f" [lindex $before 0]]
 puts $summary [format "base_hold_slow_ns   %.3f" [lindex $before 1]]
 puts $summary [format "base_hold_fast_ns   %.3f" [lindex $before 2]]
-foreach corner {slow fast} {
-  puts $summary [format "%-5s wns_ns   %.3f" $corner [worst_slack -max -corner $corner]]
-  puts $summary [format "%-5s tns_ns   %.3f" $corner [total_negative_slack -max -corner $corner]]
-  puts $summary [format "%-5s hold_ns  %.3f" $corner [worst_slack -min -corner $corner]]
-}
-puts $summary [format "changed_setup_ns    %.3f" $new_setup]
-puts $summary [format "changed_hold_ns     %.3f" $new_hold]
-puts $summary [format "antenna_violations  %d" $antenna_violations]
 puts $summary [format "notch_markers       %d" $notch_markers]
 close $summary
 
@@ -279,6 +255,4 @@ write_db $out/$::env(DESIGN).odb
 write_def $out/$::env(DESIGN).def
 write_verilog $out/$::env(DESIGN).v
 
-set summary_file $out/clip_eco.txt
-source flow/layout_report.tcl
 puts "clip eco: [read [open $out/clip_eco.txt]]"

@@ -6,7 +6,7 @@ source flow/load_corners.tcl
 
 read_db $::env(STAGE_IN)
 read_sdc $::env(SDC_FUNC)
-source $::env(LAYER_RC)
+source flow/corner_rc.tcl
 set_routing_layers -signal $::env(ROUTE_LAYERS)
 
 set out   $::env(STAGE_OUT)

@@ -7,7 +7,7 @@ source flow/load_corners.tcl
 read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
-source $::env(LAYER_RC)
+source flow/corner_rc.tcl
 
 set out   $::env(STAGE_OUT)
 set block [ord::get_db_block]
@@ -73,20 +73,12 @@ source flow/supply_check.tcl
 # Reports
 # ----------------------------------------------------------------------------
 
+# The routed layout is timed on its own extraction by the first pass of
+# the routed repair (flow/eco.tcl)
 set antenna_violations [check_antennas -report_file $out/antenna.rpt]
-set_extraction_rules_file $::env(RCX_RULES)
-extract_parasitics -for_timing
-report_checks -path_delay max -group_path_count 20 -scenes slow > $out/setup_paths.txt
-report_checks -path_delay min -group_path_count 20 -scenes fast > $out/hold_paths_fast.txt
-report_checks -path_delay min -group_path_count 20 -scenes slow > $out/hold_paths_slow.txt
 source flow/check_endpoints.tcl
 
 set summary [open $out/droute.txt w]
-foreach corner {slow fast} {
-  puts $summary [format "%-5s wns_ns   %.3f" $corner [worst_slack -max -corner $corner]]
-  puts $summary [format "%-5s tns_ns   %.3f" $corner [total_negative_slack -max -corner $corner]]
-  puts $summary [format "%-5s hold_ns  %.3f" $corner [worst_slack -min -corner $corner]]
-}
 puts $summary [format "antenna_violations  %d" $antenna_violations]
 puts $summary [format "notch_markers       %d" $notch_markers]
 close $summary

@@ -1,31 +1,82 @@
 # ============================================================================
-# eco.tcl - last timing repair on the routed layout
+# eco.tcl - one pass of timing repair on the routed layout
 # ============================================================================
 
 source flow/load_corners.tcl
 
+# Parasitics of this pass's layout at each corner, ahead of the constraints,
+# which place the port budgets at the mean clock arrival
 read_db $::env(STAGE_IN)
+read_spef -corner slow $::env(ECO_SPEF)_slow.spef
+read_spef -corner fast $::env(ECO_SPEF)_fast.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
-source $::env(LAYER_RC)
+source flow/corner_rc.tcl
 
 set out   $::env(STAGE_OUT)
 set block [ord::get_db_block]
+set pass  $::env(ECO_PASS)
 
 set_routing_layers -signal $::env(ROUTE_LAYERS)
 set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_M2)
 set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_M3)
 set_global_routing_layer_adjustment Metal4-Metal5 $::env(ROUTE_ADJUST_UPPER)
-set_extraction_rules_file $::env(RCX_RULES)
 
 # ----------------------------------------------------------------------------
 # Timing on the extracted wires
 # ----------------------------------------------------------------------------
 
-extract_parasitics -for_timing
-set before [list [worst_slack -max -corner slow] [worst_slack -min -corner slow] \
-  [worst_slack -min -corner fast]]
-puts [format "eco: before, setup %.3f ns, hold %.3f ns slow and %.3f ns fast" {*}$before]
+proc count_violations {option file} {
+  report_check_types $option -violators > $file
+  set found 0
+  set report [open $file]
+  while {[gets $report line] >= 0} {
+    if {[string match *VIOLATED* $line]} {
+      incr found
+    }
+  }
+  close $report
+  return $found
+}
+
+proc slow_clock_pins {} {
+  set pins {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max_rise] > $::env(ECO_CLOCK_SLEW)} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+set setup     [worst_slack -max -corner slow]
+set hold_slow [worst_slack -min -corner slow]
+set hold_fast [worst_slack -min -corner fast]
+set slew_over [count_violations -max_slew $out/slew_before.txt]
+set load_over [count_violations -max_capacitance $out/load_before.txt]
+set clock_over [llength [slow_clock_pins]]
+set met [expr {$setup >= $::env(ECO_SETUP_MARGIN) && $hold_slow >= $::env(ECO_HOLD_MARGIN)
+  && $hold_fast >= $::env(ECO_HOLD_MARGIN) && $slew_over == 0 && $load_over == 0 && $clock_over == 0}]
+
+set summary [open $out/pass.txt w]
+puts $summary [format "pass                %d" $pass]
+puts $summary [format "setup_ns            %.4f" $setup]
+puts $summary [format "hold_slow_ns        %.4f" $hold_slow]
+puts $summary [format "hold_fast_ns        %.4f" $hold_fast]
+puts $summary [format "slew_violations     %d" $slew_over]
+puts $summary [format "load_violations     %d" $load_over]
+puts $summary [format "clock_pins_over_aim %d" $clock_over]
+puts $summary [format "margins_met         %d" $met]
+close $summary
+puts "eco: pass $pass, [read [open $out/pass.txt]]"
+
+# A layout that meets every margin on its own extraction is the result
+if {$met} {
+  close [open $out/met w]
+  write_db $out/$::env(DESIGN).odb
+  write_def $out/$::env(DESIGN).def
+  return
+}
 
 # ----------------------------------------------------------------------------
 # Repair and incremental route
@@ -34,12 +85,6 @@ puts [format "eco: before, setup %.3f ns, hold %.3f ns slow and %.3f ns fast" {*
 # Fill cells leave room for the new cells and come back after
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-
-# Hold cells can stand on a port's net, far from the pin: the slew and
-# load limits are repaired again after them
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 
 # A register clock pin over the slew aim gets a stronger leaf driver, one
@@ -97,6 +142,13 @@ foreach pin [get_pins -hierarchical */CLK] {
   lappend moved [$driver getName]
 }
 puts "eco: [llength $moved] clock leaf drivers moved to their loads for slew"
+
+# Setup, then hold, after the last change to the clocks, so that no later
+# step of the pass takes hold slack back. Hold cells can stand on a port's
+# net, far from the pin: the slew and load limits are repaired after them.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -guide_file $out/$::env(DESIGN).guide
@@ -115,37 +167,6 @@ if {[check_antennas -report_file $out/antenna_routed.rpt] > 0} {
     -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
 }
 
-# The repair above works on estimated wires. A net that the detailed route
-# lengthens past the slew limit (a hold buffer left beside a bank, whose
-# pins face the other way) is repaired again on the extracted wires.
-extract_parasitics -for_timing
-set slew_rounds 0
-while {$slew_rounds < 2} {
-  report_check_types -max_slew -violators > $out/slew_routed.txt
-  set over 0
-  set report [open $out/slew_routed.txt]
-  while {[gets $report line] >= 0} {
-    if {[string match *VIOLATED* $line]} {
-      incr over
-    }
-  }
-  close $report
-  if {$over == 0} {
-    break
-  }
-  incr slew_rounds
-  puts "eco: $over pins over the slew limit on the routed wires, round $slew_rounds"
-  global_route -start_incremental
-  repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
-  detailed_placement
-  check_placement -verbose
-  global_route -end_incremental -guide_file $out/$::env(DESIGN).guide
-  detailed_route -output_drc $out/route_drc.rpt \
-    -bottom_routing_layer $::env(DROUTE_BOTTOM_LAYER) \
-    -top_routing_layer $::env(DROUTE_TOP_LAYER) \
-    -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
-  extract_parasitics -for_timing
-}
 source flow/check_route.tcl
 
 filler_placement $::env(FILL_CELLS)
@@ -155,34 +176,6 @@ check_placement -verbose
 set supply_check_options {}
 source flow/supply_check.tcl
 
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
-
-set antenna_violations [check_antennas -report_file $out/antenna.rpt]
-extract_parasitics -for_timing
-report_checks -path_delay max -group_path_count 20 -scenes slow > $out/setup_paths.txt
-report_checks -path_delay min -group_path_count 20 -scenes fast > $out/hold_paths_fast.txt
-report_checks -path_delay min -group_path_count 20 -scenes slow > $out/hold_paths_slow.txt
-source flow/check_endpoints.tcl
-
-set summary [open $out/eco.txt w]
-puts $summary [format "before_setup_ns     %.3f" [lindex $before 0]]
-puts $summary [format "before_hold_slow_ns %.3f" [lindex $before 1]]
-puts $summary [format "before_hold_fast_ns %.3f" [lindex $before 2]]
-foreach corner {slow fast} {
-  puts $summary [format "%-5s wns_ns   %.3f" $corner [worst_slack -max -corner $corner]]
-  puts $summary [format "%-5s tns_ns   %.3f" $corner [total_negative_slack -max -corner $corner]]
-  puts $summary [format "%-5s hold_ns  %.3f" $corner [worst_slack -min -corner $corner]]
-}
-puts $summary [format "antenna_violations  %d" $antenna_violations]
-puts $summary [format "notch_markers       %d" $notch_markers]
-close $summary
-
+# The next pass times this layout on its own extraction
 write_db $out/$::env(DESIGN).odb
 write_def $out/$::env(DESIGN).def
-write_verilog $out/$::env(DESIGN).v
-
-set summary_file $out/eco.txt
-source flow/layout_report.tcl
-puts "eco: [read [open $out/eco.txt]]"

@@ -7,7 +7,7 @@ source flow/load_corners.tcl
 read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
-source $::env(LAYER_RC)
+source flow/corner_rc.tcl
 
 set out $::env(STAGE_OUT)
 set block [ord::get_db_block]

@@ -12,6 +12,7 @@ read_lef $::env(SRAM_LEF)
 # Setup is repaired at the slow corner and hold at both. The SRAM has no
 # view at -40 C, so its -55 C view stands in at the fast corner.
 define_corners slow fast
+set ::flow_corners {slow fast}
 read_liberty -corner slow $::env(CELL_LIB_SLOW)
 read_liberty -corner slow $::env(SRAM_LIB_SLOW)
 read_liberty -corner fast $::env(CELL_LIB_FAST)

@@ -6,7 +6,7 @@ source flow/load.tcl
 
 read_db $::env(STAGE_IN)
 read_sdc $::env(SDC_FUNC)
-source $::env(LAYER_RC)
+source flow/corner_rc.tcl
 
 set out $::env(STAGE_OUT)
 set derate $::env(TIMING_DERATE)

@@ -38,6 +38,14 @@ export SRAM_LIB_FAST = $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bis
 export SRAM_MASTER   = RM_IHPSG13_1P_256x32_c2_bm_bist
 export LAYER_RC      = $(PLATFORM_DIR)/setRC.tcl
 
+# Each corner's parasitic model is the sign-off's: the kit's extraction at
+# nominal with capacitance scaled by the corner's factor and resistance
+# unscaled (specification, section 14.1). The estimates of every layout
+# stage take the platform's layer values so scaled.
+export CAP_FACTOR_slow = 1.12
+export CAP_FACTOR_typ  = 1
+export CAP_FACTOR_fast = 0.88
+
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
@@ -84,10 +92,10 @@ export AREA_GROWTH        = 1.132
 # Part of that growth still to come after placement (clock tree, hold
 # buffers, repair on routed wires), by which the floorplan check projects the
 # placed logic to the routed one; spare cells do not grow. Measured on the
-# gated base of run r26: 602,384 um2 of placed logic and 637,052 um2 routed
-# (1.058), with the routed repair's setup margin of 0.4 ns. Run r17 had
-# 1.048 on release 1.2's RTL.
-export GROWTH_AFTER_PLACE = 1.058
+# base of run r30 under the corner model and the derived margins: 607,053
+# um2 of placed logic and 638,660 um2 routed (1.052). Run r26 had 1.058 with
+# nominal capacitance and a setup margin of 0.4 ns.
+export GROWTH_AFTER_PLACE = 1.052
 
 # Share of the Metal3 and Metal5 tracks across a channel that the nets
 # leaving the channel may take; the rest serves the channel's own cells.
@@ -202,8 +210,10 @@ export CTS_SRAM_BUFFER   = sg13g2_buf_16
 export CTS_SRAM_INPUT_STAGES = 0
 export CTS_SRAM_INPUT_BUFFER = sg13g2_buf_4
 # Clock slew at register pins at the slow corner; 0.272 ns there gave
-# 189 ps at the typical corner, over sign-off's 150 ps (runs, r10)
-export CTS_CLOCK_SLEW    = 0.2
+# 189 ps at the typical corner, over sign-off's 150 ps (runs, r10). The
+# corner model reads slow clock wires 7.5% slower than the nominal one did,
+# so the aim of 0.2 ns becomes 0.215 (specification, section 14.3).
+export CTS_CLOCK_SLEW    = 0.215
 # Hold is repaired with 0.03 ns in hand. A margin of 0.1 ns everywhere
 # doubled the hold cells, most of them on scan paths in the channels, and
 # overflowed the channel mouths (runs, r09).
@@ -241,17 +251,19 @@ export RCX_RULES           = $(PLATFORM_DIR)/rcx_patterns.rules
 # Timing repair on the routed layout
 # ----------------------------------------------------------------------------
 
-# Sign-off's fast corner takes the minimum RC, under the flow's nominal one,
-# and found inputs 0.024 ns short of hold after a margin of 0.03 (runs, r10)
-export ECO_HOLD_MARGIN  = 0.08
-# Setup margin of the routed repair, by the flow's extraction. On the gated
-# 133 MHz base the flow read +0.318 ns where sign-off read -0.022 ns on the
-# fitter's longest path, a long wire behind a weak driver (runs, r26).
-export ECO_SETUP_MARGIN = 0.4
-# Register clock pins over this slew at the slow corner (nominal RC) get a
-# stronger or nearer leaf driver; 0.205 ns there read 0.160 ns at the
-# typical corner (runs, r10)
-export ECO_CLOCK_SLEW   = 0.15
+# Margins of the routed repair, one rule for both grades: the flow's
+# residual against sign-off and the clip-marking revision's cost, each
+# rounded up to 10 ps. The flow's own loss after its repair is not a term:
+# passes repeat until the layout meets the margins on its own extraction
+# (specification, section 14.3).
+export ECO_SETUP_MARGIN = 0.21
+export ECO_HOLD_MARGIN  = 0.05
+export ECO_PASSES       = 4
+# Register clock pins over this slew at the slow corner get a stronger or
+# nearer leaf driver. Release 1.3's layout read 0.173 ns here under the
+# corner model and 0.122 ns at the typical corner, which this aim keeps
+# (specification, section 14.3).
+export ECO_CLOCK_SLEW   = 0.17
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -261,13 +273,6 @@ export SDC_SHIFT        = constraints/maglic_prf_shift.sdc
 export LAYOUT_TECH      = $(PLATFORM_DIR)/sg13g2.lyt
 export CELL_GDS         = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 export SRAM_GDS         = $(KIT_REF)/sg13g2_sram/gds/$(SRAM_MASTER).gds
-
-# The flow's extraction rules hold one process model. The slow and fast
-# corners scale its resistance and capacitance by the spread of the
-# sign-off's maximum and minimum RC, about 11% from nominal.
-export SPEF_FACTOR_slow = 1.11
-export SPEF_FACTOR_typ  = 1.00
-export SPEF_FACTOR_fast = 0.89
 
 # ----------------------------------------------------------------------------
 # Picture

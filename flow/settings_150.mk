@@ -14,9 +14,10 @@ export CORE_PERIOD   = 6.667
 export SETUP_WNS_LIMIT    = -0.333
 
 # Growth of the logic from placement to routing with this grade's smaller
-# tree and the sizing down after it: 624,901 um2 placed and 643,413 um2
-# routed on the gated base of run r26 (1.030; run r22 had 1.031)
-export GROWTH_AFTER_PLACE = 1.030
+# tree and the sizing down after it: 628,486 um2 placed and 651,511 um2
+# routed on the base of run r30 under the corner model (1.037; run r26 had
+# 1.030 with nominal capacitance and no setup margin)
+export GROWTH_AFTER_PLACE = 1.037
 # Growth from the scan netlist to the routed block, spares included, on the
 # grade's own gated base: 644,317 um2 over about 580,400 um2 (runs, r25)
 export AREA_GROWTH        = 1.110
@@ -80,6 +81,3 @@ export CTS_RECOVER_MARGIN = 0.1
 # cost of 1.2 ns (run r18) and 0.8 ns for spares further away
 export LATE_PIN_SLACK_MIN = 2.0
 
-# The grade's routed repair keeps no setup margin: its sign-off met setup
-# with none (runs, r26)
-export ECO_SETUP_MARGIN   = 0.0
