@@ -370,6 +370,48 @@ R59   No aim for the new gated branches' skew,    minor     The spread of the ga
       and the spare flops' leaf rule rested on              measured; the spare flops are on
       the wrong reason.                                     free leaves because they join the
                                                             port net before the tree is built.
+
+V1    The hold margin's derivation left out the   serious   The routed repair runs in passes      runs r29 and r30 (each pass's
+      flow's own loss after its hold repair: the            until one meets every margin on its   figures, the loss measured), and
+      later steps took 44 to 61 ps, so a margin             own extraction; hold is repaired      sign-off hold at fast on every
+      of the residual alone would leave the                 after the last clock change of a      level (run r31)
+      150 MHz grade near -0.03 ns.                          pass. 0.08 ns stood until the
+                                                            derivation (0.05 ns).
+
+V2    The corner SPEF scaled resistance alone,    serious   One extraction at nominal, the        run r28 (before), make
+      so the slow and fast files and the views              corner's factor in the unit line as   correlation on every level (run
+      carried nominal capacitance: the path                 the sign-off writes it, compared      r31); integration notes,
+      report read +0.390 ns where sign-off read             with the sign-off's SPEF net by net.  section 6
+      +0.150 ns.
+
+V3    The clip-marking revision's setup cost      serious   Its cost is a term of both margins,   run r29 (cost 0.200 ns at
+      was in no margin and cannot be repaired               taken at the endpoint; the trial      ``out_high_q``), sign-off of both
+      in metal, so a base at a residual-only                read it on each base.                 clip-marking levels (run r31)
+      margin signs off its revision below 0.
+
+V4    The 133 MHz grade had 1,349 um2 of room     serious   Go or no-go on the trial, judged as   run r30 (52.49% and 53.52%, go)
+      above the window's printed edge, and a                the target check prints; no lever of
+      margin change had moved the area by                   area used.
+      3,190 um2.
+
+V5    The layout tool's own extraction reads      moderate  Every step after routing times on     run r28, tools/README.rst,
+      32 ps apart from the open extractor, so               the open extractor's corner SPEF.     correlation table of run r31
+      the 30 ps bound cannot be met with it.
+
+V6    The clock slew aims were set on nominal     moderate  Aims derived again: 0.215 ns in the   clock reports and sign-off power
+      capacitance and tighten under the new                 tree, 0.17 ns in the routed repair.   of all four levels (run r31)
+      model, with more leaf upsizing.
+
+V7    The plan asked for the flow's ``shift``     minor     Correlation in ``func``; ``shift``    -
+      figures, but every stage times ``func``               stays with sign-off.
+      alone.
+
+V8    The floorplan check's growth after          minor     Measured again on the trial bases     floorplan check in CI
+      placement included the 0.4 ns margin.                 (1.052 and 1.037).
+
+V9    The plan said that sign-off extracts each   minor     Plan reworded: one extraction, three  -
+      corner afresh; it extracts once and                   files with their own unit lines.
+      writes three files.
 ====  ==========================================  ========  ====================================  ==================================
 
 Findings R1 to R19 came from the first pass over the plan and R20 to R23 from
@@ -386,7 +428,9 @@ R50 came from a review of that plan (specification, section 10, with the
 sections it builds on) that worked its cases through it. U1 to U5 are the
 cases that the plan of the clock gating had to meet, and R51 to R59 came
 from a review of that plan (specification, section 11, with the RTL and
-the patch) that worked its cases through it.
+the patch) that worked its cases through it. V1 to V9 came from a review of
+the plan of release 1.4 (specification, section 12, with the flow's
+scripts, the run records and a clean build of release 1.3).
 
 An entry of the form ``+test=NAME`` is a run of the top-level testbench
 (``tb/maglic_prf_tb.sv``), and r01 to r08 are the run records in ``runs/``.

@@ -690,8 +690,10 @@ sinks; a clock net that drives gates, or gates and buffers, with more than 6
 loads is then split into groups of at most 6, each behind a copy of its
 driver. The spare flops are sinks from the start (section 9.4), so the
 leaves that hold them count them within the 6. The tree aims at a clock slew
-of 0.2 ns at the slow corner, and the
-routed repair sizes up a leaf driver whose register pin is over 0.15 ns.
+of 0.215 ns at the slow corner, and the routed repair sizes up a leaf driver
+whose register pin is over 0.17 ns, both on the corner model of section
+12.1 (0.2 and 0.15 ns on nominal capacitance before release 1.4, section
+12.3).
 
 The tree of run r11, on extracted wires, is given in the following table
 (arrivals without derates, at the register clock pins after the gates).
@@ -1718,26 +1720,26 @@ revisions.
 The release adds 37 gates with 817 flops behind them, given in the
 following table. The block then holds 97 gates.
 
-=================  ================================================  =====  ==========================================
-Unit               Registers                                         Flops  Enable
-=================  ================================================  =====  ==========================================
-``u_ingress``      descriptor fields ``bin_q``, ``tag_q``            16     descriptor capture
-``u_ingress``      sample index ``index_q``                          8      bank allocation or sample write
-``u_ingress``      ``wr_addr``, ``wr_data``                          40     sample write
-``u_ingress``      ready queue, one gate for each of 8 entries       152    queue write at that entry
-``u_zoom``         lane and point of the scan                        8      scan start or scan running
-``u_zoom``         previous point and its flags                      32     point valid, not at peak start
-``u_zoom``         peak fields ``seed_bank`` to ``seed_threshold``   39     peak start
-``u_zoom``         seeds ``seed_f1``, ``seed_f2``, ``seed_two``,     50     decision, not at peak start
+=================  ================================================  ======  ==========================================
+Unit               Registers                                         Flops   Enable
+=================  ================================================  ======  ==========================================
+``u_ingress``      descriptor fields ``bin_q``, ``tag_q``            16      descriptor capture
+``u_ingress``      sample index ``index_q``                          8       bank allocation or sample write
+``u_ingress``      ``wr_addr``, ``wr_data``                          40      sample write
+``u_ingress``      ready queue, one gate for each of 8 entries       152     queue write at that entry
+``u_zoom``         lane and point of the scan                        8       scan start or scan running
+``u_zoom``         previous point and its flags                      32      point valid, not at peak start
+``u_zoom``         peak fields ``seed_bank`` to ``seed_threshold``   39      peak start
+``u_zoom``         seeds ``seed_f1``, ``seed_f2``, ``seed_two``,     50      decision, not at peak start
                    ``seed_none``
-``u_regs``         configuration copy on ``clk_core``                20     ``cfg_req_core & ~cfg_ack_q``
-``u_regs``         threshold register                                16     threshold write, or register reset
-``u_regs``         event counters, one gate each                     96     clearing write or settled count change,
-                                                                            or register reset
-``u_regs``         hold word                                         20     transfer send
-``u_bank`` (8)     ``din_q``                                         8 x 32 ``wr_en`` of the bank
-``u_bank`` (8)     ``addr_q``                                        8 x 8  ``wr_en | rd_en`` of the bank
-=================  ================================================  =====  ==========================================
+``u_regs``         configuration copy on ``clk_core``                20      ``cfg_req_core & ~cfg_ack_q``
+``u_regs``         threshold register                                16      threshold write, or register reset
+``u_regs``         event counters, one gate each                     96      clearing write or settled count change,
+                                                                             or register reset
+``u_regs``         hold word                                         20      transfer send
+``u_bank`` (8)     ``din_q``                                         8 x 32  ``wr_en`` of the bank
+``u_bank`` (8)     ``addr_q``                                        8 x 8   ``wr_en | rd_en`` of the bank
+=================  ================================================  ======  ==========================================
 
 The configuration copy is gated on ``clk_core`` by its synchronized load
 condition. A gate on ``clk_reg`` there would break the transfer of section
@@ -1942,3 +1944,154 @@ output or reset register with the new gates. The mutation check kills 26 of
 30 design mutants: the test enable of the register file's peak counter gate
 held open survives, since the counter then loads its own value and only
 its clock power changes, beside release 1.2's three survivors.
+
+12 Parasitics at the sign-off's corners
+=======================================
+
+Release 1.4 gives the flow and the hand-off views the parasitic model by
+which the block is signed off. The RTL, the testbench, the limits, the
+outline, pins, bank places, grid, feed points, the spare pools' rule and
+the clip patch are those of release 1.3.
+
+12.1 Corner model
+-----------------
+
+The sign-off command extracts the final layout once at nominal with the
+kit's rules and states each corner in the unit line of its SPEF:
+capacitance at 1.12 of nominal at slow and 0.88 at fast, resistance
+unscaled, typical nominal. The flow now uses that model at each corner, in
+the places given in the following table.
+
+====================================  ==============================================
+Where                                 Parasitics
+====================================  ==============================================
+Placement, clock tree, global route   the platform's layer and wire values with the
+                                      corner's capacitance factor
+                                      (``flow/corner_rc.tcl``); placement times the
+                                      slow corner alone
+Routed repair, each pass              the open extractor's SPEF of the pass's layout,
+                                      one file a corner (``flow/spef.tcl``)
+Clip-marking change                   the base's SPEF, then its own extraction
+Routed reports, views, path, clock,   the final layout's SPEF of each corner
+late change and SRAM lead reports
+====================================  ==============================================
+
+Each SPEF is written once at nominal and copied for each corner with the
+corner's factor in its ``*C_UNIT`` line, as the sign-off command writes
+its files. The layout tool's own extraction is not used after routing,
+because it extracts one model for all corners and reads 50 ps of setup apart
+from the open extractor at nominal (run r28, and the tools' notes). On
+release 1.3's 133 MHz layout the project's files equal the sign-off's after
+the header, and the layout tool timing them reads within 2 ps of the
+sign-off command's worst setup and hold.
+
+The slow and fast files of releases 1.0 to 1.3 carried nominal
+capacitance, with resistance scaled by 1.11 and 0.89, so the path report
+read +0.390 ns on the 133 MHz base where the sign-off command read
++0.150 ns. That release's routed repair carried a setup margin of 0.4 ns
+for this.
+
+12.2 Correlation
+----------------
+
+On the same routed DEF the flow's timing in ``func`` (the layout tool on the
+project's corner SPEF, ``scripts/endpoint_slack.tcl``) is compared with the
+sign-off command's slack check (``scripts/correlate.py``): the worst setup
+at slow and the worst hold at slow and fast must agree within 30 ps on
+every level, and the mean and largest difference over the sign-off's 100
+worst endpoints of each check are recorded. The project's SPEF of each
+corner is compared with the sign-off's, unit lines and every net's total
+(``scripts/spef_compare.py``). Both run in ``make signoff`` on every level
+(``make correlation``). ``shift`` is left to the sign-off command, since the
+flow does not time it and its setup room is over 5.6 ns.
+
+12.3 Repair margins
+-------------------
+
+The routed repair runs in passes. Each pass times its layout on that
+layout's own extraction and ends the repair when setup, hold, slew, load and
+the clock slew aim all meet, else it sizes the clock leaves, repairs setup,
+then hold, then slew and load, and routes again. At most four passes run.
+Hold is repaired after the last change to the clocks in a pass, and the
+next pass judges the routed result.
+
+The margins follow one rule for both grades: the sum of the terms in the
+following table, each rounded up to 10 ps.
+
+==================================  =============  =============  ==================
+Term                                Setup          Hold           Source
+==================================  =============  =============  ==================
+Residual of the flow against        4.6 ps         1 ps           run r28, corner
+sign-off, largest optimism                                        model
+Flow's loss from repair target to   0              0              repeated passes,
+final figure                                                      runs r29 and r30
+Clip-marking revision's largest     0.200 ns       0.035 ns       run r29
+loss at an endpoint
+Margin                              0.21 ns        0.05 ns
+==================================  =============  =============  ==================
+
+The loss after the repair is measured in every pass and repaired by the
+next, so it is no term. It reached 0.226 ns of setup in the first pass of
+the 150 MHz grade, when the hold repair delayed paths that the setup repair
+had left at the target (run r30). The clip-marking revision's cost is taken
+at the endpoint and not from the worst figure: its patch loads the record
+buffer's load enable, and every ``out_high_q`` bit loses 0.20 ns, while the
+base's worst endpoint is elsewhere (run r29). Release 1.3's setup margins
+(0.4 ns at 133 MHz, none at 150 MHz) and hold margin (0.08 ns) are replaced.
+
+The clock slew aims are derived again under the model. On release 1.3's
+133 MHz layout the register clock pins read at most 0.173 ns at slow under
+the corner model, against 0.161 ns with nominal capacitance, and 0.122 ns
+at the typical corner, where the sign-off limit is 150 ps. The routed
+repair's aim becomes 0.17 ns (0.15 ns before), which keeps that typical
+figure, and the tree's aim 0.215 ns (0.2 ns before, scaled by 0.173/0.161).
+
+The floorplan check's growth after placement was measured again on the
+bases of run r30: 1.052 at 133 MHz (607,053 to 638,660 um\ :sup:`2` of
+logic) and 1.037 at 150 MHz (628,486 to 651,511 um\ :sup:`2`).
+
+12.4 Area
+---------
+
+The repair's area moves with the model and the margins in either
+direction, so a trial through routing of both grades, with the clip-marking
+revision's slack read on each trial base, decided whether the release went
+on. Each grade had to route inside the window as the target check prints
+it, with no cell, margin, halo, density or seed set for its area. The
+trial's bases routed at 52.49% (644,112 um\ :sup:`2`) and 53.52%
+(656,747 um\ :sup:`2`), both inside the window, so the release went on (run
+r30).
+
+12.5 Results
+------------
+
+Both grades were closed again on the corner model in their frozen outline,
+pins, bank places, grid and feed points, both clip-marking revisions were
+made again in metal on the new bases, and all four levels were signed off
+(run r31). The main figures at sign-off are given in the following table.
+
+==============================  ==========  ==========  ==========  ==========
+Figure                          133 base    133 clip    150 base    150 clip
+==============================  ==========  ==========  ==========  ==========
+Setup, func, slow, ns           +0.419      +0.419      +0.212      +0.184
+Hold, slow / fast, ns           +0.136 /    +0.136 /    +0.087 /    +0.087 /
+                                +0.050      +0.050      +0.053      +0.053
+Flow's worst, less sign-off's   -1.7 ps     -1.7 ps     -1.6 ps     +1.7 ps
+(setup, slow)
+Utilization                     52.5%       52.5%       53.5%       53.5%
+Power on the workload, mW       33.89       33.96       35.50       35.56
+Spares put to use               -           200         -           150
+SRAM clock lead, slow, ns       1.087 to    1.089 to    1.048 to    1.049 to
+                                1.137       1.139       1.093       1.094
+==============================  ==========  ==========  ==========  ==========
+
+The flow's worst setup and hold agree with the sign-off command's within
+2 ps at every corner on every level, and the project's SPEF of each corner
+equals the sign-off's net by net. The clip-marking revision of the 150 MHz
+grade costs 28 ps of worst setup on its new base, inside the margin that
+its endpoint loss set. The trees keep at most 6 and 8 sinks a leaf, the
+register clock slew at typical is at most 132 and 104 ps, the spread of
+``clk_core`` is 1.11 and 1.21 ns, and ``rst_core_n`` reaches its clear pins
+through 10 repair buffers (133 MHz) and 4 planned buffers (150 MHz), with
++3.23 and +2.05 ns of recovery. Throughput is unchanged at 39,811 and
+44,778 peaks/s. The comparison with release 1.3 is in run r31.

@@ -85,3 +85,17 @@ release 1.3 from a clean checkout with --release: 133 MHz base,r27,ef2fb95,signo
 release 1.3 from a clean checkout with --release: 133 MHz clip marking,r27,ef2fb95,signoff,0.136,0.0,0.038,0,0,642504
 release 1.3 from a clean checkout with --release: 150 MHz base,r27,ef2fb95,signoff,0.023,0.0,0.029,0,0,648650
 release 1.3 from a clean checkout with --release: 150 MHz clip marking,r27,ef2fb95,signoff,0.023,0.0,0.036,0,0,648650
+release 1.3 timed by the flow's own extraction against sign-off: 133 MHz base (flow's figures),r28,36c6c38,signoff,0.357,0.0,0.036,0,0,642504
+release 1.3 timed by the flow's own extraction against sign-off: 150 MHz base (flow's figures),r28,36c6c38,signoff,0.135,0.0,0.019,0,0,648650
+first trial on the corner model with margins 0.04 and 0.01 ns: 133 MHz base,r29,36c6c38+,eco,0.420,0.0,0.011,0,0,642555
+first trial on the corner model with margins 0.04 and 0.01 ns: 133 MHz clip marking,r29,36c6c38+,eco,0.420,0.0,0.011,0,0,642555
+first trial on the corner model with margins 0.04 and 0.01 ns: 150 MHz base,r29,36c6c38+,eco,0.088,0.0,0.011,0,0,653901
+first trial on the corner model with margins 0.04 and 0.01 ns: 150 MHz clip marking,r29,36c6c38+,eco,-0.029,-0.086,0.011,0,0,653901
+area trial with the derived margins 0.21 and 0.05 ns: 133 MHz base,r30,36c6c38+,eco,0.417,0.0,0.050,0,0,644112
+area trial with the derived margins 0.21 and 0.05 ns: 133 MHz clip marking,r30,36c6c38+,eco,0.417,0.0,0.050,0,0,644112
+area trial with the derived margins 0.21 and 0.05 ns: 150 MHz base,r30,36c6c38+,eco,0.210,0.0,0.053,0,0,656747
+area trial with the derived margins 0.21 and 0.05 ns: 150 MHz clip marking,r30,36c6c38+,eco,0.186,0.0,0.053,0,0,656747
+release 1.4 signed off on the corner model with figures recorded: 133 MHz base,r31,955a7e1,signoff,0.419,0.0,0.050,0,0,644112
+release 1.4 signed off on the corner model with figures recorded: 133 MHz clip marking,r31,955a7e1,signoff,0.419,0.0,0.050,0,0,644112
+release 1.4 signed off on the corner model with figures recorded: 150 MHz base,r31,955a7e1,signoff,0.212,0.0,0.053,0,0,656747
+release 1.4 signed off on the corner model with figures recorded: 150 MHz clip marking,r31,955a7e1,signoff,0.184,0.0,0.053,0,0,656747
