@@ -99,3 +99,7 @@ release 1.4 signed off on the corner model with figures recorded: 133 MHz base,r
 release 1.4 signed off on the corner model with figures recorded: 133 MHz clip marking,r31,955a7e1,signoff,0.419,0.0,0.050,0,0,644112
 release 1.4 signed off on the corner model with figures recorded: 150 MHz base,r31,955a7e1,signoff,0.212,0.0,0.053,0,0,656747
 release 1.4 signed off on the corner model with figures recorded: 150 MHz clip marking,r31,955a7e1,signoff,0.184,0.0,0.053,0,0,656747
+release 1.4 from a clean checkout with --release: 133 MHz base,r32,631e7c5,signoff,0.419,0.0,0.050,0,0,644112
+release 1.4 from a clean checkout with --release: 133 MHz clip marking,r32,631e7c5,signoff,0.419,0.0,0.050,0,0,644112
+release 1.4 from a clean checkout with --release: 150 MHz base,r32,631e7c5,signoff,0.212,0.0,0.053,0,0,656747
+release 1.4 from a clean checkout with --release: 150 MHz clip marking,r32,631e7c5,signoff,0.184,0.0,0.053,0,0,656747
