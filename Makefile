@@ -4,16 +4,20 @@
 
 include flow/settings.mk
 
-# Speed grade: 133 (the default) or 150, each with its own levels and folders
+# Speed grade: 133 (the default) or 150, or the derivative in a rectangular
+# outline (rect), which takes the 133 MHz grade's netlist. Each has its own
+# levels and folders.
 GRADE ?= 133
 ifeq ($(GRADE),150)
 include flow/settings_150.mk
+else ifeq ($(GRADE),rect)
+include flow/settings_rect.mk
 else ifneq ($(GRADE),133)
-$(error GRADE must be 133 or 150)
+$(error GRADE must be 133, 150 or rect)
 endif
 
 # The settings files of the grade, the common one first
-GRADE_SETTINGS := flow/settings.mk $(if $(filter 150,$(GRADE)),flow/settings_150.mk)
+GRADE_SETTINGS := flow/settings.mk $(if $(filter 150 rect,$(GRADE)),flow/settings_$(GRADE).mk)
 SETTINGS_ARGS  := $(foreach file,$(GRADE_SETTINGS),--settings $(file))
 
 include tools/tools.mk
@@ -71,7 +75,8 @@ KIT_SETTINGS       := KIT_REF PLATFORM_DIR TECH_LEF CELL_LEF SRAM_LEF CELL_LIB_S
 SYNTH_SETTINGS     := SYNTH_FILES SYNTH_UNITS SYNTH_DONT_USE LANES
 FLOORPLAN_SETTINGS := PLACE_SITE TARGET_UTIL MACRO_HALO CORE_MARGIN_X CORE_MARGIN_Y AREA_GROWTH \
                       CHANNEL_TRACK_USE CHANNEL_DENSITY UTIL_TOLERANCE SCAN_SWAP SCAN_READY \
-                      TRACK_PITCH_X TRACK_PITCH_Y
+                      TRACK_PITCH_X TRACK_PITCH_Y OUTLINE_SHAPE OUTLINE_HEIGHT_MAX OUTLINE_WIDTH \
+                      STRIP_WEST_UNITS STRIP_EAST_UNITS PIN_LAYER_HOR PIN_LAYER_VER PIN_STEP SNAP_PIN_STEP
 PDN_SETTINGS       := RAIL_WIDTH STRAP_TM1_WIDTH STRAP_TM1_PITCH STRAP_TM1_OFFSET STRAP_M5_WIDTH \
                       STRAP_M5_PITCH STRAP_M5_OFFSET
 PLACE_SETTINGS     := PLACE_DENSITY INGRESS_DENSITY ZOOM_REGION CHANNEL_MOUTH_DEPTH CHANNEL_MOUTH_DENSITY CHANNEL_MOUTH_KEEPOUT SCAN_CHAINS_CORE SCAN_CHAINS_REG SCAN_BAND \
@@ -148,7 +153,8 @@ run_spef = SPEF_DEF=$(1) SPEF_PREFIX=$(2) SPEF_CORNERS="$(foreach corner,$(3),$(
 	openroad -no_init -no_splash -exit flow/spef.tcl > $(2)_spef.log 2>&1 || { tail -20 $(2)_spef.log; exit 1; }
 
 $(BUILD)/floorplan/inputs.sha: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$@,$< $(SDC_FUNC) $(FROZEN_OUTLINE) flow/floorplan.tcl flow/scan_swap.tcl $(STAGE_COMMON),\
+	$(call stamp,$@,$< $(SDC_FUNC) $(wildcard $(FROZEN_OUTLINE)) flow/floorplan.tcl flow/floorplan_l.tcl \
+		flow/floorplan_rect.tcl flow/scan_swap.tcl $(STAGE_COMMON),\
 		$(KIT_SETTINGS) $(FLOORPLAN_SETTINGS))
 
 $(FLOORPLAN_DB): $(BUILD)/floorplan/inputs.sha
@@ -159,16 +165,17 @@ $(FLOORPLAN_DB): $(BUILD)/floorplan/inputs.sha
 
 $(BUILD)/pdn/inputs.sha: $(FLOORPLAN_DB) FORCE
 	$(call stamp,$@,$< flow/pdn.tcl flow/supply_check.tcl $(STAGE_COMMON),\
-		$(KIT_SETTINGS) $(PDN_SETTINGS) MACRO_HALO)
+		$(KIT_SETTINGS) $(PDN_SETTINGS) MACRO_HALO OUTLINE_SHAPE)
 
 $(PDN_DB): $(BUILD)/pdn/inputs.sha
 	@echo "power grid: $(@D)"
 	$(call run_pnr,flow/pdn.tcl,$(FLOORPLAN_DB),$(@D))
 
 $(BUILD)/place/inputs.sha: $(PDN_DB) FORCE
-	$(call stamp,$@,$< $(SDC_FUNC) flow/place.tcl flow/regions.tcl flow/spares.tcl $(SPARE_POOLS) \
+	$(call stamp,$@,$< $(SDC_FUNC) flow/place.tcl flow/regions.tcl flow/regions_l.tcl flow/regions_rect.tcl \
+		flow/spares.tcl $(SPARE_POOLS) \
 		flow/scan_stitch.tcl flow/reset_tree.tcl flow/supply_check.tcl $(STAGE_COMMON) $(RC_COMMON),\
-		$(KIT_SETTINGS) $(PLACE_SETTINGS) $(RC_SETTINGS) TARGET_UTIL AREA_GROWTH MACRO_HALO)
+		$(KIT_SETTINGS) $(PLACE_SETTINGS) $(RC_SETTINGS) TARGET_UTIL AREA_GROWTH MACRO_HALO OUTLINE_SHAPE)
 
 $(PLACE_DB): $(BUILD)/place/inputs.sha
 	@echo "placement: $(@D)"
@@ -363,7 +370,6 @@ check-outline-selftest: $(PLACE_DEF)
 # The sign-off's drop analysis feeds each rail only where the chip's
 # TopMetal2 stripes cross the block's TopMetal1 straps. The points follow the
 # frozen outline and grid, so they are written once and checked at sign-off.
-SUPPLY_POINTS := signoff/$(DESIGN)_supply.toml
 
 supply-points: $(FINAL_DEF)
 	python3 scripts/chip_grid.py write --def $(FINAL_DEF) --settings flow/settings.mk --out $(SUPPLY_POINTS)
@@ -410,7 +416,7 @@ check-floorplan: $(PLACE_DEF)
 
 # Passes only when the check refuses the deliberately broken layout
 check-floorplan-selftest:
-	python3 scripts/check_floorplan.py --selftest tests/cases/floorplan_broken.def \
+	python3 scripts/check_floorplan.py --selftest $(FLOORPLAN_BROKEN) \
 		$(SETTINGS_ARGS)
 
 ci-flow: place equiv check-floorplan check-outline
@@ -625,11 +631,13 @@ eco-views: clip-eco
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Both grades, one after the other, each base revision and then its change
+# Both grades and the derivative, one after the other, each base revision
+# and then its change
 signoff:
 	@status=0; \
 	$(MAKE) GRADE=133 signoff-grade || status=1; \
 	$(MAKE) GRADE=150 signoff-grade || status=1; \
+	$(MAKE) GRADE=rect signoff-grade || status=1; \
 	exit $$status
 
 # Rebuilds one grade's layout and its views, runs the sign-off command in
@@ -716,6 +724,7 @@ ci:
 	$(MAKE) layer-diff-selftest
 	$(MAKE) early
 	$(MAKE) ci-grade GRADE=150
+	$(MAKE) ci-rect GRADE=rect
 
 # The other grade: both revisions' benches at its period, its flow through
 # placement with the proofs and floorplan checks, and the early check on its
@@ -725,6 +734,17 @@ ci-grade:
 	$(MAKE) eco-src
 	signoff run signoff/$(LEVEL)_eco.toml --only lock,design,bench --out $(ECO_BUILD)/signoff_bench
 	$(MAKE) ci-flow
+	$(MAKE) early
+
+# The derivative: the 133 MHz grade's netlist and benches in the rectangle,
+# its flow through placement with the proofs, its floorplan checks and the
+# early check on its placed layout
+ci-rect:
+	signoff run signoff/$(LEVEL).toml --only lock --out $(BUILD)/signoff_lock
+	$(MAKE) eco-src
+	signoff run signoff/$(LEVEL)_eco.toml --only lock --out $(ECO_BUILD)/signoff_lock
+	$(MAKE) ci-flow
+	$(MAKE) check-floorplan-selftest
 	$(MAKE) early
 
 clean-flow:
@@ -833,4 +853,4 @@ xsim-selftest: $(SYNTH_NETLIST) $(SIM_MODELS)
 .PHONY: scan-sim scan-sim-selftest xsim xsim-selftest clock-report clock-report-selftest correlation correlation-selftest \
 	picture-routed freeze-outline check-outline check-outline-selftest supply-points check-supply-points \
 	check-eco-grid check-eco-grid-selftest layer-diff layer-diff-selftest eco-signoff path-report \
-	check-targets check-targets-selftest signoff signoff-grade ci-grade
+	check-targets check-targets-selftest signoff signoff-grade ci-grade ci-rect

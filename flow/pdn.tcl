@@ -36,21 +36,23 @@ add_pdn_connect -grid bank -layers {Metal5 TopMetal1}
 
 pdngen
 
-# Nothing of the grid may enter the notch
-set die [$block getDieArea]
-set half [expr {[$die dx] / 2}]
-set notch_shapes 0
-foreach net [$block getNets] {
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box xMax] > $half && [$box yMax] > $half} {
-        incr notch_shapes
+# Nothing of the grid may enter the L's notch
+if {$::env(OUTLINE_SHAPE) eq "L"} {
+  set die [$block getDieArea]
+  set half [expr {[$die dx] / 2}]
+  set notch_shapes 0
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box xMax] > $half && [$box yMax] > $half} {
+          incr notch_shapes
+        }
       }
     }
   }
-}
-if {$notch_shapes > 0} {
-  error "power grid: $notch_shapes shapes reach into the notch"
+  if {$notch_shapes > 0} {
+    error "power grid: $notch_shapes shapes reach into the notch"
+  }
 }
 
 set supply_check_options {-floorplanning}

@@ -73,6 +73,9 @@ export SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlyga
 # ----------------------------------------------------------------------------
 
 export PLACE_SITE         = CoreSite
+# The L of the CFAR chip: a square with its northeast quadrant removed, the
+# banks in one column in each arm. The derivative sets its own shape.
+export OUTLINE_SHAPE      = L
 export TARGET_UTIL        = 0.53
 # The specification's window of 53% +- 0.7% of the free area. With the
 # outline frozen, the floorplan holds the projected figure to it.
@@ -116,6 +119,9 @@ export PIN_LAYER_HOR      = Metal3
 export PIN_LAYER_VER      = Metal4
 export SNAP_PIN_REACH     = 200
 
+# The floorplan check's deliberately broken layout of this shape
+export FLOORPLAN_BROKEN   = tests/cases/floorplan_broken.def
+
 # Scan twins, swapped right after the floorplan
 export SCAN_SWAP          = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 \
                             sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
@@ -147,6 +153,9 @@ export CHIP_TM2_WIDTH      = 10.0
 export CHIP_TM2_PITCH      = 100.8
 export CHIP_TM2_VDD_OFFSET = 25.2
 export CHIP_TM2_VSS_OFFSET = 75.6
+
+# Feed points of the level's sign-off, written from its routed DEF
+export SUPPLY_POINTS       = signoff/maglic_prf_supply.toml
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -78,6 +78,15 @@ foreach inst [$block getInsts] {
       [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
   }
 }
+# Middle of the band below the bank columns, for stations placed along it
+set band_top [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set band_top [expr {min($band_top, [[$inst getBBox] yMin] - round($::env(MACRO_HALO) * $dbu))}]
+  }
+}
+set band_y [expr {([$core yMin] + $band_top) / 2}]
+
 set row_boxes {}
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -233,6 +242,19 @@ set tie_count 0
 set report [open $::env(STAGE_OUT)/spares.txt w]
 puts $report [format "%-15s %6s %6s %6s %10s" pool cells flops ties "area um2"]
 
+# A cell of a pool marked '*' joins the region it stands in, so that the
+# legalizer keeps it there rather than moving it out of an exclusive region
+proc region_at {inst x y} {
+  foreach region [$::block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $region addInst $inst
+        return
+      }
+    }
+  }
+}
+
 proc place_cell {inst x y} {
   set core $::core
   set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
@@ -243,8 +265,8 @@ proc place_cell {inst x y} {
 
 foreach pool $pools {
   set cells_text [lassign $pool name clock region_name place anchor]
-  set region [expr {$region_name eq "-" ? "NULL" : [$block findRegion $region_name]}]
-  if {$region_name ne "-" && $region eq "NULL"} {
+  set region [expr {$region_name in {- *} ? "NULL" : [$block findRegion $region_name]}]
+  if {$region_name ni {- *} && $region eq "NULL"} {
     error "spares: pool $name names no region $region_name"
   }
   set counts {}
@@ -277,6 +299,32 @@ foreach pool $pools {
       lassign [anchor_box $second] bx by
       set x [expr {$ax + $fraction * ($bx - $ax)}]
       set y [expr {$ay + $fraction * ($by - $ay)}]
+      set kinds [interleave $counts]
+      lappend groups [list $kinds [packed [llength $kinds] $x $y]]
+    }
+    band {
+      # Along the band below the bank columns: south from the first anchor
+      # to the band's middle, along it, and north to the second, so that no
+      # station stands in a channel or its mouth
+      lassign [split $anchor >@] first second fraction
+      lassign [anchor_box $first] ax ay
+      lassign [anchor_box $second] bx by
+      set path_length [expr {abs($ay - $band_y) + abs($bx - $ax) + abs($by - $band_y)}]
+      set along [expr {$fraction * $path_length}]
+      if {$along <= abs($ay - $band_y)} {
+        set x $ax
+        set y [expr {$ay + ($band_y < $ay ? -$along : $along)}]
+      } elseif {$along <= abs($ay - $band_y) + abs($bx - $ax)} {
+        set run [expr {$along - abs($ay - $band_y)}]
+        set x [expr {$ax + ($bx < $ax ? -$run : $run)}]
+        set y $band_y
+      } else {
+        set rise [expr {$along - abs($ay - $band_y) - abs($bx - $ax)}]
+        set x $bx
+        set y [expr {$band_y + ($by < $band_y ? -$rise : $rise)}]
+      }
+      puts $report [format "# %s at %.0f%% of the %.0f um band path, (%.1f, %.1f)" $name \
+        [expr {100.0 * $fraction}] [um $path_length] [um $x] [um $y]]
       set kinds [interleave $counts]
       lappend groups [list $kinds [packed [llength $kinds] $x $y]]
     }
@@ -319,6 +367,8 @@ foreach pool $pools {
       lappend spare_cells $inst
       if {$region ne "NULL"} {
         $region addInst $inst
+      } elseif {$region_name eq "*"} {
+        region_at $inst {*}$xy
       }
       set pool_area [expr {$pool_area + [um [$master getWidth]] * [um [$master getHeight]]}]
       if {[$inst findITerm CLK] ne "NULL"} {
@@ -358,6 +408,9 @@ foreach pool $pools {
         $region addInst $tie
       }
       place_cell $tie [expr {$sum_x / [llength $chunk]}] [expr {$sum_y / [llength $chunk]}]
+      if {$region eq "NULL" && $region_name eq "*"} {
+        region_at $tie {*}[$tie getLocation]
+      }
       lappend kept $tie
       set pool_area [expr {$pool_area + [um [$tie_master getWidth]] * [um [$tie_master getHeight]]}]
       incr pool_ties

@@ -13,6 +13,8 @@ SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 # Repair may put buffers, delay cells or inverter pairs on a scan connection
 PASS_THROUGH = {"sg13g2_buf_": "X", "sg13g2_dlygate": "X", "sg13g2_inv_": "Y"}
 SOUTH_PATTERNS = ("reg_", "clk_", "rst_", "scan_", "test_mode")
+# Outline shapes and the settings that each needs beyond the common ones
+SHAPES = {"L": (), "rect": ("OUTLINE_HEIGHT_MAX",)}
 
 
 # ----------------------------------------------------------------------------
@@ -91,6 +93,10 @@ def read_def(path, sizes_of_site):
             layout["dbu"] = float(line.split()[3])
         elif line.startswith("DIEAREA"):
             points = [tuple(map(float, pair)) for pair in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)]
+            # A rectangle may be given by two corners alone
+            if len(points) == 2:
+                (x0, y0), (x1, y1) = points
+                points = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
             layout["die"] = points
         elif line.startswith("ROW "):
             words = line.split()
@@ -173,9 +179,13 @@ class Checker:
         self.sizes = sizes
         self.settings = settings
         self.failures = []
+        self.shape = settings["OUTLINE_SHAPE"]
         xs = [x for x, _ in layout["die"]]
         self.side = max(xs)
         self.half = self.side / 2.0
+        self.width = self.side
+        self.height = max(y for _, y in layout["die"])
+        self.row_height = sizes[settings["PLACE_SITE"]][1]
         self.halo = float(settings["MACRO_HALO"])
         self.macros = {name: c for name, c in layout["components"].items()
                        if sizes.get(c[0], (0, 0, ""))[2] == "BLOCK"}
@@ -195,11 +205,33 @@ class Checker:
         self.result("outline", found == expected,
                     f"L of side {self.side:.2f} um with the northeast quadrant removed")
 
+    def outline_rect(self):
+        expected = {(0.0, 0.0), (self.width, 0.0), (self.width, self.height), (0.0, self.height)}
+        found = {(round(x, 3), round(y, 3)) for x, y in self.layout["die"]}
+        height_max = float(self.settings["OUTLINE_HEIGHT_MAX"])
+        span = self.height - 2 * float(self.settings["CORE_MARGIN_Y"])
+        rows = span / self.row_height
+        faults = []
+        if found != expected:
+            faults.append(f"{len(found)} corners, not a rectangle from the origin")
+        if self.height > height_max + 1e-3:
+            faults.append(f"height over {height_max:.2f} um")
+        if abs(rows - round(rows)) > 1e-3:
+            faults.append(f"rows span {span:.2f} um, {rows:.2f} rows")
+        self.result("outline", not faults,
+                    f"rectangle of {self.width:.2f} by {self.height:.2f} um, "
+                    f"{self.width * self.height / 1e6:.3f} mm2"
+                    + ("; " + "; ".join(faults) if faults else f", {round(rows)} rows"))
+
     def utilization(self):
         margin_x = float(self.settings["CORE_MARGIN_X"])
         margin_y = float(self.settings["CORE_MARGIN_Y"])
-        core = (self.side - 2 * margin_x) * (self.side - 2 * margin_y) - self.half * self.half
-        core_box = (margin_x, margin_y, self.side - margin_x, self.side - margin_y)
+        if self.shape == "L":
+            core = (self.side - 2 * margin_x) * (self.side - 2 * margin_y) - self.half * self.half
+            core_box = (margin_x, margin_y, self.side - margin_x, self.side - margin_y)
+        else:
+            core = (self.width - 2 * margin_x) * (self.height - 2 * margin_y)
+            core_box = (margin_x, margin_y, self.width - margin_x, self.height - margin_y)
         blocked = 0.0
         for component in self.macros.values():
             x0, y0, x1, y1 = box_of(component, self.sizes)
@@ -273,6 +305,28 @@ class Checker:
         self.result("notch", not found,
                     f"{len(found)} objects in the notch" + (f", such as {found[0]}" if found else ""))
 
+    def die(self):
+        def outside(box):
+            return box[0] < -1e-3 or box[1] < -1e-3 or \
+                   box[2] > self.width + 1e-3 or box[3] > self.height + 1e-3
+
+        found = []
+        for name, component in self.layout["components"].items():
+            if outside(box_of(component, self.sizes)):
+                found.append(f"cell {name}")
+        for name, x, y, width, height in self.layout["rows"]:
+            if outside((x, y, x + width, y + height)):
+                found.append(f"row {name}")
+        for name, (_, _, shapes, _) in self.layout["pins"].items():
+            for layer, x0, y0, x1, y1 in shapes:
+                if outside((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))):
+                    found.append(f"pin {name}")
+        for layer, points in self.layout["special"]:
+            if any(outside((x, y, x, y)) for x, y in points):
+                found.append(f"grid shape on {layer}")
+        self.result("die", not found,
+                    f"{len(found)} objects outside the die" + (f", such as {found[0]}" if found else ""))
+
     def pin_sides(self):
         reach = float(self.settings["SNAP_PIN_REACH"])
         wrong = []
@@ -302,13 +356,55 @@ class Checker:
                     + (f", such as {wrong[0]}" if wrong else "")
                     + (f"; clk_core at x = {clock_x:.1f} um" if clock_x is not None else "; no clk_core pin"))
 
-    def orientation(self):
-        banks = []
+    def pin_sides_rect(self):
+        wrong = []
+        clock_x = None
+        for name, (x, y, shapes, use) in self.layout["pins"].items():
+            if use in ("POWER", "GROUND"):
+                continue
+            base = name.split("[")[0]
+            if base.startswith("snap_"):
+                good = abs(x - self.width) < 2.0
+            elif base.startswith("tgt_"):
+                good = x < 2.0
+            elif base.startswith(SOUTH_PATTERNS):
+                good = y < 2.0
+            else:
+                good = False
+            if base == "clk_core":
+                clock_x = x
+            if not good:
+                wrong.append(name)
+
+        # Clock between the columns
+        boxes = {index: box_of(component, self.sizes) for index, _, component in self.banks()}
+        west = [boxes[index][2] for index in range(4) if index in boxes]
+        east = [boxes[index][0] for index in range(4, 8) if index in boxes]
+        if west and east:
+            window = (max(west), min(east))
+            clock_good = clock_x is not None and window[0] < clock_x < window[1]
+            between = f" (columns' inner edges at {window[0]:.1f} and {window[1]:.1f} um)"
+        else:
+            clock_good = False
+            between = " (no bank columns)"
+        self.result("pins", not wrong and clock_good,
+                    f"{len(wrong)} signal pins off their edge"
+                    + (f", such as {wrong[0]}" if wrong else "")
+                    + (f"; clk_core at x = {clock_x:.1f} um" if clock_x is not None else "; no clk_core pin")
+                    + between)
+
+    def banks(self):
+        found = []
         for name, component in self.macros.items():
             match = re.search(r"bank\D*?(\d+)", name.replace("\\", ""))
             if match:
-                banks.append((int(match.group(1)), name, component))
-        banks.sort()
+                found.append((int(match.group(1)), name, component))
+        return sorted(found)
+
+    def orientation(self):
+        banks = self.banks()
+        margin_x = float(self.settings["CORE_MARGIN_X"])
+        core_top = self.height - float(self.settings["CORE_MARGIN_Y"])
         faults = []
         if len(banks) != 8:
             faults.append(f"{len(banks)} banks found, 8 expected")
@@ -316,11 +412,27 @@ class Checker:
             want = "N" if index % 2 == 0 else "FS"
             if component[3] != want:
                 faults.append(f"bank {index} is {component[3]}, not {want}")
-            x0, _, x1, _ = box_of(component, self.sizes)
-            if index < 4 and not x0 < self.half / 2:
+            x0, _, x1, y1 = box_of(component, self.sizes)
+            if self.shape == "L":
+                west = x0 < self.half / 2
+                east = x1 > self.half * 1.5
+            else:
+                west = x0 < self.width / 2
+                east = x0 >= self.width / 2
+            if index < 4 and not west:
                 faults.append(f"bank {index} is not in the west column")
-            if index >= 4 and not x1 > self.half * 1.5:
+            if index >= 4 and not east:
                 faults.append(f"bank {index} is not in the east column")
+            if self.shape == "L":
+                continue
+
+            # North edge and open channel ends
+            if index in (0, 4) and not -1e-3 <= core_top - y1 <= self.row_height + 1e-3:
+                faults.append(f"bank {index} has its top edge {core_top - y1:.2f} um from the core's top")
+            if not x0 - self.halo > margin_x:
+                faults.append(f"bank {index} stands against the west edge")
+            if not x1 + self.halo < self.width - margin_x:
+                faults.append(f"bank {index} stands against the east edge")
         by_index = {index: box_of(component, self.sizes) for index, _, component in banks}
         for upper in range(0, 8, 2):
             lower = upper + 1
@@ -329,8 +441,10 @@ class Checker:
                 bottom = by_index[lower]
                 if not (top[1] > bottom[3] and abs(top[0] - bottom[0]) < 1e-3):
                     faults.append(f"banks {upper} (R0) and {lower} (MX) do not face across a channel")
-        self.result("orientation", not faults,
-                    "R0 above MX in four facing pairs" if not faults else "; ".join(faults))
+        placed = "R0 above MX in four facing pairs"
+        if self.shape == "rect":
+            placed += ", both columns against the north edge and clear of the sides"
+        self.result("orientation", not faults, placed if not faults else "; ".join(faults))
 
     def chains(self):
         nets = self.layout["nets"]
@@ -416,14 +530,18 @@ class Checker:
                     "signals on Metal1 to Metal5, nothing on TopMetal2" if not faults else "; ".join(faults[:3]))
 
 
-def run(def_path, settings_paths):
-    settings = read_settings(settings_paths)
+def run(def_path, settings):
     sizes = read_lef_sizes([settings["CELL_LEF"], settings["SRAM_LEF"]])
     site = sizes[settings["PLACE_SITE"]]
     layout = read_def(def_path, site[:2])
     checker = Checker(layout, sizes, settings)
-    for check in (checker.outline, checker.utilization, checker.keepouts, checker.notch,
-                  checker.pin_sides, checker.orientation, checker.chains, checker.layers):
+    if settings["OUTLINE_SHAPE"] == "L":
+        checks = (checker.outline, checker.utilization, checker.keepouts, checker.notch,
+                  checker.pin_sides, checker.orientation, checker.chains, checker.layers)
+    else:
+        checks = (checker.outline_rect, checker.utilization, checker.keepouts, checker.die,
+                  checker.pin_sides_rect, checker.orientation, checker.chains, checker.layers)
+    for check in checks:
         check()
     return checker.failures
 
@@ -433,26 +551,40 @@ def main():
     parser.add_argument("--def", dest="def_path", help="placed DEF")
     parser.add_argument("--settings", required=True, action="append",
                         help="flow settings (make include); a grade's file follows the common one")
-    parser.add_argument("--selftest", metavar="BROKEN_DEF",
-                        help="a deliberately broken DEF, which must be refused")
+    parser.add_argument("--selftest", metavar="BROKEN_DEF", nargs="+",
+                        help="deliberately broken DEFs, each of which must be refused")
     options = parser.parse_args()
 
-    # The broken input lists, in its header, each check that must refuse it
-    if options.selftest:
-        expected = set()
-        for line in open(options.selftest):
-            match = re.match(r"#\s{3}(\w+)\s{2,}", line)
-            if match:
-                expected.add(match.group(1))
-        failures = set(run(options.selftest, options.settings))
-        if expected and failures == expected:
-            print(f"selftest: the broken input was refused by exactly the expected checks: "
-                  f"{', '.join(sorted(failures))}")
-            return 0
-        print(f"selftest: expected {sorted(expected)} to fail, got {sorted(failures)}")
-        return 1
+    # Outline shape, which the checks follow
+    settings = read_settings(options.settings)
+    shape = settings.get("OUTLINE_SHAPE", "")
+    if shape not in SHAPES:
+        parser.error(f"OUTLINE_SHAPE must be {' or '.join(SHAPES)}, the settings give {shape or 'none'}")
+    for name in SHAPES[shape]:
+        if not settings.get(name):
+            parser.error(f"{name} is not set, which the {shape} outline needs")
 
-    failures = run(options.def_path, options.settings)
+    # Each broken input lists, in its header, each check that must refuse it
+    if options.selftest:
+        status = 0
+        for path in options.selftest:
+            if len(options.selftest) > 1:
+                print(f"selftest on {path}")
+            expected = set()
+            for line in open(path):
+                match = re.match(r"#\s{3}(\w+)\s{2,}", line)
+                if match:
+                    expected.add(match.group(1))
+            failures = set(run(path, settings))
+            if expected and failures == expected:
+                print(f"selftest: the broken input was refused by exactly the expected checks: "
+                      f"{', '.join(sorted(failures))}")
+            else:
+                print(f"selftest: expected {sorted(expected)} to fail, got {sorted(failures)}")
+                status = 1
+        return status
+
+    failures = run(options.def_path, settings)
     if failures:
         print(f"floorplan check: {len(failures)} failed: {', '.join(failures)}")
         return 1

@@ -32,7 +32,7 @@ set region_name   ingress
 set unit_prefix   u_ingress.
 set leaf_units    {u_ingress. u_format. spare_ingress_flags_ spare_format_record_}
 set clock_name    clk_core
-set clip_pools    {ingress_data ingress_flags format_record regs_rdata station0 station1 station2}
+set clip_pools    {ingress_data ingress_flags format_record regs_rdata}
 set flop_pools    {ingress_flags format_record}
 
 set selftest [expr {[info exists ::env(LATE_SELFTEST)] && $::env(LATE_SELFTEST) eq "1"}]
@@ -223,6 +223,14 @@ set region_area 0.0
 foreach box $boxes {
   set region_area [expr {$region_area + [overlap $box $box]}]
 }
+# Repeater stations, as many as the level's pools have
+set stations {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(station[0-9]+)_[0-9]+$} [$inst getName] match station] && $station ni $stations} {
+    lappend stations $station
+  }
+}
+set clip_pools [concat $clip_pools [lsort -dictionary $stations]]
 set clip_pattern "^spare_(?:tie_)?([join $clip_pools |])_\[0-9\]+\$"
 set pool_cells [dict create]
 foreach pool $clip_pools {

@@ -243,7 +243,8 @@ GROUP_POOLS = {
     "format":  ["format_record"],
     "regs":    ["regs_rdata"],
 }
-STATION_POOLS = ["station0", "station1", "station2"]
+# Repeater stations are the pools named station0, station1 and so on
+STATION_POOL = re.compile(r"^station\d+$")
 GENERAL_POOL = "general"
 # Sites of the general pool lie this far apart, in um (SPARE_GRID_PITCH),
 # with their centres half a pitch into each square of that size
@@ -298,6 +299,13 @@ def ideal_places(mapped, base_place, fixed):
 # ----------------------------------------------------------------------------
 # Spares of the base
 # ----------------------------------------------------------------------------
+
+def station_pools(spares):
+    """Station pools of the layout, in the order of their numbers."""
+    names = {pool for pool, _ in spares.free if STATION_POOL.match(pool)}
+    names |= {pool for pool in spares.pool.values() if STATION_POOL.match(pool)}
+    return sorted(names, key=lambda name: int(name[len("station"):]))
+
 
 class Spares:
     """Spare cells and their tie nets, from the base's netlist and layout."""
@@ -733,7 +741,7 @@ def assign(args):
         """Stations between two points, in order from the start."""
         length = distance(start, end)
         chain = []
-        for station in STATION_POOLS:
+        for station in station_pools(spares):
             free = [name for (pool, kind), names in spares.free.items()
                     if pool == station and kind == SPARE_BUFFER for name in names]
             if not free:
@@ -892,7 +900,7 @@ def drive_base(job, base, net, load_list, drive):
     copies = [(-(FANOUT_LIMIT - job.loads_now(copy)), distance(job.driver_place(copy), target), copy)
               for copy, _ in tree if job.loads_now(copy) < FANOUT_LIMIT]
     pools = sorted({job.spares.pool[load[0]] for load in load_list if load[0] in job.spares.pool}
-                   - {GENERAL_POOL} - set(STATION_POOLS))
+                   - {GENERAL_POOL} - set(station_pools(job.spares)))
     pools = pools or sorted(set(pool for group in GROUP_POOLS.values() for pool in group))
     if not copies:
         # Every copy is full: a spare twin of the root's inverter or buffer,
