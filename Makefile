@@ -74,22 +74,22 @@ KIT_SETTINGS       := KIT_REF PLATFORM_DIR TECH_LEF CELL_LEF SRAM_LEF CELL_LIB_S
                       LAYER_RC SDC_FUNC SDC_SOURCE_DIR CORE_PERIOD
 SYNTH_SETTINGS     := SYNTH_FILES SYNTH_UNITS SYNTH_DONT_USE LANES
 FLOORPLAN_SETTINGS := PLACE_SITE TARGET_UTIL MACRO_HALO CORE_MARGIN_X CORE_MARGIN_Y AREA_GROWTH \
-                      CHANNEL_TRACK_USE CHANNEL_DENSITY UTIL_TOLERANCE SCAN_SWAP SCAN_READY \
+                      CHANNEL_TRACK_USE CHANNEL_PASS_NETS CHANNEL_DENSITY UTIL_TOLERANCE SCAN_SWAP SCAN_READY \
                       TRACK_PITCH_X TRACK_PITCH_Y OUTLINE_SHAPE OUTLINE_HEIGHT_MAX OUTLINE_WIDTH \
                       STRIP_WEST_UNITS STRIP_EAST_UNITS PIN_LAYER_HOR PIN_LAYER_VER PIN_STEP SNAP_PIN_STEP
 PDN_SETTINGS       := RAIL_WIDTH STRAP_TM1_WIDTH STRAP_TM1_PITCH STRAP_TM1_OFFSET STRAP_M5_WIDTH \
                       STRAP_M5_PITCH STRAP_M5_OFFSET
-PLACE_SETTINGS     := PLACE_DENSITY INGRESS_DENSITY ZOOM_REGION CHANNEL_MOUTH_DEPTH CHANNEL_MOUTH_DENSITY CHANNEL_MOUTH_KEEPOUT SCAN_CHAINS_CORE SCAN_CHAINS_REG SCAN_BAND \
+PLACE_SETTINGS     := NEW_CELLS_JOIN_REGIONS PLACE_DENSITY INGRESS_DENSITY ZOOM_REGION CHANNEL_MOUTH_DEPTH CHANNEL_MOUTH_DENSITY CHANNEL_MOUTH_KEEPOUT SCAN_CHAINS_CORE SCAN_CHAINS_REG SCAN_BAND \
                       TIMING_DERATE SETUP_WNS_LIMIT PLACE_SEED ROUTE_LAYERS REPAIR_SLEW_MARGIN \
                       REPAIR_CAP_MARGIN PORT_BUFFER SPARE_POOLS SPARE_GRID_PITCH SPARE_GRID_CLEARANCE \
                       SPARE_TIE_CELL SPARE_TIE_LOADS RESET_TREE RESET_TREE_FANOUT RESET_TREE_BUFFERS
-CTS_SETTINGS       := CELL_LIB_FAST SRAM_LIB_FAST CTS_LEAF_SINKS CTS_LEAF_DIAMETER CTS_BUFFERS \
-                      CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_NDR CTS_SRAM_BUFFER CTS_SRAM_INPUT_STAGES CTS_SRAM_INPUT_BUFFER CTS_CLOCK_SLEW CTS_SETUP_MARGIN \
+CTS_SETTINGS       := NEW_CELLS_JOIN_REGIONS CELL_LIB_FAST SRAM_LIB_FAST CTS_LEAF_SINKS CTS_LEAF_DIAMETER CTS_BUFFERS \
+                      CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_NDR CTS_SRAM_BUFFER CTS_SRAM_DELAY_CELL CTS_SRAM_INPUT_STAGES CTS_SRAM_INPUT_BUFFER CTS_CLOCK_SLEW CTS_SETUP_MARGIN \
                       CTS_HOLD_MARGIN CTS_RECOVER_POWER CTS_RECOVER_MARGIN
 GROUTE_SETTINGS    := ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER
-DROUTE_SETTINGS    := ANTENNA_DIODE ANTENNA_MARGIN DROUTE_BOTTOM_LAYER DROUTE_TOP_LAYER DROUTE_END_ITER \
+DROUTE_SETTINGS    := NEW_CELLS_JOIN_REGIONS ANTENNA_DIODE ANTENNA_MARGIN DROUTE_BOTTOM_LAYER DROUTE_TOP_LAYER DROUTE_END_ITER \
                       FILL_CELLS RCX_RULES
-ECO_SETTINGS       := ECO_HOLD_MARGIN ECO_SETUP_MARGIN REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN ECO_CLOCK_SLEW \
+ECO_SETTINGS       := NEW_CELLS_JOIN_REGIONS ECO_HOLD_MARGIN ECO_SETUP_MARGIN REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN ECO_CLOCK_SLEW \
                       ECO_PASSES
 # The corners' capacitance factors, which the estimates of every layout
 # stage and the extraction of the routed layouts take
@@ -144,8 +144,8 @@ GROUTE_DB    := $(BUILD)/groute/$(DESIGN).odb
 DROUTE_DB    := $(BUILD)/droute/$(DESIGN).odb
 ECO_DB       := $(BUILD)/eco/$(DESIGN).odb
 
-STAGE_COMMON := flow/load.tcl tools/stage.tcl
-RC_COMMON    := flow/corner_rc.tcl flow/load_corners.tcl
+STAGE_COMMON := flow/load.tcl flow/join_regions.tcl tools/stage.tcl
+RC_COMMON    := flow/corner_rc.tcl flow/load_corners.tcl flow/join_regions.tcl
 
 # One extraction of a routed layout, one SPEF for each corner:
 # $(call run_spef,def,prefix,corners) writes prefix_CORNER.spef
@@ -231,8 +231,8 @@ $(ECO_DB): $(BUILD)/eco/inputs.sha
 	done; \
 	mkdir -p $(@D)/parasitics; \
 	$(call run_spef,$${layout%.odb}.def,$(@D)/parasitics/$(DESIGN),slow fast); \
-	{ sed -n 's/^setup_ns  */before_setup_ns     /p; s/^hold_slow_ns  */before_hold_slow_ns /p; \
-		s/^hold_fast_ns  */before_hold_fast_ns /p' $(@D)/pass_1/pass.txt; \
+	{ sed -n -e 's/^setup_ns  */before_setup_ns     /p' -e 's/^hold_slow_ns  */before_hold_slow_ns /p' \
+		-e 's/^hold_fast_ns  */before_hold_fast_ns /p' $(@D)/pass_1/pass.txt; \
 		echo "repair_passes       $$(ls -d $(@D)/pass_* | wc -l)"; \
 		echo "margins_met         $$(ls $(@D)/pass_*/met 2>/dev/null | wc -l)"; } > $(@D)/eco.txt; \
 	export REPORT_SPEF=$(@D)/parasitics/$(DESIGN) REPORT_SUMMARY=eco.txt; \
@@ -498,6 +498,16 @@ path-report: $(FINAL_DEF) $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.s
 		PATHS_SPEF=$(VIEWS)/$(DESIGN)_$$1.spef PATHS_REPORT=$(PATHS_DIR)/paths_$$1_$$2.txt \
 		openroad -no_init -no_splash -exit scripts/path_report.tcl > $(PATHS_DIR)/paths_$$1.log 2>&1 \
 		|| status=1; sed -n '3,4p' $(PATHS_DIR)/paths_$$1_$$2.txt; done; exit $$status
+
+# Worst setup path between the unit groups of the read path, the zoom and
+# the fitter, with the distance between its registers
+group-paths: $(FINAL_DEF) $(VIEWS)/$(DESIGN)_slow.spef
+	@mkdir -p $(PATHS_DIR)
+	GROUP_DEF=$(FINAL_DEF) GROUP_SDC=$(SDC_FUNC) GROUP_SPEF=$(VIEWS)/$(DESIGN)_slow.spef \
+		GROUP_REPORT=$(PATHS_DIR)/groups_slow.txt \
+		openroad -no_init -no_splash -exit scripts/group_paths.tcl > $(PATHS_DIR)/groups.log 2>&1 \
+		|| { tail -12 $(PATHS_DIR)/groups.log; exit 1; }
+	@cat $(PATHS_DIR)/groups_slow.txt
 
 # Room left in the base revision for the clip-marking change: write data
 # slack and depth, density in the ingress region and the ingress leaves
@@ -853,4 +863,4 @@ xsim-selftest: $(SYNTH_NETLIST) $(SIM_MODELS)
 .PHONY: scan-sim scan-sim-selftest xsim xsim-selftest clock-report clock-report-selftest correlation correlation-selftest \
 	picture-routed freeze-outline check-outline check-outline-selftest supply-points check-supply-points \
 	check-eco-grid check-eco-grid-selftest layer-diff layer-diff-selftest eco-signoff path-report \
-	check-targets check-targets-selftest signoff signoff-grade ci-grade ci-rect
+	check-targets check-targets-selftest signoff signoff-grade ci-grade ci-rect group-paths

@@ -412,6 +412,33 @@ V8    The floorplan check's growth after          minor     Measured again on th
 V9    The plan said that sign-off extracts each   minor     Plan reworded: one extraction, three  -
       corner afresh; it extracts once and                   files with their own unit lines.
       writes three files.
+
+W1    The column places (a quarter of W from the  serious   The strips are sized from the region  run r35: region fill and the read
+      east edge, a third from the west) were set            areas before the columns are placed,  path's slack from the banks to the
+      before the strips were sized. Read                    and the places are stated in um       lane inputs (specification,
+      literally the columns overlap by 57 um;               (specification, sections 13.3 and     section 13.6)
+      with centres at W/3 and 3W/4 the strips               13.4).
+      are 404, 350 and 249 um, and the lanes,
+      select and array controller get 524,600
+      um2 against 619,800 um2. A lane pushed
+      east of the east column puts its input
+      1.83 mm from the farthest read register.
+
+W2    A zoom in the west strip is about 1.5 mm    moderate  The zoom has a region of its own in   run r35: the zoom's paths to and
+      from a lane under the east column, the                the band below the select, between    from the lanes
+      distance at which the L's zoom missed                 lanes 2 and 3.
+      setup and recovery by 0.39 ns.
+
+W3    Release 1.1's stations at 1/4, 1/2 and 3/4  moderate  Five stations along the band below    run r35: the clip-marking change
+      of the straight line from the formatter to            the columns, never in a channel or    on the trial base (spares used,
+      the ingress land on banks 3 and 6, can be             its mouth, their number from the      overflow, the changed nets' slack)
+      legalized into a channel, and leave                   path's length and the reach.
+      segments over the 400 um reach.
+
+W4    The band below the columns was given as     minor     Band stated from the column stack     -
+      about 270 um; the column stack leaves 66              (specification, section 13.3).
+      rows (249.5 um), or 67 at the derived
+      71.82 um channel.
 ====  ==========================================  ========  ====================================  ==================================
 
 Findings R1 to R19 came from the first pass over the plan and R20 to R23 from
@@ -430,7 +457,9 @@ cases that the plan of the clock gating had to meet, and R51 to R59 came
 from a review of that plan (specification, section 11, with the RTL and
 the patch) that worked its cases through it. V1 to V9 came from a review of
 the plan of release 1.4 (specification, section 12, with the flow's
-scripts, the run records and a clean build of release 1.3).
+scripts, the run records and a clean build of release 1.3). W1 to W4 came
+from a review of the plan of the derivative in a rectangular outline
+(specification, section 13) that worked its floorplan through it.
 
 An entry of the form ``+test=NAME`` is a run of the top-level testbench
 (``tb/maglic_prf_tb.sv``), and r01 to r08 are the run records in ``runs/``.

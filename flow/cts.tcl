@@ -108,6 +108,7 @@ foreach net [$block getNets] {
   puts "cts: $name drove [llength $loads] loads, $sinks of them clock sinks; now $groups copies of $cell"
 }
 puts "cts: $split_nets clock nets split to at most $::env(CTS_LEAF_SINKS) sinks"
+join_clock_buffers
 
 # ----------------------------------------------------------------------------
 # Useful skew at the banks
@@ -212,6 +213,17 @@ set inst [insert_buffer -buffer_cell $buffer -load_pins [get_pins $root_loads] \
 set planned([get_full_name $inst]) [list $port_x [expr {$port_y + 10.0}]]
 lappend branch $inst
 
+# Where the level's legs are short, a delay cell between the port and the
+# root buffer holds the lead inside its window
+if {$::env(CTS_SRAM_DELAY_CELL) ne ""} {
+  set root_input "[get_full_name $inst]/A"
+  set inst [insert_buffer -buffer_cell $::env(CTS_SRAM_DELAY_CELL) -load_pins [get_pins $root_input] \
+    -location [list $port_x [expr {$port_y + 20.0}]] -buffer_name sram_clk_delay \
+    -net_name sram_clk_delay_net]
+  set planned([get_full_name $inst]) [list $port_x [expr {$port_y + 20.0}]]
+  lappend branch $inst
+}
+
 # The branch is built by hand: each buffer goes where it was planned, and
 # once legal it stays there through the later repair
 foreach inst $branch {
@@ -232,6 +244,7 @@ foreach inst $branch {
     }
   }
 }
+join_regions
 detailed_placement
 check_placement -verbose
 foreach inst $branch {
@@ -267,6 +280,7 @@ if {$::env(CTS_RECOVER_POWER) ne ""} {
   repair_timing -recover_power $::env(CTS_RECOVER_POWER) -setup_margin $::env(CTS_RECOVER_MARGIN)
 }
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
+join_regions
 detailed_placement
 check_placement -verbose
 report_branch "sram branch repaired"

@@ -28,6 +28,7 @@ global_route -guide_file $out/$::env(DESIGN).guide
 # Diodes where the global routes break the antenna rules; the router then
 # routes the new cells' nets in its own incremental pass
 repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+join_regions
 detailed_placement
 check_placement -verbose
 
@@ -43,6 +44,7 @@ detailed_route -output_drc $out/route_drc.rpt \
 # Antennas left by the detailed routes get diodes and a second route
 if {[check_antennas -report_file $out/antenna_routed.rpt] > 0} {
   repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+  join_regions
   detailed_placement
   detailed_route -output_drc $out/route_drc.rpt \
     -bottom_routing_layer $::env(DROUTE_BOTTOM_LAYER) \

@@ -149,6 +149,7 @@ puts "eco: [llength $moved] clock leaf drivers moved to their loads for slew"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+join_regions
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -guide_file $out/$::env(DESIGN).guide
@@ -160,6 +161,7 @@ detailed_route -output_drc $out/route_drc.rpt \
 # Rerouted long nets can break the antenna rules again
 if {[check_antennas -report_file $out/antenna_routed.rpt] > 0} {
   repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+  join_regions
   detailed_placement
   detailed_route -output_drc $out/route_drc.rpt \
     -bottom_routing_layer $::env(DROUTE_BOTTOM_LAYER) \

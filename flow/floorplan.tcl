@@ -135,6 +135,14 @@ set tracks_per_um [expr {1.0 / [um [[$tech findLayer Metal3] getPitch]] \
   + 1.0 / [um [[$tech findLayer Metal5] getPitch]]}]
 set track_width [expr {$demand / ($tracks_per_um * $::env(CHANNEL_TRACK_USE))}]
 
+# A channel that opens at both ends also carries nets that only pass
+# through it, between the strips on either side of its column
+if {$::env(CHANNEL_PASS_NETS) > 0} {
+  set track_width [expr {($demand + $::env(CHANNEL_PASS_NETS)) / ($tracks_per_um * $::env(CHANNEL_TRACK_USE))}]
+  puts [format "floorplan: %d nets pass through each channel, %.1f um of tracks with those leaving" \
+    $::env(CHANNEL_PASS_NETS) $track_width]
+}
+
 # The pair's own cells, as scan flops, must also fit the rows between halos
 for {set pair 0} {$pair < 4} {incr pair} {
   set pair_area($pair) 0.0

@@ -46,7 +46,7 @@ if {[file exists $::env(FROZEN_OUTLINE)]} {
     }
   }
   close $frozen
-  if {![info exists frozen_units] || ![info exists die_x] || [llength $die_x] != 4 || [llength $frozen_banks] != 8} {
+  if {![info exists frozen_units] || ![info exists die_x] || [llength $die_x] ni {2 4} || [llength $frozen_banks] != 8} {
     error "floorplan: $::env(FROZEN_OUTLINE) lacks the units, a rectangular die or the eight banks"
   }
   set width [expr {[tcl::mathfunc::max {*}$die_x] / double($frozen_units)}]

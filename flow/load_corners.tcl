@@ -3,6 +3,7 @@
 # ============================================================================
 
 set_thread_count $::env(FLOW_THREADS)
+source flow/join_regions.tcl
 
 # Physical views
 read_lef $::env(TECH_LEF)

@@ -132,9 +132,11 @@ source flow/reset_tree.tcl
 # Legal places first: a cell of a unit placed freely can land in another
 # unit's region, and the legalizer then moves it out to the region's edge,
 # hundreds of um from its neighbours. Repair must see those places.
+join_regions
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
+join_regions
 detailed_placement
 check_placement -verbose
 

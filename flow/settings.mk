@@ -103,6 +103,9 @@ export GROWTH_AFTER_PLACE = 1.052
 # Share of the Metal3 and Metal5 tracks across a channel that the nets
 # leaving the channel may take; the rest serves the channel's own cells.
 export CHANNEL_TRACK_USE  = 0.5
+# Nets that pass through a channel without a pin in it: none where every
+# channel opens at one end only
+export CHANNEL_PASS_NETS  = 0
 # Cell density in the channels. At 0.45 (64.26 um) the mouth of each channel
 # overflowed by one or two tracks once the tree and hold cells were in; 0.40
 # gives 71.82 um and S stays 1,518.72 um (runs, r09).
@@ -166,6 +169,9 @@ export SUPPLY_POINTS       = signoff/maglic_prf_supply.toml
 # what that space needs (GPL-0302, runs, r25).
 export PLACE_DENSITY      = 0.62
 export INGRESS_DENSITY    = 0.45
+# Cells added by repair and the tree stay out of the regions, which leave
+# room between them in the L
+export NEW_CELLS_JOIN_REGIONS = 0
 # The zoom in a region of its own, south of lane 3 and the east column
 export ZOOM_REGION        = 1
 export CHANNEL_MOUTH_DEPTH   = 36.0
@@ -214,6 +220,8 @@ export CTS_MAX_SKEW      =
 export CTS_NDR           = none
 # The SRAM branch: two levels of strong buffers
 export CTS_SRAM_BUFFER   = sg13g2_buf_16
+# No delay cell ahead of the branch in the L, whose legs are 1.06 to 1.13 mm
+export CTS_SRAM_DELAY_CELL =
 # Buffers behind the leaves of the registers that drive the SRAM inputs,
 # none in this grade
 export CTS_SRAM_INPUT_STAGES = 0

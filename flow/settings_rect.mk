@@ -19,8 +19,21 @@ export OUTLINE_SHAPE      = rect
 export OUTLINE_HEIGHT_MAX = 900.00
 
 # Width of the trial, which the frozen outline replaces
-export OUTLINE_WIDTH      = 1860.48
+export OUTLINE_WIDTH      = 1853.76
 export FROZEN_OUTLINE     = flow/frozen_outline_rect.txt
+
+# Every channel opens at both ends, so nets between the west strip and the
+# strip between the columns pass through the west column's channels: 71 at
+# the middle of the channel between banks 2 and 3, beside its own 75, in the
+# routed trial, whose global route had overflowed there by one or two
+# tracks in two of five runs (run r35). The channel is sized for them too.
+export CHANNEL_PASS_NETS  = 72
+
+# Growth from the scan netlist to the routed block, spares included, on the
+# derivative's own trials: 640,472 to 642,220 um2 over 574,129 um2 (run
+# r35), against the L's 1.132. It sizes the regions and the strips and
+# projects the floorplan's utilization.
+export AREA_GROWTH        = 1.117
 
 # Units of the strip west of banks 0 to 3 and east of banks 4 to 7; the
 # strip between the columns and the band below them hold the rest
@@ -49,3 +62,21 @@ export SUPPLY_POINTS      = signoff/maglic_prf_rect_supply.toml
 # The clip-marking pools of the 133 MHz grade, with the repeater stations
 # along the band below the columns
 export SPARE_POOLS        = flow/spare_pools_rect.txt
+
+# The regions cover the strip between the columns and the band below them,
+# so cells added by repair and the tree join the region that they are placed
+# in: left out, the legalizer moved the lanes' leaf buffers across the west
+# column, and global route overflowed there by 11,149 (run r34)
+export NEW_CELLS_JOIN_REGIONS = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# clk_core stands at the middle of the strip between the columns, where the
+# SRAM branch's two legs to the columns are equal, 0.81 mm each against the
+# L's 1.06 to 1.13 mm. The lead was 1.25 ns at slow with the L's branch,
+# over the 1.2 ns bound, and 1.14 to 1.27 ns with a slower root buffer,
+# which also raised the pins' slew (run r35). A delay cell of about 0.25 ns
+# ahead of the root buffer brings it to the window's middle.
+export CTS_SRAM_DELAY_CELL = sg13g2_dlygate4sd1_1
