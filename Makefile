@@ -746,13 +746,13 @@ ci-grade:
 	$(MAKE) ci-flow
 	$(MAKE) early
 
-# The derivative: the 133 MHz grade's netlist and benches in the rectangle,
-# its flow through placement with the proofs, its floorplan checks and the
-# early check on its placed layout
+# The derivative: the 133 MHz grade's netlist in the rectangle, the lock and
+# design checks of both levels, its flow through placement with the proofs,
+# its floorplan checks and the early check on its placed layout
 ci-rect:
-	signoff run signoff/$(LEVEL).toml --only lock --out $(BUILD)/signoff_lock
+	signoff run signoff/$(LEVEL).toml --only lock,design --out $(BUILD)/signoff_lock
 	$(MAKE) eco-src
-	signoff run signoff/$(LEVEL)_eco.toml --only lock --out $(ECO_BUILD)/signoff_lock
+	signoff run signoff/$(LEVEL)_eco.toml --only lock,design --out $(ECO_BUILD)/signoff_lock
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan-selftest
 	$(MAKE) early

@@ -113,8 +113,10 @@ close $summary
 puts [format "global route: overflow %d on %d gcell edges, %d in the channels;\
   WNS %.3f ns, TNS %.1f ns" $total_overflow $crowded_edges $channel_overflow $wns $tns]
 
-write_db $out/$::env(DESIGN).odb
-
+# A layout whose channels overflow is kept for inspection under another
+# name, so that make does not take it for the stage's result and go on
 if {$channel_overflow > 0} {
+  write_db $out/overflow.odb
   error "global route: the channels between banks overflow by $channel_overflow"
 }
+write_db $out/$::env(DESIGN).odb

@@ -18,6 +18,52 @@ proc join_regions {} {
       lappend boxes [list $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
+
+  # Repair places its cells on free rows at once, and beside a full region
+  # those lie outside it: the read data's hold and repair buffers of a
+  # channel then stood at its far mouth, and their nets ran the channel's
+  # length twice (run r36). Each such cell first moves to the centre of the
+  # cells it connects to when that centre lies in a region.
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst getRegion] ne "NULL" || ![regexp {^(rebuffer|remap|load_slew|hold|fanout)\d} [$inst getName]]} {
+      continue
+    }
+    set x_sum 0.0
+    set y_sum 0.0
+    set pins 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst} {
+          continue
+        }
+        set other_box [[$other getInst] getBBox]
+        set x_sum [expr {$x_sum + ([$other_box xMin] + [$other_box xMax]) / 2.0}]
+        set y_sum [expr {$y_sum + ([$other_box yMin] + [$other_box yMax]) / 2.0}]
+        incr pins
+      }
+    }
+    if {$pins == 0} {
+      continue
+    }
+    set x [expr {round($x_sum / $pins)}]
+    set y [expr {round($y_sum / $pins)}]
+    foreach entry $boxes {
+      lassign $entry region x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        $region addInst $inst
+        incr moved
+        break
+      }
+    }
+  }
+
   set joined 0
   foreach inst [$block getInsts] {
     if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock]} {
@@ -35,7 +81,7 @@ proc join_regions {} {
       }
     }
   }
-  puts "regions: $joined cells without a region joined the one they stand in"
+  puts "regions: $moved repair cells moved to their nets' region, $joined cells joined the one they stand in"
 }
 
 # The tree builder also keeps its buffers out of the regions, so a buffer
