@@ -349,3 +349,45 @@ TopMetal2   0.0%             0.0%
 The clip-marking revisions differ from their bases on Metal1 to Metal5 and
 their vias alone, by the wires of the change, and their density is the
 base's to within 0.1 points on each layer.
+
+9 Derivative in a rectangular outline
+=====================================
+
+The short-range sensor chip takes the block without the CFAR block, as
+``maglic_prf_rect`` (base) and ``maglic_prf_rect_eco`` (clip marking), in a
+slot of a row of blocks 900 um high. It is the 133 MHz grade's netlist,
+function, clocks, budgets and registers in a rectangular outline. Its
+outline, pins and bank places are frozen from a routed trial
+(*Maglic-PRF Range Peak Refiner Specification*, section 13); its closure,
+sign-off and hand-off views are not done yet, so no views of it are
+delivered.
+
+The outline is the rectangle from (0, 0) to (1,853.76, 899.64) um, 1.6677
+mm\ :sup:`2`. The gatherer abuts its east edge and the target interconnect
+leaves from its west edge. The pins by edge are given in the following
+table, with the origin at the southwest corner.
+
+=======  ==================================  ====  ============  ===============================
+Edge     Pins of                             Pins  Budget        Position
+=======  ==================================  ====  ============  ===============================
+East     snapshot stream (``snap_*``)        35    3.0 ns        y from 279.72 to 619.92 um,
+                                                                 10 um apart, Metal3
+West     target stream (``tgt_*``)           67    3.75 ns       y from 7.56 to 261.24 um,
+                                                                 Metal3
+South    register port (``reg_*``),          78    9.0 ns        x from 63.36 to 359.04 um,
+         ``clk_reg``, ``rst_reg_n``                              Metal4
+South    ``clk_core``                        1     none          x = 1,104.96 um, Metal4
+South    ``rst_core_n``, test (``scan_*``,   19    40% of the    x from 1,112.64 to 1,181.76 um,
+         ``test_mode``)                            period        Metal4
+=======  ==================================  ====  ============  ===============================
+
+Pins other than the snapshot stream's are 3.84 um apart, each 0.3 by 1.0
+um, as on the L. The supply pins are the block's vertical TopMetal1
+stripes, 2.2 um wide, with the stripes of each net every 151.2 um. The
+block assumes that the second chip's TopMetal2 grid has the first chip's
+width, pitch and offsets from the block's origin (section 3): stripes east
+to west, 10 um wide, each net every 100.8 um, VDD from y = 25.2 um and VSS
+from y = 75.6 um. The block is then fed at 112 crossings on VDD and 117 on
+VSS, and its static drop is judged with those feed points only
+(``signoff/maglic_prf_rect_supply.toml``). A chip grid with other offsets
+moves the feed points and needs the drop judged again.

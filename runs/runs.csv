@@ -103,3 +103,23 @@ release 1.4 from a clean checkout with --release: 133 MHz base,r32,631e7c5,signo
 release 1.4 from a clean checkout with --release: 133 MHz clip marking,r32,631e7c5,signoff,0.419,0.0,0.050,0,0,644112
 release 1.4 from a clean checkout with --release: 150 MHz base,r32,631e7c5,signoff,0.212,0.0,0.053,0,0,656747
 release 1.4 from a clean checkout with --release: 150 MHz clip marking,r32,631e7c5,signoff,0.184,0.0,0.053,0,0,656747
+L levels rebuilt by the shape-aware scripts (DEF equal to release 1.4's): 133 MHz base,r33,99c8f46,eco,0.417,0.0,0.050,0,0,644112
+L levels rebuilt by the shape-aware scripts (DEF equal to release 1.4's): 133 MHz clip marking,r33,99c8f46,eco,0.417,0.0,0.050,0,0,644112
+L levels rebuilt by the shape-aware scripts (DEF equal to release 1.4's): 150 MHz base,r33,99c8f46,eco,0.210,0.0,0.053,0,0,656747
+L levels rebuilt by the shape-aware scripts (DEF equal to release 1.4's): 150 MHz clip marking,r33,99c8f46,eco,0.210,0.0,0.053,0,0,656747
+derivative first sizing (zoom region overfull; placement stopped),r34a,bfe26d2+,place,-,-,-,-,-,-
+derivative: new cells kept out of the regions,r34b,22c6783+,groute,-0.861,-29.3,-0.370,11149,-,-
+derivative: new cells join the region they stand in,r34c,22c6783+,groute,-0.737,-39.6,-0.352,603,-,-
+derivative: clock buffers moved to their loads' region,r34d,22c6783+,groute,-0.144,-1.6,0.022,1,-,-
+derivative trial W 1860.48 with the L's SRAM branch (lead 1.25 ns),r35a,22c6783+,eco,0.523,0.0,0.052,0,0,644547
+derivative trial W 1860.48 with column buffers on the outer sides,r35b,22c6783+,groute,-0.441,-2.3,-,7,-,-
+derivative trial W 1860.48 with an x8 root buffer,r35c,22c6783+,eco,0.328,0.0,0.052,1,0,643718
+derivative trial W 1860.00 with 74.00 um channels,r35d,22c6783+,groute,-0.398,-9.7,-,3,-,-
+derivative trial W 1860.48 with 85.34 um channels,r35e,22c6783+,eco,0.535,0.0,0.050,0,0,640988
+derivative trial W 1853.76 with the growth 1.117 and an x8 root buffer (lead 1.26 ns),r35f,22c6783+,eco,0.459,0.0,0.041,0,0,641053
+derivative frozen trial W 1853.76 with the branch's delay cell: base,r35,99c8f46,eco,0.492,0.0,0.051,0,0,642457
+derivative frozen outline with repair cells joining regions: seed 1,r36,17c290c,eco,0.211,0.0,0.051,0,0,643330
+derivative frozen outline with repair cells joining regions: seed 2,r36,17c290c,eco,0.565,0.0,0.063,0,0,645248
+derivative frozen outline, trial flow: seed 2,r36,99c8f46,groute,-0.231,-1.3,-,43,-,-
+derivative first sign-off on the trial layout: base,r37,99c8f46,signoff,0.493,0.0,0.051,0,0,642457
+derivative first sign-off on the trial layout: clip marking,r37,99c8f46,signoff,-2.271,-27.43,0.022,0,0,642457
