@@ -429,7 +429,7 @@ W2    A zoom in the west strip is about 1.5 mm    moderate  The zoom has a regio
       distance at which the L's zoom missed                 lanes 2 and 3.
       setup and recovery by 0.39 ns.
 
-W3    Release 1.1's stations at 1/4, 1/2 and 3/4  moderate  Five stations along the band below    run r35: the clip-marking change
+W3    Release 1.1's stations at 1/4, 1/2 and 3/4  moderate  Five stations along the band below    run r37: the clip-marking change
       of the straight line from the formatter to            the columns, never in a channel or    on the trial base (spares used,
       the ingress land on banks 3 and 6, can be             its mouth, their number from the      overflow, the changed nets' slack)
       legalized into a channel, and leave                   path's length and the reach.

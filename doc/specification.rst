@@ -2160,8 +2160,8 @@ The routed cell area moved between the trials by up to 9,700
 um\ :sup:`2` (0.8 points), far more than one site of width moves the
 utilization (0.02 points), so W was set from routed trials at seven
 widths, each taken through the routed repair, as the one whose routed base
-printed nearest 53.0%. No cell,
-halo, density, margin or seed was chosen for the area. The trials are
+printed nearest 53.0%. No cell, halo, density, margin or seed was chosen
+for the area. The trials are
 given in run r35. The frozen outline is given in the following table.
 
 ==============================  ==============================================
@@ -2205,8 +2205,7 @@ would run the whole length of the band between them.
 The strips are sized from the region areas before the columns are placed.
 Each unit's region area is its cell area with scan flops, times the growth
 of 1.117 measured on the derivative's trials (the L's is 1.132), at 53%
-(45% for the ingress). The east strip holds the ingress
-at its full area. The west strip and the strip between the columns, with
+(45% for the ingress). The east strip holds the ingress at its full area. The west strip and the strip between the columns, with
 the band below both columns, share the rest of the core outside the
 columns in proportion to their units' areas. The figures are given in the
 following table.
@@ -2214,18 +2213,17 @@ following table.
 ========================================  ==================  ===========  ==========
 Strip                                     Units               Region area  Width
 ========================================  ==================  ===========  ==========
-West of banks 0 to 3                      fitter, formatter,  394,322      415.00 um
+West of banks 0 to 3                      fitter, formatter,  389,097      415.00 um
                                           register file
-Between the columns, with the band        select, array       698,803      518.96 um
+Between the columns, with the band        select, array       689,543      518.96 um
 below both columns                        controller, lanes,
                                           zoom
-East of banks 4 to 7                      ingress             52,717       59.80 um
+East of banks 4 to 7                      ingress             52,018       58.84 um
 ========================================  ==================  ===========  ==========
 
-The region areas of all units exceed the free area by 3.4%, because the
-ingress and the channels are sized below the target density, so the west
-strip and the strip between the columns each receive 95% of their
-units' areas. Sized at their full areas first, the strip between the
+The channels, the halos and the east strip take the rest of the core, so
+the west strip and the strip between the columns with the band each
+receive 95% of their units' areas. Sized at their full areas first, the strip between the
 columns held lanes 0 and 1 only by pushing lane 1 into the band, and the
 zoom's region was overfull (run r34).
 
@@ -2292,7 +2290,7 @@ Channels              bank wrappers of each pair   423.8 to 840.5 and 1,369.4 to
 
 The boxes between the columns hold 99% of their region areas and those in
 the band 119%, because the wider channels took 22.68 um from the band.
-The fitter has no region: its region area of 308,341 um\ :sup:`2` exceeds
+The fitter has no region: its region area of 304,255 um\ :sup:`2` exceeds
 the west strip north of the formatter and register file, so it is placed
 freely and fills that strip, as in the L. Every channel has a band of low
 density 36 um deep in front of both mouths.
@@ -2372,9 +2370,10 @@ Lanes to fitter           +0.651      830           901
 
 The read data reach the farthest lane input over at most 1,706 um between
 the registers, inside the L's 1.9 mm, with 2.88 ns to spare. The zoom's
-region lies within about 1 mm of every lane's result registers: over the
-200 worst paths from the lanes to the zoom the registers are at most 331
-um apart, where the L's zoom missed setup by 0.39 ns at 1.5 mm. The lanes'
+region, in the band below the select, lies at most 1.12 mm from the far
+corner of any lane's region (lane 0's), and over the 200 worst paths from
+the lanes to the zoom the registers are at most 331 um apart; the L's zoom
+missed setup by 0.39 ns at 1.5 mm. The lanes'
 results reach the zoom with +0.61 ns and the fitter with +0.65 ns, the
 least of these groups. The ingress reaches the farthest channel's address
 registers over 1,810 um, inside the 1.9 mm allowed for the bank gates'
@@ -2414,7 +2413,7 @@ x8 root and column buffers           1.085-1.141 ns    0.266 ns        slew over
 x4 root, x16 column buffers          0.962-0.999 ns    0.199 ns        slew at the bound
 x8 root, x16 column buffers          1.140-1.173 ns,   0.175 ns,       moves with the register
                                      1.259-1.265 ns    0.110 ns        tree, two trials
-Delay cell, x16 root and columns     0.867-1.018 ns    0.116-0.137 ns  chosen, three trials
+Delay cell, x16 root and columns     1.008-1.018 ns    0.116 ns        chosen, the frozen trial
 ===================================  ================  ==============  ========================
 
 The register tree's mean insertion moved by 76 ps between two trials of
@@ -2426,7 +2425,8 @@ none). Column buffers on the columns' outer sides, which would have given
 legs of about 1.26 mm, crowded the west column's channel at global route.
 The frozen layout has a lead of 1.008 to 1.018 ns at slow with 0.116 ns of
 slew at the macro pins, a ``clk_core`` insertion of 1.80 ns (mean) and a
-spread of 0.77 ns.
+spread of 0.77 ns. The layouts of run r36, with the same branch, read 0.85
+to 0.91 ns, so the lead still moves by about 0.15 ns with the layout.
 
 13.9 Spare cells
 ----------------
@@ -2467,7 +2467,7 @@ Repeaters at the stations       5 nets, one x4 repeater at    -
 Worst setup, changed paths      -2.271 ns in the ingress      >= 0
                                 (38 endpoints); +1.16 ns at
                                 the formatter's record
-Hold, fast                      +0.023 ns                     >= 0
+Hold, fast                      +0.022 ns                     >= 0
 Slew                            3.42 ns at two ingress        2.507 ns
                                 spares
 ==============================  ============================  ==========
@@ -2487,8 +2487,8 @@ outline.
 -------------------
 
 The routed base of the trial at the frozen outline is given against the
-targets in the following table (run r35, on the layout from which the
-outline was frozen).
+targets in the following table: the layout of run r35 from which the
+outline was frozen, with the sign-off command's figures of run r37.
 
 ===================================  ======================  ==========================
 Target                               Trial                   Limit
