@@ -196,6 +196,149 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Steps that every shape takes
+# ----------------------------------------------------------------------------
+
+# Units, die corners, banks and pins of a frozen outline file
+proc read_frozen {path} {
+  global frozen_units die_x die_y frozen_banks frozen_pins
+  set die_x {}
+  set die_y {}
+  set frozen_banks {}
+  set frozen_pins {}
+  set frozen [open $path]
+  while {[gets $frozen line] >= 0} {
+    switch -- [lindex $line 0] {
+      units {
+        set frozen_units [lindex $line 1]
+      }
+      die {
+        foreach point [lrange $line 1 end] {
+          lappend die_x [lindex [split $point ,] 0]
+          lappend die_y [lindex [split $point ,] 1]
+        }
+      }
+      bank {
+        lappend frozen_banks [lrange $line 1 end]
+      }
+      pin {
+        lappend frozen_pins [lrange $line 1 end]
+      }
+    }
+  }
+  close $frozen
+  if {![info exists frozen_units] || [llength $die_x] == 0 || [llength $frozen_banks] != 8} {
+    error "floorplan: $path lacks the units, the die or the eight banks"
+  }
+}
+
+# The logic, grown as the flow projects, must fill the free area within the
+# utilization window, compared in tenths of a point as printed
+proc check_window {projected core} {
+  set projected_tenths [expr {round(1000.0 * $projected)}]
+  set window_tenths [list [expr {round(1000.0 * ($::env(TARGET_UTIL) - $::env(UTIL_TOLERANCE)))}] \
+    [expr {round(1000.0 * ($::env(TARGET_UTIL) + $::env(UTIL_TOLERANCE)))}]]
+  if {$projected_tenths < [lindex $window_tenths 0] || $projected_tenths > [lindex $window_tenths 1]} {
+    error [format "floorplan: projected utilization %.2f%% lies outside %.1f%% +- %.1f%% of the %s" \
+      [expr {100.0 * $projected}] [expr {100.0 * $::env(TARGET_UTIL)}] [expr {100.0 * $::env(UTIL_TOLERANCE)}] \
+      $core]
+  }
+}
+
+proc make_layer_tracks {} {
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch $::env(TRACK_PITCH_X) \
+      -y_offset 0 -y_pitch $::env(TRACK_PITCH_Y)
+  }
+  make_tracks TopMetal1
+}
+
+# Each bank's place and orientation in the frozen outline
+proc frozen_places {} {
+  set places {}
+  foreach bank $::banks {
+    lassign $bank index inst
+    set name [string map {\\ {}} [$inst getName]]
+    set place {}
+    foreach entry $::frozen_banks {
+      if {[lindex $entry 0] eq $name} {
+        lassign $entry name x y orient
+        set place [list [expr {$x / double($::frozen_units)}] [expr {$y / double($::frozen_units)}] \
+          [dict get {N R0 FS MX} $orient]]
+      }
+    }
+    if {$place eq ""} {
+      error "floorplan: bank $name is not in $::env(FROZEN_OUTLINE)"
+    }
+    lappend places $place
+  }
+  return $places
+}
+
+# The channels between facing banks must still hold the nets that leave
+# each pair and the pair's own cells
+proc check_channels {places how} {
+  for {set pair 0} {$pair < 4} {incr pair} {
+    set upper [lindex $places [expr {2 * $pair}] 1]
+    set lower [lindex $places [expr {2 * $pair + 1}] 1]
+    set pair_channel [expr {$upper - $lower - $::sram_height}]
+    puts [format "floorplan: pair %d channel %.2f um%s, %.2f um needed" $pair $pair_channel $how $::channel]
+    if {$pair_channel < $::channel - 0.001} {
+      error [format "floorplan: the channel of pair %d is narrower than the %.2f um needed" $pair $::channel]
+    }
+  }
+}
+
+proc place_banks {places} {
+  foreach bank $::banks place $places {
+    lassign $bank index inst
+    lassign $place x y orient
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    puts [format "floorplan: bank %d at (%.2f, %.2f) %s" $index $x $y $orient]
+  }
+}
+
+# Macro legality: inside the core, halos apart, and the shape's own rule,
+# which the command names
+proc check_banks {core_right core_top shape_rule} {
+  set gap [expr {2 * $::halo}]
+  set tolerance 0.001
+  set boxes {}
+  foreach bank $::banks {
+    lassign $bank index inst
+    set box [$inst getBBox]
+    set x0 [um [$box xMin]]
+    set y0 [um [$box yMin]]
+    set x1 [um [$box xMax]]
+    set y1 [um [$box yMax]]
+    if {$x0 < $::margin_x - $tolerance || $y0 < $::margin_y - $tolerance
+        || $x1 > $core_right + $tolerance || $y1 > $core_top + $tolerance} {
+      error "bank $index lies outside the core"
+    }
+    {*}$shape_rule $index $x0 $y0 $x1 $y1
+    foreach other $boxes {
+      lassign $other other_index ox0 oy0 ox1 oy1
+      if {$x0 < $ox1 + $gap && $ox0 < $x1 + $gap && $y0 < $oy1 + $gap && $oy0 < $y1 + $gap} {
+        error "banks $index and $other_index are closer than their halos"
+      }
+    }
+    lappend boxes [list $index $x0 $y0 $x1 $y1]
+  }
+}
+
+# Each pin's layer, size and centre, as frozen
+proc place_frozen_pins {} {
+  foreach entry $::frozen_pins {
+    lassign $entry name layer x0 y0 x1 y1 x y
+    set width  [expr {($x1 - $x0) / double($::frozen_units)}]
+    set height [expr {($y1 - $y0) / double($::frozen_units)}]
+    place_pin -pin_name $name -layer $layer -pin_size [list $width $height] \
+      -location [list [expr {$x / double($::frozen_units)}] [expr {$y / double($::frozen_units)}]]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Outline, banks and pins of the shape
 # ----------------------------------------------------------------------------
 

@@ -20,34 +20,10 @@ if {abs($track_rows - round($track_rows)) > 1e-6} {
 
 # Once frozen, the die, banks and pins come from the frozen outline; until
 # then the width is the flow's setting and the rest is derived here
-set frozen_banks {}
-set frozen_pins {}
 if {[file exists $::env(FROZEN_OUTLINE)]} {
-  set frozen [open $::env(FROZEN_OUTLINE)]
-  while {[gets $frozen line] >= 0} {
-    switch -- [lindex $line 0] {
-      units {
-        set frozen_units [lindex $line 1]
-      }
-      die {
-        set die_x {}
-        set die_y {}
-        foreach point [lrange $line 1 end] {
-          lappend die_x [lindex [split $point ,] 0]
-          lappend die_y [lindex [split $point ,] 1]
-        }
-      }
-      bank {
-        lappend frozen_banks [lrange $line 1 end]
-      }
-      pin {
-        lappend frozen_pins [lrange $line 1 end]
-      }
-    }
-  }
-  close $frozen
-  if {![info exists frozen_units] || ![info exists die_x] || [llength $die_x] ni {2 4} || [llength $frozen_banks] != 8} {
-    error "floorplan: $::env(FROZEN_OUTLINE) lacks the units, a rectangular die or the eight banks"
+  read_frozen $::env(FROZEN_OUTLINE)
+  if {[llength $die_x] ni {2 4}} {
+    error "floorplan: the die of $::env(FROZEN_OUTLINE) is not a rectangle"
   }
   set width [expr {[tcl::mathfunc::max {*}$die_x] / double($frozen_units)}]
   set frozen_height [expr {[tcl::mathfunc::max {*}$die_y] / double($frozen_units)}]
@@ -154,39 +130,13 @@ set derived_places [list \
   [list $west_x $y0 R0] [list $west_x $y1 MX] [list $west_x $y2 R0] [list $west_x $y3 MX] \
   [list $east_x $y0 R0] [list $east_x $y1 MX] [list $east_x $y2 R0] [list $east_x $y3 MX]]
 
-set places {}
 if {$outline_source eq "frozen"} {
-  foreach bank $banks {
-    lassign $bank index inst
-    set name [string map {\\ {}} [$inst getName]]
-    set place {}
-    foreach entry $frozen_banks {
-      if {[lindex $entry 0] eq $name} {
-        lassign $entry name x y orient
-        set place [list [expr {$x / double($frozen_units)}] [expr {$y / double($frozen_units)}] \
-          [dict get {N R0 FS MX} $orient]]
-      }
-    }
-    if {$place eq ""} {
-      error "floorplan: bank $name is not in $::env(FROZEN_OUTLINE)"
-    }
-    lappend places $place
-  }
+  set places [frozen_places]
 } else {
   set places $derived_places
 }
 
-# The channels must still hold the nets that leave each pair and the
-# pair's own cells
-for {set pair 0} {$pair < 4} {incr pair} {
-  set upper [lindex $places [expr {2 * $pair}] 1]
-  set lower [lindex $places [expr {2 * $pair + 1}] 1]
-  set pair_channel [expr {$upper - $lower - $sram_height}]
-  puts [format "floorplan: pair %d channel %.2f um, %.2f um needed" $pair $pair_channel $channel]
-  if {$pair_channel < $channel - 0.001} {
-    error [format "floorplan: the channel of pair %d is narrower than the %.2f um needed" $pair $channel]
-  }
-}
+check_channels $places ""
 
 # Free area: the core less the banks with their halos inside it
 set blocked 0.0
@@ -219,13 +169,7 @@ puts [format "floorplan: columns %.2f um tall, band below them %.2f um (%d rows)
 set projected [expr {($cell_area + $scan_area) * $::env(AREA_GROWTH) / $free_area}]
 puts [format "floorplan: the area alone would give W = %.2f um; projected utilization %.2f%%" \
   $derived_width [expr {100.0 * $projected}]]
-set projected_tenths [expr {round(1000.0 * $projected)}]
-set window_tenths [list [expr {round(1000.0 * ($::env(TARGET_UTIL) - $::env(UTIL_TOLERANCE)))}] \
-  [expr {round(1000.0 * ($::env(TARGET_UTIL) + $::env(UTIL_TOLERANCE)))}]]
-if {$projected_tenths < [lindex $window_tenths 0] || $projected_tenths > [lindex $window_tenths 1]} {
-  error [format "floorplan: projected utilization %.2f%% lies outside %.1f%% +- %.1f%% of the core" \
-    [expr {100.0 * $projected}] [expr {100.0 * $::env(TARGET_UTIL)}] [expr {100.0 * $::env(UTIL_TOLERANCE)}]]
-}
+check_window $projected core
 
 # ----------------------------------------------------------------------------
 # Outline
@@ -235,46 +179,17 @@ set die_polygon [list 0 0  $width 0  $width $height  0 $height]
 set core_polygon [list $margin_x $margin_y  $core_right $margin_y  $core_right $core_top  $margin_x $core_top]
 initialize_floorplan -die_area $die_polygon -core_area $core_polygon -site $::env(PLACE_SITE)
 
-# Tracks
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-  make_tracks $layer -x_offset 0 -x_pitch $::env(TRACK_PITCH_X) \
-    -y_offset 0 -y_pitch $::env(TRACK_PITCH_Y)
-}
-make_tracks TopMetal1
+make_layer_tracks
 
-foreach bank $banks place $places {
-  lassign $bank index inst
-  lassign $place x y orient
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
-  $inst setPlacementStatus FIRM
-  puts [format "floorplan: bank %d at (%.2f, %.2f) %s" $index $x $y $orient]
-}
+place_banks $places
 
-# Macro legality: inside the core, clear of the side edges, halos apart
-set boxes {}
-foreach bank $banks {
-  lassign $bank index inst
-  set box [$inst getBBox]
-  set x0 [um [$box xMin]]
-  set y0 [um [$box yMin]]
-  set x1 [um [$box xMax]]
-  set y1 [um [$box yMax]]
-  set tolerance 0.001
-  if {$x0 < $margin_x - $tolerance || $y0 < $margin_y - $tolerance
-      || $x1 > $core_right + $tolerance || $y1 > $core_top + $tolerance} {
-    error "bank $index lies outside the core"
-  }
-  if {$x0 - $halo < $margin_x + $tolerance || $x1 + $halo > $core_right - $tolerance} {
+# Neither column touches a side edge, which would close its channels there
+proc side_rule {index x0 y0 x1 y1} {
+  if {$x0 - $::halo < $::margin_x + 0.001 || $x1 + $::halo > $::core_right - 0.001} {
     error "bank $index stands against a side edge, which closes its channel"
   }
-  foreach other $boxes {
-    lassign $other other_index ox0 oy0 ox1 oy1
-    if {$x0 < $ox1 + $gap && $ox0 < $x1 + $gap && $y0 < $oy1 + $gap && $oy0 < $y1 + $gap} {
-      error "banks $index and $other_index are closer than their halos"
-    }
-  }
-  lappend boxes [list $index $x0 $y0 $x1 $y1]
 }
+check_banks $core_right $core_top side_rule
 
 # Rows around the banks; the kit has no well-tap cell, so no taps are placed
 cut_rows -halo_width_x $halo -halo_width_y $halo
@@ -325,13 +240,7 @@ set band_top [expr {$column_bottom - $halo}]
 set step $::env(PIN_STEP)
 
 if {$outline_source eq "frozen"} {
-  foreach entry $frozen_pins {
-    lassign $entry name layer x0 y0 x1 y1 x y
-    set pin_x [expr {($x1 - $x0) / double($frozen_units)}]
-    set pin_y [expr {($y1 - $y0) / double($frozen_units)}]
-    place_pin -pin_name $name -layer $layer -pin_size [list $pin_x $pin_y] \
-      -location [list [expr {$x / double($frozen_units)}] [expr {$y / double($frozen_units)}]]
-  }
+  place_frozen_pins
 } else {
   # Snapshot stream on the east edge beside the ingress, centred on the
   # core's height so that its way to every channel mouth of the east
