@@ -29,7 +29,10 @@ Level                   Commit        SHA-256 of the routed DEF, equal to releas
 ======================  ============  ====================================================================
 
 The same check passed earlier on the work tree that became commit 22c6783,
-and on commit 99c8f46. The sign-off command was not run again on these
+and on commit 99c8f46. Commit 13e6472 then gathered the floorplan steps
+that both shapes take; the floorplan databases and DEFs of both grades and
+of the derivative came out byte for byte as before, so no later stage
+changed. The sign-off command was not run again on these
 layouts, since they are release 1.4's byte for byte (run r31 signed them
 off).
 
