@@ -64,8 +64,13 @@ uncertainty_ns = [0.05, 0.6]
 figure = "bench_peaks_per_s"
 min    = 39000
 
-# The rectangle of height 900 um at most joins these limits as a die-area
-# goal when its width is frozen at 53% utilization
+# The frozen outline of the derivative: a rectangle of 1,853.76 by 899.64 um
+# (1,667,716.6 um2), its width set at 53% utilization of the free area
+
+[[goal]]
+figure = "die_area_um2"
+min    = 1667616
+max    = 1667817
 
 # Power on the workload run at the typical corner, with every idle unit
 # clock-gated: 12% under the 39.41 mW of the ungated units
