@@ -123,11 +123,15 @@ foreach pin [get_pins -hierarchical */CLK] {
   set x_sum 0
   set y_sum 0
   set loads 0
+  set other_loads 0
   set driver {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
       continue
+    }
+    if {[[$iterm getMTerm] getName] ne "CLK"} {
+      incr other_loads
     }
     lassign [$iterm getAvgXY] found x y
     incr x_sum $x
@@ -135,6 +139,14 @@ foreach pin [get_pins -hierarchical */CLK] {
     incr loads
   }
   if {$driver eq "" || $loads == 0 || [$driver getName] in $moved} {
+    continue
+  }
+  # With ECO_LEAF_MOVE = registers only a driver whose loads are all clock
+  # pins moves: one that also drives buffers of the tree would carry their
+  # branches' insertion with it, and its nets are timed on estimates until
+  # the route, so the hold repair of the same pass would pad paths against
+  # a skew that the route does not keep
+  if {$::env(ECO_LEAF_MOVE) eq "registers" && $other_loads > 0} {
     continue
   }
   $driver setLocation [expr {$x_sum / $loads}] [expr {$y_sum / $loads}]

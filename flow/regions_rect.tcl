@@ -51,10 +51,91 @@ proc fill_note {name keys boxes density} {
 # Ingress
 # ----------------------------------------------------------------------------
 
-# The east strip, beside the snapshot pins and the east mouths of the east
-# column's channels
-set ingress_boxes [list [list $east_strip_left $bottom $right $top]]
-fill_note ingress [keys_of u_ingress] $ingress_boxes $::env(INGRESS_DENSITY)
+# The ingress's region holds its cells at the growth measured inside it, the
+# tree's and repair's cells among them, and the spares of its pools, at the
+# late-change provision's density (specification, section 13.4)
+proc pool_spare_area {region} {
+  set total 0.0
+  set table [open $::env(SPARE_POOLS)]
+  while {[gets $table line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    set fields [regexp -all -inline {\S+} $line]
+    if {[lindex $fields 2] ne $region} {
+      continue
+    }
+    foreach item [lrange $fields 5 end] {
+      lassign [split $item :] type count
+      set master [[ord::get_db] findMaster sg13g2_$type]
+      if {$master eq "NULL" || ![string is integer -strict $count]} {
+        close $table
+        error "regions: spare pool entry $item of region $region is not a cell count"
+      }
+      set total [expr {$total + $count * [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+  }
+  close $table
+  return $total
+}
+
+set ingress_cells 0.0
+foreach key [keys_of u_ingress] {
+  set ingress_cells [expr {$ingress_cells + $cell_area($key)}]
+}
+set ingress_spares [pool_spare_area ingress]
+set ingress_need [expr {($ingress_cells * $::env(INGRESS_GROWTH) + $ingress_spares) / $::env(INGRESS_DENSITY)}]
+puts [format "regions: ingress cells %.0f um2, grown %.0f um2, spares %.0f um2, needs %.0f um2" \
+  $ingress_cells [expr {$ingress_cells * $::env(INGRESS_GROWTH)}] $ingress_spares $ingress_need]
+
+# Top of the snapshot pins on the east edge
+set snap_top $bottom
+foreach term [$block getBTerms] {
+  if {[string match snap_* [$term getName]]} {
+    foreach pin [$term getBPins] {
+      set snap_top [expr {max($snap_top, [um [[$pin getBBox] yMax]])}]
+    }
+  }
+}
+
+# strip:  the east strip's whole height, with a box of the band at its foot
+#         for the rest of the area
+# corner: the east strip from the south edge to the top of the snapshot
+#         pins, with a box of the band's east end beside it for the rest;
+#         the band gives at most INGRESS_BAND_MAX um of its width, and the
+#         strip rises above the pins for the rest
+# band:   a box of the band's east end alone, below the east column
+set strip_width [expr {$right - $east_strip_left}]
+set band_depth  [expr {$band_top - $bottom}]
+set strip_top $top
+if {$::env(INGRESS_ARRANGEMENT) eq "corner"} {
+  set strip_top $snap_top
+  set foot_area [expr {$ingress_need - $strip_width * ($snap_top - $bottom)}]
+  if {$foot_area > $::env(INGRESS_BAND_MAX) * $band_depth} {
+    set foot_area [expr {$::env(INGRESS_BAND_MAX) * $band_depth}]
+    set strip_top [expr {min($top, $bottom + ($ingress_need - $foot_area) / $strip_width)}]
+  }
+}
+switch -- $::env(INGRESS_ARRANGEMENT) {
+  strip - corner {
+    set strip_area [expr {$strip_width * ($strip_top - $bottom)}]
+    set foot_width [expr {max(0.0, $ingress_need - $strip_area) / $band_depth}]
+    set band_east [expr {$east_strip_left - $foot_width}]
+    set ingress_boxes [list [list $east_strip_left $bottom $right $strip_top]]
+    if {$foot_width > 0} {
+      lappend ingress_boxes [list $band_east $bottom $east_strip_left $band_top]
+    }
+  }
+  band {
+    set band_east [expr {$right - $ingress_need / $band_depth}]
+    set ingress_boxes [list [list $band_east $bottom $right $band_top]]
+  }
+  default {
+    error "regions: INGRESS_ARRANGEMENT is strip, corner or band, not $::env(INGRESS_ARRANGEMENT)"
+  }
+}
+puts [format "regions: ingress %s arrangement, %.0f um2 in %d boxes, band to x = %.1f um, strip to y = %.1f um" \
+  $::env(INGRESS_ARRANGEMENT) [box_area $ingress_boxes] [llength $ingress_boxes] $band_east $strip_top]
 make_region ingress [keys_of u_ingress] $ingress_boxes
 
 # Placement density under the ingress stays low for the late change. The
@@ -106,7 +187,7 @@ foreach keys $band_groups {
 set band_boxes {}
 set x $west_strip_right
 foreach keys $band_groups {
-  set width [expr {($east_strip_left - $west_strip_right) * [region_area $keys $util] / $band_total}]
+  set width [expr {($band_east - $west_strip_right) * [region_area $keys $util] / $band_total}]
   lappend band_boxes [list $x $bottom [expr {$x + $width}] $band_top]
   set x [expr {$x + $width}]
 }

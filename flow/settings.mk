@@ -281,6 +281,10 @@ export ECO_PASSES       = 4
 # corner model and 0.122 ns at the typical corner, which this aim keeps
 # (specification, section 14.3).
 export ECO_CLOCK_SLEW   = 0.17
+# A leaf driver still over the aim at its largest size moves to its loads:
+# all such drivers (all), or only those whose loads are all clock pins
+# (registers)
+export ECO_LEAF_MOVE    = all
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -59,6 +59,19 @@ export SUPPLY_POINTS      = signoff/maglic_prf_rect_supply.toml
 # Placement
 # ----------------------------------------------------------------------------
 
+# The ingress's region (specification, section 13.4): the whole east strip
+# with a box of the band at its foot. Of the arrangements weighed in run
+# r38 it alone met the late-change density with the band's lanes at 124% of
+# their rule; the corner below the snapshot pins needed 93 um of the band
+# (128%) and left the zoom +0.03 ns, and the band's east end alone could not
+# be placed (143%). Its cells grew by 1.273 inside the trial's strip, the
+# tree's and repair's cells among them, 26,675 um2 over 20,956 um2 of the
+# scan netlist (run r37), and its spares join it at the late-change
+# provision's density.
+export INGRESS_ARRANGEMENT = strip
+export INGRESS_GROWTH      = 1.273
+export INGRESS_BAND_MAX    = 1000
+
 # The clip-marking pools of the 133 MHz grade, with the repeater stations
 # along the band below the columns
 export SPARE_POOLS        = flow/spare_pools_rect.txt
@@ -80,3 +93,15 @@ export NEW_CELLS_JOIN_REGIONS = 1
 # which also raised the pins' slew (run r35). A delay cell of about 0.25 ns
 # ahead of the root buffer brings it to the window's middle.
 export CTS_SRAM_DELAY_CELL = sg13g2_dlygate4sd1_1
+
+# ----------------------------------------------------------------------------
+# Routed repair
+# ----------------------------------------------------------------------------
+
+# Only leaf drivers whose loads are all clock pins move to their loads. A
+# driver that also fed buffers of the tree, moved to the centre of its
+# loads, delayed its branches by up to 1.3 ns on the estimated wires, and
+# the same pass's hold repair then padded 546 endpoints with 1,204 buffers,
+# five of them on the reset trunk, for a recovery miss of -1.66 ns
+# (run r38)
+export ECO_LEAF_MOVE = registers
