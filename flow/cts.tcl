@@ -54,10 +54,41 @@ set skew_options {}
 if {$::env(CTS_MAX_SKEW) ne ""} {
   lappend skew_options -max_skew $::env(CTS_MAX_SKEW)
 }
+# The builder keeps its buffers out of every region. Where the regions
+# cover the strips that the tree spans, its buffers gathered in the one
+# strip left free and a branch crossed the block up to four times, so the
+# regions are taken away while it runs and made again after.
+set hidden {}
+if {$::env(CTS_HIDE_REGIONS)} {
+  foreach region [$block getRegions] {
+    set boxes {}
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lappend hidden [list [$region getName] [$region getRegionType] $boxes [$region getRegionInsts]]
+    odb::dbRegion_destroy $region
+  }
+}
+
 clock_tree_synthesis -sink_clustering_size $::env(CTS_LEAF_SINKS) \
   -sink_clustering_max_diameter $::env(CTS_LEAF_DIAMETER) \
   -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -apply_ndr $::env(CTS_NDR) \
   {*}$skew_options
+
+foreach entry $hidden {
+  lassign $entry name type boxes insts
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType $type
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  foreach inst $insts {
+    $region addInst $inst
+  }
+}
+if {[llength $hidden] > 0} {
+  puts "cts: [llength $hidden] regions hidden from the tree builder and made again"
+}
 
 # The builder clusters register clock pins, but a net that drives clock
 # gates, or gates and buffers together, can hold more loads. Such a net's

@@ -52,10 +52,12 @@ proc fill_note {name keys boxes density} {
 # ----------------------------------------------------------------------------
 
 # The ingress's region holds its cells at the growth measured inside it, the
-# tree's and repair's cells among them, and the spares of its pools, at the
-# late-change provision's density (specification, section 13.4)
+# tree's and repair's cells among them, and the spares of its pools with
+# their ties, at the late-change provision's density (specification,
+# section 13.12)
 proc pool_spare_area {region} {
   set total 0.0
+  set tied 0
   set table [open $::env(SPARE_POOLS)]
   while {[gets $table line] >= 0} {
     if {[regexp {^\s*(#|$)} $line]} {
@@ -73,10 +75,23 @@ proc pool_spare_area {region} {
         error "regions: spare pool entry $item of region $region is not a cell count"
       }
       set total [expr {$total + $count * [um [$master getWidth]] * [um [$master getHeight]]}]
+      set inputs 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+          incr inputs
+        }
+      }
+      # A spare flop ties its data input alone
+      if {[$master findMTerm CLK] ne "NULL"} {
+        set inputs 1
+      }
+      incr tied [expr {$count * $inputs}]
     }
   }
   close $table
-  return $total
+  set tie [[ord::get_db] findMaster $::env(SPARE_TIE_CELL)]
+  set ties [expr {($tied + $::env(SPARE_TIE_LOADS) - 1) / $::env(SPARE_TIE_LOADS)}]
+  return [expr {$total + $ties * [um [$tie getWidth]] * [um [$tie getHeight]]}]
 }
 
 set ingress_cells 0.0

@@ -222,6 +222,8 @@ export CTS_NDR           = none
 export CTS_SRAM_BUFFER   = sg13g2_buf_16
 # No delay cell ahead of the branch in the L, whose legs are 1.06 to 1.13 mm
 export CTS_SRAM_DELAY_CELL =
+# The L's regions leave room between them, and its tree is built around them
+export CTS_HIDE_REGIONS  = 0
 # Buffers behind the leaves of the registers that drive the SRAM inputs,
 # none in this grade
 export CTS_SRAM_INPUT_STAGES = 0

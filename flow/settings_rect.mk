@@ -86,13 +86,21 @@ export NEW_CELLS_JOIN_REGIONS = 1
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# The regions cover the strip between the columns and the band, and the
+# tree builder keeps its buffers out of every region: they gathered in the
+# west strip, a branch crossed the block up to four times, and the register
+# tree's spread was 1.86 ns at the tree (0.83 ns routed), with the port
+# registers' skew at 0.499 ns against 0.5 ns. With the regions hidden while
+# it runs, the spread is 0.34 ns at the tree (run r38).
+export CTS_HIDE_REGIONS    = 1
+
 # clk_core stands at the middle of the strip between the columns, where the
-# SRAM branch's two legs to the columns are equal, 0.81 mm each against the
-# L's 1.06 to 1.13 mm. The lead was 1.25 ns at slow with the L's branch,
-# over the 1.2 ns bound, and 1.14 to 1.27 ns with a slower root buffer,
-# which also raised the pins' slew (run r35). A delay cell of about 0.25 ns
-# ahead of the root buffer brings it to the window's middle.
-export CTS_SRAM_DELAY_CELL = sg13g2_dlygate4sd1_1
+# SRAM branch's two legs to the columns are equal, 0.81 mm each. The trial's
+# register tree, with its crossings, ran 1.80 ns deep and a delay cell ahead
+# of the branch held the lead at 1.01 ns (run r35). The tree built with the
+# regions hidden is about 0.5 ns shallower, and the lead without the delay
+# cell reads 0.96 ns at the tree (run r38).
+export CTS_SRAM_DELAY_CELL =
 
 # ----------------------------------------------------------------------------
 # Routed repair
