@@ -71,3 +71,39 @@ maglic_prf_eco,setup_slack_ns,0.418654
 maglic_prf_eco,synth_cells,33649
 maglic_prf_eco,timed_endpoints,22778
 maglic_prf_eco,wire_length_um,2.78551e+06
+maglic_prf_rect,bench_peak_cycles,3350
+maglic_prf_rect,bench_peaks_per_s,39811
+maglic_prf_rect,bench_workload_from_ns,103856
+maglic_prf_rect,bench_workload_to_ns,355046
+maglic_prf_rect,cell_area_um2,636537
+maglic_prf_rect,core_area_um2,1.64685e+06
+maglic_prf_rect,die_area_um2,1.66772e+06
+maglic_prf_rect,excepted_endpoints,140
+maglic_prf_rect,exceptions,13
+maglic_prf_rect,hold_slack_ns,0.051982
+maglic_prf_rect,max_delays_ns,7.5
+maglic_prf_rect,period_ns,7.5
+maglic_prf_rect,power_mw,31.7976
+maglic_prf_rect,setup_slack_ns,0.440241
+maglic_prf_rect,synth_cells,33516
+maglic_prf_rect,timed_endpoints,22758
+maglic_prf_rect,wire_length_um,2.28324e+06
+maglic_prf_rect_eco,bench_peak_cycles,3350
+maglic_prf_rect_eco,bench_peaks_per_s,39811
+maglic_prf_rect_eco,bench_workload_from_ns,103856
+maglic_prf_rect_eco,bench_workload_to_ns,355046
+maglic_prf_rect_eco,cell_area_um2,636537
+maglic_prf_rect_eco,core_area_um2,1.64685e+06
+maglic_prf_rect_eco,die_area_um2,1.66772e+06
+maglic_prf_rect_eco,eco_cells_added_or_moved,0
+maglic_prf_rect_eco,eco_nets_rerouted,427
+maglic_prf_rect_eco,excepted_endpoints,140
+maglic_prf_rect_eco,exceptions,13
+maglic_prf_rect_eco,hold_slack_ns,0.052233
+maglic_prf_rect_eco,max_delays_ns,7.5
+maglic_prf_rect_eco,period_ns,7.5
+maglic_prf_rect_eco,power_mw,31.884
+maglic_prf_rect_eco,setup_slack_ns,0.440992
+maglic_prf_rect_eco,synth_cells,33649
+maglic_prf_rect_eco,timed_endpoints,22778
+maglic_prf_rect_eco,wire_length_um,2.31442e+06
