@@ -439,6 +439,63 @@ W4    The band below the columns was given as     minor     Band stated from the
       about 270 um; the column stack leaves 66              (specification, section 13.3).
       rows (249.5 um), or 67 at the derived
       71.82 um channel.
+
+X1    The ingress density passes as an average    moderate  The ties are counted in the region's  run r39: late-change report
+      over the region, 42.0% (46.3% with the                size. The check keeps the region      (region average); the local figure
+      spares), pulled down by the strip's empty             average of section 9.1; the density   is not judged
+      north end (13.7%). Along the write data               where the pools stand is listed as a
+      registers and the data pool it read 51.4%             weakness with its figure.
+      (55.1%), and the region missed its own
+      sizing of 45% with the spares because the
+      pools' ties (406 um2) were not counted.
+
+X2    Bits 0 and 1 of the bank number enter the   moderate  Not changed: the clip revision is     run r39: the clip revision's setup
+      stations from the ingress end: the                    made by the released script. Listed   at sign-off
+      released mapping drives them from copies              as a weakness; a mapping that starts
+      of the base's release net in the foot,                the chain at the copy nearest the
+      1,348 and 1,352 um back to station 0 with             first station is left to a later
+      no repeater, and the bits cross the band              release.
+      three times (+0.97 and +1.24 ns).
+
+X3    Section 13.12 said the compare crossed      moderate  The write data pool holds 24 more     run r38: 11 crossing connections
+      between the pools twice. The worst changed            cells of the compare's types, and     in place of 28; changed paths
+      path crossed four times, through nand3,               13.12 states the crossings as         +2.17 ns in the ingress
+      o21ai, a21oi and inv cells that the data              measured.
+      pool lacked, and x1 spares drove 471 to
+      492 um inside the ingress.
+
+X4    The routed repair ended on its pass limit   moderate  The tree builder runs with the        run r38: repair met every margin
+      with 11 clock gate pins over the 0.17 ns              regions hidden, so its buffers stand  in its second pass, no pin over
+      aim (0.178 to 0.246 ns): the tree's upper             among their loads (section 13.8).     the aim; run r39: clock slew at
+      buffers stood in the west strip, about 1.2                                                  typical
+      mm from the east banks' gates.
+
+X5    The snapshot inputs keep 7.5 - 3.0 - 0.22   minor     Sections 8 and 13.12 give 4.28 ns     run r39: input paths at slow and
+      = 4.28 ns, not 4.5 ns, and hold cells, not            and the hold cells.                   fast in sign-off
+      wire, take most of it, since the input
+      register's clock arrived 0.2 to 0.5 ns
+      after the mean.
+
+X6    13.6 cited 1.9 mm allowed for the bank      minor     13.6 cites section 11.2 and gives     run r39: gating checks in sign-off
+      gates' enables, which section 8 does not              the gate enable slack (+3.47 ns at
+      give; section 11.2 gives the L's distance             bank 0, +4.53 ns at bank 3).
+      and judges the slack at the gate.
+
+X7    40 of 418 loads from the ingress to the     minor     Not changed; listed. Global route     run r39: overflow between the
+      banks pass a repeater west of the west                shows no overflow.                    SRAMs and on a full route
+      column, so the write bus runs the west
+      channels twice, the pattern that run r36
+      removed for the read data.
+
+X8    The east column's east mouth bands lie      minor     Stated in 13.4: the east mouths hold  run r39: overflow 0 at those
+      inside the ingress strip and read 45.9%               the ingress and are exempt.           mouths
+      and 53.7% against the mouths' 30%.
+
+X9    The station path figures of 13.9 (1,809     minor     Both updated.                         -
+      um, 302 um segments) and the pool file's
+      2.1 mm are the trial's; the closure's path
+      is about 1,610 um in segments of 253 to
+      289 um.
 ====  ==========================================  ========  ====================================  ==================================
 
 Findings R1 to R19 came from the first pass over the plan and R20 to R23 from
@@ -459,7 +516,12 @@ the patch) that worked its cases through it. V1 to V9 came from a review of
 the plan of release 1.4 (specification, section 12, with the flow's
 scripts, the run records and a clean build of release 1.3). W1 to W4 came
 from a review of the plan of the derivative in a rectangular outline
-(specification, section 13) that worked its floorplan through it.
+(specification, section 13) that worked its floorplan through it. X1 to X9
+came from a review of the derivative's ingress arrangement (specification,
+section 13 with sections 6.7, 7, 8, 9 and 12.3) that worked the snapshot
+input path, the write paths to banks 0 and 3, lane 3's region and paths,
+the stations' segments and the region's density through it, on the first
+closure layout of run r38.
 
 An entry of the form ``+test=NAME`` is a run of the top-level testbench
 (``tb/maglic_prf_tb.sv``), and r01 to r08 are the run records in ``runs/``.

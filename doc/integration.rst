@@ -356,11 +356,13 @@ base's to within 0.1 points on each layer.
 The short-range sensor chip takes the block without the CFAR block, as
 ``maglic_prf_rect`` (base) and ``maglic_prf_rect_eco`` (clip marking), in a
 slot of a row of blocks 900 um high. It is the 133 MHz grade's netlist,
-function, clocks, budgets and registers in a rectangular outline. Its
-outline, pins and bank places are frozen from a routed trial
-(*Maglic-PRF Range Peak Refiner Specification*, section 13); its closure,
-sign-off and hand-off views are not done yet, so no views of it are
-delivered.
+function, clocks, budgets and registers in a rectangular outline, and its
+ports, protocols, modes, resets, scan chains and revisions are those of
+sections 2 to 6. Both levels are signed off in release 1.5 (*Maglic-PRF
+Range Peak Refiner Specification*, section 13).
+
+9.1 Outline and pins
+--------------------
 
 The outline is the rectangle from (0, 0) to (1,853.76, 899.64) um, 1.6677
 mm\ :sup:`2`. The gatherer abuts its east edge and the target interconnect
@@ -382,12 +384,100 @@ South    ``rst_core_n``, test (``scan_*``,   19    40% of the    x from 1,112.64
 =======  ==================================  ====  ============  ===============================
 
 Pins other than the snapshot stream's are 3.84 um apart, each 0.3 by 1.0
-um, as on the L. The supply pins are the block's vertical TopMetal1
-stripes, 2.2 um wide, with the stripes of each net every 151.2 um. The
-block assumes that the second chip's TopMetal2 grid has the first chip's
-width, pitch and offsets from the block's origin (section 3): stripes east
-to west, 10 um wide, each net every 100.8 um, VDD from y = 25.2 um and VSS
-from y = 75.6 um. The block is then fed at 112 crossings on VDD and 117 on
-VSS, and its static drop is judged with those feed points only
+um, as on the L. The block routes its signals on Metal1 to Metal5 and draws
+no TopMetal2, so the chip may route over it on TopMetal2 alone. Both
+revisions have the same outline, pins, grid and base layers.
+
+9.2 Power
+---------
+
+The supply pins are the block's vertical TopMetal1 stripes, 2.2 um wide,
+with the stripes of each net every 151.2 um. The block assumes that the
+second chip's TopMetal2 grid has the first chip's width, pitch and offsets
+from the block's origin (section 3): stripes east to west, 10 um wide,
+each net every 100.8 um, VDD from y = 25.2 um and VSS from y = 75.6 um.
+The block is then fed through TopVia2 at the 112 crossings on VDD and 117
+on VSS, and its static drop is judged with those feed points only
 (``signoff/maglic_prf_rect_supply.toml``). A chip grid with other offsets
-moves the feed points and needs the drop judged again.
+moves the feed points and needs the drop judged again. The drops of both
+revisions at the workload's power are given in the following table.
+
+=====================  ==========  ==========  ==========  ======
+Revision               Power       VDD drop    VSS drop    Run
+=====================  ==========  ==========  ==========  ======
+Base                   31.80 mW    0.16%       0.29%       r39
+Clip marking           31.88 mW    0.16%       0.29%       r39
+=====================  ==========  ==========  ==========  ======
+
+Where the chip allows 3% from the pads to the cells, the chip may spend
+2.71% on its own grid in front of the derivative.
+
+9.3 Clocks
+----------
+
+The clock requirements are those of section 4.1 at 133 MHz. The mean
+insertion delay at the registers of the base revision is given in the
+following table (run r39), and the chip's tree must balance it toward the
+gatherer, the interconnect and the host. The Liberty views carry it at
+each corner.
+
+============  ==========  ==========  ==========
+Clock         Slow        Typical     Fast
+============  ==========  ==========  ==========
+``clk_core``  1.40 ns     0.89 ns     0.60 ns
+``clk_reg``   0.87 ns     0.55 ns     0.37 ns
+============  ==========  ==========  ==========
+
+The derivative's ``clk_core`` tree is about 0.27 ns shallower at slow than
+the L's 133 MHz grade (1.67 ns), because its tree is built around the
+regions (specification, section 13.8). The banks' SRAM clock branch runs
+from the port, so the macros lead the mean register arrival by 0.928 to
+0.942 ns at slow (0.80 to 1.20 ns allowed), 0.59 to 0.60 ns at typical and
+0.40 ns at fast, with at most 0.127 ns of slew at the macro pins. The
+spread of the ``clk_core`` registers is 0.33 ns, and the port registers lie
+within 0.123 ns of their mean at slow.
+
+9.4 Hand-off views
+------------------
+
+``make views GRADE=rect`` and ``make eco-views GRADE=rect`` write the
+views of section 6 for each revision under ``build/maglic_prf_rect/`` and
+``build/maglic_prf_rect_eco/``: the routed database, GDS, netlist, LEF
+abstract with the rectangular outline, Liberty at the slow, typical and
+fast corners, each written in a session of its own, SPEF at each corner
+and SDC for ``func`` and ``shift``. The SPEF and Liberty views carry the
+sign-off's parasitic model, capacitance at 1.12 of nominal at the slow
+corner and 0.88 at the fast corner with resistance unscaled, as release
+1.4's views of the L. Their timing agrees with the sign-off command's, as
+given in the following table (run r39).
+
+=============  ==============  ==============  ==============  ====================
+Revision       Setup, slow     Hold, slow      Hold, fast      Flow less sign-off,
+                                                               worst
+=============  ==============  ==============  ==============  ====================
+Base           +0.440 ns       +0.219 ns       +0.052 ns       1.2, 2.8, 0.1 ps
+Clip marking   +0.441 ns       +0.215 ns       +0.052 ns       1.3, 1.1, 1.8 ps
+=============  ==============  ==============  ==============  ====================
+
+9.5 Drawn density
+-----------------
+
+As for the L (section 8), fill and the density rules belong to the chip,
+and the block draws no fill and no TopMetal2. The drawn density of each
+layer over the outline of 1,667,717 um\ :sup:`2`, SRAMs included, is given
+in the following table, measured on the merged GDS of each revision
+(``make layer-density GRADE=rect``, run r39).
+
+==========  ===============  ===============
+Layer       Base             Clip marking
+==========  ===============  ===============
+Activ       34.6%            34.6%
+GatPoly     22.1%            22.1%
+Metal1      29.7%            29.7%
+Metal2      15.7%            15.8%
+Metal3      19.5%            19.5%
+Metal4      16.1%            16.2%
+Metal5      10.6%            10.8%
+TopMetal1   3.0%             3.0%
+TopMetal2   0.0%             0.0%
+==========  ===============  ===============

@@ -123,3 +123,17 @@ derivative frozen outline with repair cells joining regions: seed 2,r36,17c290c,
 derivative frozen outline, trial flow: seed 2,r36,99c8f46,groute,-0.231,-1.3,-,43,-,-
 derivative first sign-off on the trial layout: base,r37,99c8f46,signoff,0.493,0.0,0.051,0,0,642457
 derivative first sign-off on the trial layout: clip marking,r37,99c8f46,signoff,-2.271,-27.43,0.022,0,0,642457
+derivative ingress: band's east end alone,r38a,17c290c+,place,-,-,-,-,-,-
+derivative ingress: corner at growth 1.117 before the repair fix,r38b,17c290c+,eco,-1.657,-93.49,0.054,0,0,-
+derivative ingress: strip with point pools before the repair fix,r38c,17c290c+,eco,0.173,0.0,0.051,0,0,-
+derivative ingress: corner at growth 1.117,r38d,17c290c+,eco,0.226,0.0,0.051,0,0,-
+derivative ingress: corner with the band box held at 93 um,r38e,17c290c+,eco,0.033,0.0,0.050,0,0,-
+derivative ingress: strip with a box of the band at its foot,r38f,d0c9f78,eco,0.311,0.0,0.051,0,0,-
+derivative pools and ties on the first closure tree,r38g,d0c9f78+,eco,0.262,0.0,0.050,0,0,-
+derivative tree with the regions hidden and a larger delay cell,r38h,d0c9f78+,groute,-0.322,-4.2,-,14,-,-
+derivative tree with the units' regions hidden,r38i,d0c9f78+,groute,-0.189,-2.8,0.036,2,-,-
+derivative closure layout: global route,r38j,a10e313,groute,-0.151,-2.0,0.040,3,-,-
+derivative closure layout: seed 2,r38k,a10e313,groute,-0.377,-8.9,0.034,1,-,-
+derivative closure layout: seed 3,r38l,a10e313,groute,-0.164,-0.8,0.054,0,-,-
+derivative closure sign-off: base,r39,a10e313,signoff,0.440,0.0,0.052,0,0,636537
+derivative closure sign-off: clip marking,r39,a10e313,signoff,0.441,0.0,0.052,0,0,636537
