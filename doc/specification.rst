@@ -2021,6 +2021,713 @@ next pass judges the routed result.
 The margins follow one rule for both grades: the sum of the terms in the
 following table, each rounded up to 10 ps.
 
+==================================  =============  =============  ==================
+Term                                Setup          Hold           Source
+==================================  =============  =============  ==================
+Residual of the flow against        4.6 ps         1 ps           run r28, corner
+sign-off, largest optimism                                        model
+Flow's loss from repair target to   0              0              repeated passes,
+final figure                                                      runs r29 and r30
+Clip-marking revision's largest     0.200 ns       0.035 ns       run r29
+loss at an endpoint
+Margin                              0.21 ns        0.05 ns
+==================================  =============  =============  ==================
+
+The loss after the repair is measured in every pass and repaired by the
+next, so it is no term. It reached 0.226 ns of setup in the first pass of
+the 150 MHz grade, when the hold repair delayed paths that the setup repair
+had left at the target (run r30). The clip-marking revision's cost is taken
+at the endpoint and not from the worst figure: its patch loads the record
+buffer's load enable, and every ``out_high_q`` bit loses 0.20 ns, while the
+base's worst endpoint is elsewhere (run r29). Release 1.3's setup margins
+(0.4 ns at 133 MHz, none at 150 MHz) and hold margin (0.08 ns) are replaced.
+
+The clock slew aims are derived again under the model. On release 1.3's
+133 MHz layout the register clock pins read at most 0.173 ns at slow under
+the corner model, against 0.161 ns with nominal capacitance, and 0.122 ns
+at the typical corner, where the sign-off limit is 150 ps. The routed
+repair's aim becomes 0.17 ns (0.15 ns before), which keeps that typical
+figure, and the tree's aim 0.215 ns (0.2 ns before, scaled by 0.173/0.161).
+
+The floorplan check's growth after placement was measured again on the
+bases of run r30: 1.052 at 133 MHz (607,053 to 638,660 um\ :sup:`2` of
+logic) and 1.037 at 150 MHz (628,486 to 651,511 um\ :sup:`2`).
+
+12.4 Area
+---------
+
+The repair's area moves with the model and the margins in either
+direction, so a trial through routing of both grades, with the clip-marking
+revision's slack read on each trial base, decided whether the release went
+on. Each grade had to route inside the window as the target check prints
+it, with no cell, margin, halo, density or seed set for its area. The
+trial's bases routed at 52.49% (644,112 um\ :sup:`2`) and 53.52%
+(656,747 um\ :sup:`2`), both inside the window, so the release went on (run
+r30).
+
+12.5 Results
+------------
+
+Both grades were closed again on the corner model in their frozen outline,
+pins, bank places, grid and feed points, both clip-marking revisions were
+made again in metal on the new bases, and all four levels were signed off
+(run r31). The main figures at sign-off are given in the following table.
+
+==============================  ==========  ==========  ==========  ==========
+Figure                          133 base    133 clip    150 base    150 clip
+==============================  ==========  ==========  ==========  ==========
+Setup, func, slow, ns           +0.419      +0.419      +0.212      +0.184
+Hold, slow / fast, ns           +0.136 /    +0.136 /    +0.087 /    +0.087 /
+                                +0.050      +0.050      +0.053      +0.053
+Flow's worst, less sign-off's   -1.7 ps     -1.7 ps     -1.6 ps     +1.7 ps
+(setup, slow)
+Utilization                     52.5%       52.5%       53.5%       53.5%
+Power on the workload, mW       33.89       33.96       35.50       35.56
+Spares put to use               -           200         -           150
+SRAM clock lead, slow, ns       1.087 to    1.089 to    1.048 to    1.049 to
+                                1.137       1.139       1.093       1.094
+==============================  ==========  ==========  ==========  ==========
+
+The flow's worst setup and hold agree with the sign-off command's within
+2 ps at every corner on every level, and the project's SPEF of each corner
+equals the sign-off's net by net. The clip-marking revision of the 150 MHz
+grade costs 28 ps of worst setup on its new base, inside the margin that
+its endpoint loss set. The trees keep at most 6 and 8 sinks a leaf, the
+register clock slew at typical is at most 132 and 104 ps, the spread of
+``clk_core`` is 1.11 and 1.21 ns, and ``rst_core_n`` reaches its clear pins
+through 10 repair buffers (133 MHz) and 4 planned buffers (150 MHz), with
++3.23 and +2.05 ns of recovery. Throughput is unchanged at 39,811 and
+44,778 peaks/s. The comparison with release 1.3 is in run r31.
+
+13 Derivative in a rectangular outline
+======================================
+
+A second radar chip, a short-range sensor without the CFAR block, gives the
+block a slot in a row of blocks 900 um high. The gatherer abuts the slot's
+east side, the target interconnect leaves from its west side, and the
+register port, clocks, resets and test pins come from the south. The
+derivative takes the 133 MHz grade's RTL, netlist, function, clocks,
+constraints and targets unchanged, in both revisions, so it is a new
+floorplan and closure of the same netlist. The L levels do not change: a
+clean build of each of the four gives a routed DEF equal byte for byte to
+release 1.4's (run r33).
+
+This section covers the floorplan, the routed trial and the frozen
+outline, then the closure in that outline: the ingress's region and pools
+(section 13.12) and the sign-off of both levels (section 13.13).
+
+13.1 Levels and files
+---------------------
+
+The derivative's levels and files are given in the following table.
+
+===============================  =================================================
+Item                             Derivative
+===============================  =================================================
+Levels                           ``maglic_prf_rect`` (base), ``maglic_prf_rect_eco``
+                                 (clip marking)
+Settings                         ``flow/settings_rect.mk`` after the common file,
+                                 ``make GRADE=rect``
+Build folders                    ``build/maglic_prf_rect/``,
+                                 ``build/maglic_prf_rect_eco/``
+Frozen outline, pins, banks      ``flow/frozen_outline_rect.txt``
+Spare pools                      ``flow/spare_pools_rect.txt``
+Feed points                      ``signoff/maglic_prf_rect_supply.toml``
+Limits                           the specification's limits of both levels, the
+                                 133 MHz grade's
+===============================  =================================================
+
+The floorplan, region, grid and spare scripts read the outline's shape
+(``OUTLINE_SHAPE``) and find the banks, units and pins by query. The L's
+parts are ``flow/floorplan_l.tcl`` and ``flow/regions_l.tcl``, moved
+unchanged, and the rectangle's are ``flow/floorplan_rect.tcl`` and
+``flow/regions_rect.tcl``.
+
+13.2 Outline
+------------
+
+The height is the slot's 900.00 um snapped down to whole rows inside the
+core margins: 236 rows of 3.78 um and two margins of 3.78 um give
+H = 899.64 um, which is also a whole number of horizontal track pitches.
+The width W follows from 53% utilization of the free area at the trial's
+routed cell area, as for the L (section 7.1). With a routed area of about
+644,000 um\ :sup:`2` the free area must be about 1.215 mm\ :sup:`2`. The
+eight banks with their halos take 437,135 um\ :sup:`2` inside the core
+(the halos of banks 0 and 4 are cut by the core's north edge), so the core
+needs about 1.652 mm\ :sup:`2` and W about 1,860 um.
+
+The routed cell area moved between the trials by up to 9,700
+um\ :sup:`2` (0.8 points), far more than one site of width moves the
+utilization (0.02 points), so W was set from routed trials at seven
+widths, each taken through the routed repair, as the one whose routed base
+printed nearest 53.0%. No cell, halo, density, margin or seed was chosen
+for the area. The trials are
+given in run r35. The frozen outline is given in the following table.
+
+==============================  ==============================================
+Item                            Frozen value
+==============================  ==============================================
+Outline                         rectangle from (0, 0) to (W, H)
+W                               1,853.76 um
+H                               899.64 um
+Die                             1.6677 mm\ :sup:`2`
+Core                            the rectangle inset by 3.84 um in x and 3.78 um
+                                in y, 1,646,851 um\ :sup:`2`
+Free area (core less banks      1,209,716 um\ :sup:`2`
+and halos)
+Routed utilization, trial       53.11% (printed 53.1%)
+Aspect ratio                    2.06
+==============================  ==============================================
+
+The frozen outline file holds the die, the rows, the bank places and every
+pin. It is written by ``scripts/outline.py`` from the trial's routed DEF
+(``make GRADE=rect freeze-outline``) and checked against every placed
+layout of the derivative (``make GRADE=rect check-outline``, in CI). The
+derivative's floorplan takes the die, banks and pins from it once it
+exists; before that, the trial derived them as set out below.
+
+13.3 Bank columns and strips
+----------------------------
+
+The data flow runs east to west: ingress by the east edge, the banks, the
+select where the read buses meet, the lanes around it, the zoom beside
+them, the fitter west of them and the formatter by the west edge. The
+banks keep the L's columns: banks 0 to 3 in a west column and 4 to 7 in an
+east column, each pair facing pin edge to pin edge across a channel (R0
+above MX). Both columns stand against the north edge and neither against a
+side edge, so every channel opens at both ends.
+
+Two rows of four banks along the north and south edges were not chosen: a
+row of four with halos is about 1,725 um long and would leave about 140 um
+of the south edge for 376 um of pins, and the write bus from the ingress
+would run the whole length of the band between them.
+
+The strips are sized from the region areas before the columns are placed.
+Each unit's region area is its cell area with scan flops, times the growth
+of 1.117 measured on the derivative's trials (the L's is 1.132), at 53%
+(45% for the ingress). The east strip holds the ingress at its full area. The west strip and the strip between the columns, with
+the band below both columns, share the rest of the core outside the
+columns in proportion to their units' areas. The figures are given in the
+following table.
+
+========================================  ==================  ===========  ==========
+Strip                                     Units               Region area  Width
+========================================  ==================  ===========  ==========
+West of banks 0 to 3                      fitter, formatter,  389,097      415.00 um
+                                          register file
+Between the columns, with the band        select, array       689,543      518.96 um
+below both columns                        controller, lanes,
+                                          zoom
+East of banks 4 to 7                      ingress             52,018       58.84 um
+========================================  ==================  ===========  ==========
+
+The channels, the halos and the east strip take the rest of the core, so
+the west strip and the strip between the columns with the band each
+receive 95% of their units' areas. Sized at their full areas first, the strip between the
+columns held lanes 0 and 1 only by pushing lane 1 into the band, and the
+zoom's region was overfull (run r34).
+
+The channel is derived from the nets that leave each pair, as for the L
+(section 7.2), and from the nets that pass through it. 122 nets leave a
+pair. Because a channel opens at both ends, nets between the west strip
+and the strip between the columns also pass through the west column's
+channels: 71 at the middle of the channel between banks 2 and 3 in the
+trial of run r35, beside 75 of its own. With 72 passing nets, half the
+Metal3 and Metal5 tracks give 81.5 um, more than the 71.4 um that the
+channel's cells need at 40%, so the channel is 22 rows, 83.16 um. With the
+banks on the row grid the channels are 85.34 um between the macro edges.
+At the L's 74.00 um, the trials' global routes overflowed by one or two
+tracks in that channel in two of five runs.
+
+The column is 659.32 um tall, from y = 234.36 um to 893.68 um,
+which leaves a band of 230.58 um (61 rows) below it along the
+south edge, 5 um of it the banks' halo. The bank places are given in the
+following table, with the origin at the southwest corner.
+
+====  ===========  ===========  ===========
+Bank  x (um)       y (um)       Orientation
+====  ===========  ===========  ===========
+0     423.84       774.90       R0
+1     423.84       570.78       MX
+2     423.84       438.48       R0
+3     423.84       234.36       MX
+4     1,369.44     774.90       R0
+5     1,369.44     570.78       MX
+6     1,369.44     438.48       R0
+7     1,369.44     234.36       MX
+====  ===========  ===========  ===========
+
+The column centres lie at 0.341 W and 0.851 W.
+
+13.4 Regions
+------------
+
+Each region takes a share of its strip or band in proportion to its region
+area. The select and the array controller stand across the strip between
+the columns at the height of the channels, where the read buses of both
+columns meet, with lane 0 north and lane 1 south of them. Lane 2 stands in
+the band under the west column, lane 3 under the east column and the zoom
+between them, below the select. The regions of the trial are given in the
+following table, in um.
+
+====================  ===========================  ================================
+Region                Units                        Box (x0, y0, x1, y1)
+====================  ===========================  ================================
+Ingress               ``prf_ingress``              1,791.1, 3.8, 1,849.9, 895.9 and
+                                                   1,730.9, 3.8, 1,791.1, 229.4
+Array                 ``prf_select``,              845.5, 522.6, 1,364.4, 603.7
+                      ``prf_array_ctrl``
+Lane 0                ``prf_lane`` 0               845.5, 603.7, 1,364.4, 895.9
+Lane 1                ``prf_lane`` 1               845.5, 229.4, 1,364.4, 522.6
+Lane 2                ``prf_lane`` 2               418.8, 3.8, 1,039.6, 229.4
+Zoom                  ``prf_zoom``                 1,039.6, 3.8, 1,264.0, 229.4
+Lane 3                ``prf_lane`` 3               1,264.0, 3.8, 1,730.9, 229.4
+Formatter             ``prf_format``               3.8, 3.8, 157.5, 229.4
+Register file         ``prf_regs``                 157.5, 3.8, 418.8, 196.9
+Channels              bank wrappers of each pair   423.8 to 840.5 and 1,369.4 to
+                                                   1,786.1 in x; 353.1 to 438.5 and
+                                                   689.6 to 774.9 in y
+====================  ===========================  ================================
+
+The regions are those of the closure; the trial's ingress was the east
+strip alone, and its band boxes ran to x = 1,791.1 um. The boxes between
+the columns hold 99% of their region areas and those in the band 125%
+(119% in the trial), because the wider channels took 22.68 um from the
+band and the ingress's foot takes 60.2 um of it (section 13.12).
+The fitter has no region: its region area of 304,255 um\ :sup:`2` exceeds
+the west strip north of the formatter and register file, so it is placed
+freely and fills that strip, as in the L. Every channel has a band of low
+density 36 um deep in front of both mouths. The east column's east mouths
+open into the ingress's strip, whose write data registers and pools
+stand there, so those two bands are exempt (design review X8).
+
+The lanes' regions are exclusive, and the regions together cover the whole
+strip between the columns and the band. The legalizer keeps a cell of no
+region out of every region, so in the first trial it moved the clock
+tree's and repair's new cells out of the strip, across the west column,
+and global route overflowed by 11,149 there (run r34). In the derivative,
+every cell without a region joins the region that holds its centre before
+each legalization, and after the tree is built each clock buffer whose
+loads all lie in one region moves to their centre and joins that region
+(``flow/join_regions.tcl``, ``NEW_CELLS_JOIN_REGIONS``). Repair also places
+its cells on free rows at once, and the nearest free rows beside a full
+channel lie beyond its open far end, so the read data's repair and hold
+buffers of the channel between banks 2 and 3 stood at its west mouth and
+their nets ran the channel twice. The trial's flow overflowed there in
+four of five neighbouring widths and at two other placement seeds of the
+frozen outline. Since run r36 each repair cell without a region moves to
+the centre of the cells it connects to when that centre lies in a region,
+and joins it; three seeds of the frozen outline then show no channel
+overflow. The frozen trial and the first sign-off are of the flow before
+that change. The L leaves room between its regions and keeps its flow as
+released.
+
+13.5 Pins
+---------
+
+Each interface keeps its prefix and takes one edge. The pins by edge are
+given in the following table, with their frozen places and the room that
+each group needs at the frozen pitch.
+
+=========  ===============================  ====  =============  =====================================
+Edge       Pins of                          Pins  Room           Place
+=========  ===============================  ====  =============  =====================================
+East       snapshot stream (``snap_*``)     35    340 um at      y from 279.72 to 619.92 um, centred
+                                                  10 um          on the core's height, beside the ingress
+West       target stream (``tgt_*``)        67    253 um         y from 7.56 to 261.24 um, beside the
+                                                                 formatter
+South      register port (``reg_*``),       78    296 um         x from 63.36 to 359.04 um, under the
+           ``clk_reg``, ``rst_reg_n``                            register file
+South      ``clk_core``                     1     -              x = 1,104.96 um, middle of the strip
+                                                                 between the columns
+South      ``rst_core_n``, test             19    69 um          x from 1,112.64 to 1,181.76 um
+           (``scan_*``, ``test_mode``)
+=========  ===============================  ====  =============  =====================================
+
+The 98 south pins need 376 um of an edge of 1,853.76 um. Pins on the east and
+west edges are on Metal3, those on the south edge on Metal4, and every pin
+is 0.3 by 1.0 um, as on the L. The port budgets stay: the gatherer abuts
+the east edge (3.0 ns), the interconnect crosses the chip (3.75 ns), and
+the register port has 9 ns.
+
+13.6 Wire budgets
+-----------------
+
+The read path keeps the L's budgets (section 8): 2.0 ns of wire from the
+macro to the read data register, and one cycle with up to 1.9 mm of wire
+from the read data register through the select to the lane inputs. The
+worst paths of the routed trial between the unit groups, with the distance
+between their registers (``scripts/group_paths.tcl``, ``make
+group-paths``), are given in the following table. The longest distance is
+taken over each group's 200 worst endpoints.
+
+========================  ==========  ============  ============
+Paths                     Slack, ns   Worst path's  Longest
+                          (slow)      distance, um  distance, um
+========================  ==========  ============  ============
+Read data to lane inputs  +2.876      425           1,706
+Select to lane inputs     +2.860      911           1,119
+Zoom to lanes             +5.548      66            84
+Lanes to zoom             +0.611      269           331
+Ingress to banks          +3.031      1,667         1,810
+Fitter to lanes           +5.038      559           734
+Lanes to fitter           +0.651      830           901
+========================  ==========  ============  ============
+
+The read data reach the farthest lane input over at most 1,706 um between
+the registers, inside the L's 1.9 mm, with 2.88 ns to spare. The zoom's
+region, in the band below the select, lies at most 1.12 mm from the far
+corner of any lane's region (lane 0's), and over the 200 worst paths from
+the lanes to the zoom the registers are at most 331 um apart; the L's zoom
+missed setup by 0.39 ns at 1.5 mm. The lanes'
+results reach the zoom with +0.61 ns and the fitter with +0.65 ns, the
+least of these groups. The ingress reaches the farthest channel's address
+registers over 1,810 um with 3.03 ns to spare. The bank gates' enables,
+which section 11.2 registers at their source 1 to 1.9 mm away on the L and
+judges by their slack at the gate, keep +3.47 ns at bank 0 and +4.53 ns at
+bank 3 on the first closure layout (design review X6).
+
+13.7 Power grid
+---------------
+
+The grid follows the banks as in section 7.5: Metal1 rails, TopMetal1
+straps 2.2 um wide every 151.2 um for each net, and Metal5 over each macro
+joined to the straps that cross it. The second chip's TopMetal2 grid is
+taken with the first chip's width, pitch and offsets from the block's
+origin (integration notes, section 9), so the supply is fed where its
+stripes cross the straps of the same net: 112 points on VDD and
+117 on VSS, which ``scripts/chip_grid.py`` writes into the
+derivative's feed point file. The grid is aimed at 1.5% and limited to 3%
+per rail.
+
+13.8 Clock tree
+---------------
+
+The tree keeps the L's rules: leaves of at most six sinks and an SRAM
+branch from the port with a buffer beside each column, on the side of the
+strip between the columns. ``clk_core`` stands at the middle of that
+strip's south edge, so the branch's two legs are equal, 0.81 mm each,
+against the L's 1.06 and 1.13 mm. With the L's branch the lead was 1.25 ns
+at slow, over the bound of 1.2 ns, since the shorter legs bring the clock
+to the banks earlier while the register tree, which spans 1.85 mm, is as
+deep as the L's. The branches tried are given in the following table (run
+r35).
+
+===================================  ================  ==============  ========================
+Branch                               Lead, slow        SRAM pin slew   Note
+===================================  ================  ==============  ========================
+x16 root and column buffers          1.247-1.252 ns    0.103 ns        over the bound
+x8 root and column buffers           1.085-1.141 ns    0.266 ns        slew over 0.2 ns
+x4 root, x16 column buffers          0.962-0.999 ns    0.199 ns        slew at the bound
+x8 root, x16 column buffers          1.140-1.173 ns,   0.175 ns,       moves with the register
+                                     1.259-1.265 ns    0.110 ns        tree, two trials
+Delay cell, x16 root and columns     1.008-1.018 ns    0.116 ns        chosen, the frozen trial
+===================================  ================  ==============  ========================
+
+The register tree's mean insertion moved by 76 ps between two trials of
+the same branch, so a lead near the bound does not hold. A delay cell
+(``sg13g2_dlygate4sd1_1``, about 0.25 ns at slow) ahead of the branch's
+x16 root buffer brings the lead near the window's middle while the x16
+buffers keep the slew at the macros low (``CTS_SRAM_DELAY_CELL``; the L has
+none). Column buffers on the columns' outer sides, which would have given
+legs of about 1.26 mm, crowded the west column's channel at global route.
+The frozen layout has a lead of 1.008 to 1.018 ns at slow with 0.116 ns of
+slew at the macro pins, a ``clk_core`` insertion of 1.80 ns (mean) and a
+spread of 0.77 ns. The layouts of run r36, with the same branch, read 0.85
+to 0.91 ns, so the lead still moves by about 0.15 ns with the layout.
+
+The trial's register tree was deeper than it needed to be. The tree
+builder keeps its buffers out of every region, and in the derivative the
+regions cover the strip between the columns and the band, so it put its
+upper buffers in the west strip, the one strip left free. A branch to the
+snapshot input registers ran from the port to a root at x = 359 um and
+crossed the block three more times, and the port registers' clocks spread
+to 0.499 ns against sign-off's 0.5 ns (run r38). In the closure the
+builder runs with the regions taken away, and they are made again with
+their members after it (``CTS_HIDE_REGIONS``). Its buffers then stand among
+their loads, and the channels' regions are hidden too, since with them kept
+the buffers of the banks' gates stood outside the channels and the spread
+stayed at 0.9 ns. On the routed layouts the register tree's mean
+insertion fell from 1.61 to 1.40 ns and its spread from 0.83 to 0.33 ns at
+slow, so the branch's delay cell was removed. The closure's lead is 0.928
+to 0.942 ns at slow, with 0.127 ns of slew at the macro pins, a
+``clk_core`` insertion of 1.40 ns (mean) and a spread of 0.33 ns. The lead
+over the derivative's layouts is given in the following table.
+
+==============================================  =================  ========
+Layout                                          Lead, slow         Run
+==============================================  =================  ========
+Frozen trial, delay cell                        1.008 to 1.018 ns  r35
+Trial flow at two other seeds, delay cell       0.85 to 0.91 ns    r36
+First closure layout, delay cell                0.814 to 0.828 ns  r38
+Closure, tree built with the regions hidden,    0.928 to 0.942 ns  r39
+no delay cell
+==============================================  =================  ========
+
+The lead has thus moved over 0.81 to 1.02 ns, 0.2 ns, across the
+derivative's layouts, and the closure's sits 0.13 ns inside the lower
+bound. A larger delay cell ahead of the branch
+(``sg13g2_dlygate4sd3_1``) brought the lead to 0.34 ns at the tree, and
+the macros' input hold then crowded the west mouths with hold buffers.
+
+13.9 Spare cells
+----------------
+
+The clip-marking pools are the 133 MHz grade's, since the patch and the
+netlist are the same, but the write data pool holds 24 more cells (section
+13.12). Release 1.1's repeater stations stood at 1/4, 1/2 and
+3/4 of the straight line from the formatter to the ingress. In the
+rectangle that line crosses both columns, two of its points fall on banks 3
+and 6, and its segments would exceed the spare reach of 400 um. The
+stations therefore stand along a routable path in the band below the
+columns, never in a channel or its mouth: south from the formatter's
+record buffer to the band's middle, east along it, and north to the
+ingress's busy flags (the pools' ``band`` placement). The path of the
+trial is 1,809 um long. Its length over the reach needs five segments;
+the drivers and loads spread about 100 um around the path's ends, so one
+station more is kept, and five stations split the path into six segments
+of 302 um. Each station holds six x4 buffers and joins the region that
+it stands in. In the closure's layout the flags stand in the ingress's foot
+in the band (section 13.12), so the path runs along the band at y = 115 um
+for about 1,610 um, in segments of 253 to 289 um (design review X9).
+
+13.10 Clip marking on the trial base
+------------------------------------
+
+The clip-marking revision was made once on the trial base by the released
+script and patch, in metal and vias alone. The results are given in the
+following table (run r37).
+
+==============================  ============================  ==========
+Figure                          Trial                         Limit
+==============================  ============================  ==========
+Spares used                     210 of 419 (162 logic, 9      250
+                                registers, 13 buffers, 25
+                                repeaters, 1 twin)
+Cells added or moved            0                             0
+Nets rerouted                   427                           recorded
+Global-route overflow           0                             0
+Repeaters at the stations       5 nets, one x4 repeater at    -
+                                each of the 5 stations
+Worst setup, changed paths      -2.271 ns in the ingress      >= 0
+                                (38 endpoints); +1.16 ns at
+                                the formatter's record
+Hold, fast                      +0.022 ns                     >= 0
+Slew                            3.42 ns at two ingress        2.507 ns
+                                spares
+==============================  ============================  ==========
+
+The stations work as planned: five nets cross from the ingress to the
+formatter, each through one repeater at every station, and the
+formatter's record register keeps +1.16 ns. The misses lie inside the
+ingress. Its region is the east strip, 58.84 um wide and 892 um tall, and
+the ingress pools spread their spares over the bounding box of the write
+data and flag registers, which fill the strip's height, so the x1 spares of
+the clip detector and flag logic drive long wires (1.0 to 1.98 ns a stage).
+On the L the same pools cover a corner of about 265 um. The ingress's
+region and pools are the closure's work (section 13.12); they are not part
+of the frozen outline.
+
+13.11 Trial results
+-------------------
+
+The routed base of the trial at the frozen outline is given against the
+targets in the following table: the layout of run r35 from which the
+outline was frozen, with the sign-off command's figures of run r37.
+
+===================================  ======================  ==========================
+Target                               Trial                   Limit
+===================================  ======================  ==========================
+Setup, slow, OCV (sign-off)          +0.493 ns (func),       >= 0
+                                     +6.499 ns (shift)
+Hold, slow / typical / fast          +0.141 / +0.091 /       >= 0
+                                     +0.051 ns
+Utilization                          53.1% of 1,209,716      53% +- 0.7%
+                                     um2
+Overflow between the SRAMs, full     0, 0                    0
+route
+SRAM clock lead, slow                1.008-1.018 ns          0.8 to 1.2 ns
+SRAM clock pin slew, slow            0.116 ns                0.2 ns
+Leaf sinks                           6                       6
+Static IR drop, VDD / VSS            0.14% / 0.27%           3% (aimed at 1.5%)
+Power on the workload                32.29 mW                34.7 mW
+Read data to lane inputs             +2.876 ns               >= 0
+Zoom to and from the lanes           +5.548 / +0.611 ns      >= 0
+DRC, LVS, antennas                   0, pass, pass           clean
+===================================  ======================  ==========================
+
+A first sign-off of both levels was run on the trial layout. What failed is
+listed in the sign-off's pending file with its figure, and is the closure's
+work.
+
+13.12 Ingress region and pools
+------------------------------
+
+The trial's ingress region was the east strip, 58.84 um wide and 892 um
+tall, sized to the region area exactly. Its late-change density was 50.8%
+(56.1% with the spares) against the provision's 45%, and the clip-marking
+revision on it missed setup by -2.271 ns inside the ingress (run r37).
+
+The ingress's data flow sets where its parts stand. The input register
+lies by the snapshot pins on the east edge (y 279.72 to 619.92 um). The
+write data and address registers lie between the pins and the east
+column's channel mouths (y 353.1 to 438.5 and 689.6 to 774.9 um), through
+which the write bus runs on to the west column. The busy, bank and write
+enable flags lie by the band, through which the stations carry the flags
+to the formatter and the release comes back. The region's area follows
+from the cells that end up inside it. The ingress's cells grew by 1.273 in
+the trial's strip, with the tree's and repair's cells among them (26,675
+um\ :sup:`2` over 20,956 um\ :sup:`2` of the scan netlist, run r37), and
+the spares of its two pools add 2,379 um\ :sup:`2`. At the provision's 45%
+with the spares counted, the region needs 64,569 um\ :sup:`2`, about
+12,000 um\ :sup:`2` more than the strip has. Every arrangement therefore
+takes some of the band, whose lanes and zoom held 119% of their rule in
+the trial (``INGRESS_GROWTH``, ``INGRESS_ARRANGEMENT``).
+
+Four arrangements were weighed in run r38. Each was taken through the
+routed repair and the clip-marking revision, with the fix to the routed
+repair given below. The figures are given in the following table.
+
+========================  ============  ======  ============  ==============  ========  =========  ==========
+Arrangement               Region,       Band's  Density       Pools, y in um  Pin to    Base       Changed
+                          um\ :sup:`2`  lanes   without /     (data / flags)  input     setup, ns  paths, ns
+                                                with spares                   reg., um             (ingress /
+                                                                                                   formatter)
+========================  ============  ======  ============  ==============  ========  =========  ==========
+Band's east end alone,    64,569        143%    placement     -               -         -          -
+286 um wide                                     stops
+                                                (GPL-0302)
+
+Corner: strip to the      57,304        128%    46.4% /       280-609 /       88        +0.226     +2.03 /
+pins' top, band box                             51.3%, fails  76-174                               +1.56
+93 um, at the design's
+growth of 1.117
+
+Corner with the band box  64,569        128%    40.7% /       280-688 /       211       +0.033     +1.22 /
+held at 93 um, strip to                         45.0%         87-170                    (zoom)     +1.07
+y = 744.6 um
+
+Whole strip with a band   64,569        124%    42.0% /       310-790 /       278       +0.311     +1.72 /
+box of 53.6 um at its                           46.3%         87-212                               +0.83
+foot (chosen)
+========================  ============  ======  ============  ==============  ========  =========  ==========
+
+The pin-to-register figure is the longest distance from a snapshot data
+pin to its input register bit. Base setup is the routed repair's worst
+at slow. The changed paths are the clip-marking revision's worst new paths
+at slow, inside the ingress and at the formatter's record register, whose
+path starts at ``tgt_tready`` or the record buffer. The paths between the unit groups of the last two
+arrangements were as follows. The read data reach the lanes with +2.882
+and +2.942 ns. The lanes reach the zoom with +0.308 and +0.570 ns. The
+ingress reaches the banks with +3.130 ns over 1,836 um and +2.627 ns over
+1,804 um.
+
+The whole strip with a box of the band at its foot is chosen. It is the
+only arrangement that meets the density with the band's lanes and zoom at
+124%, the least that any arrangement meeting the density takes from them,
+and it has the best base setup. The clip-marking revision then keeps
++1.72 ns on its changed paths in the ingress and +0.83 ns at the
+formatter. The corner gives the change more room (+1.07 to +1.56 ns at
+the formatter) and puts the input register nearer the pins (88 to
+211 um against 278 um). It needs 93 um of the band, however, which brings
+the band's regions to 128% and the zoom's worst path to +0.03 ns, and at
+the design's growth it misses the density. The band's east end alone
+leaves the lanes 143% of their rule, and global placement stops. The
+snapshot inputs keep 4.28 ns after their 3.0 ns of input delay and the
+0.22 ns uncertainty (section 8). The worst of them keeps +2.785 ns at slow
+on the first closure layout, and the hold cells in front of the input
+register, not its wire, take most of the rest, since the register's clock
+arrived 0.2 to 0.5 ns after the mean to which the port budgets count. The
+bit 278 um from its pin keeps +3.162 ns (design review X5).
+
+The pools stay as boxes over their anchors (section 13.9). The data pool
+lies along the write data registers, over 480 um of the strip. The flags
+pool lies in the foot, over 125 um of it, where the flag registers stand.
+Their far ends are about 700 um apart, against the L's corner of about 265
+um. With the 133 MHz grade's pools the change's full-scale compare took
+its second level (``nor4_1``, ``nand4_1``, ``nand3_1``, ``o21ai_1``) and
+the clip signal's inverter from the flags pool, since the data pool held
+too few of them. The worst changed path crossed between the pools four
+times, and 28 of the 180 connections between the ingress's spares crossed
+(design review X3). The derivative's write data pool therefore holds 24
+more cells of those types: four each of ``nor4_1``, ``nand4_1``,
+``nand3_1`` and ``o21ai_1``, two ``a21oi_1`` and six ``inv_1``. The
+region's size counts the pools' ties too (66,069 um\ :sup:`2`, a foot of
+60.2 um). In the closure 11 of 182 connections cross, and the ingress's
+changed paths keep +2.17 ns (run r38).
+
+The first runs of the weighing found a fault in the routed repair. A
+leaf driver still over the clock slew aim at its largest size is moved to
+the centre of its loads. Some such drivers also fed buffers of the tree,
+and moved that way they carried their branches' insertion with them: a
+branch read up to 1.3 ns later on the estimated wires. The same pass's
+hold repair then padded 546 endpoints with 1,204 buffers, five of them on
+the reset trunk, and recovery missed by -1.66 ns once the route had
+restored the clocks. In the derivative only a driver whose loads are all
+clock pins moves (``ECO_LEAF_MOVE = registers``). The first pass's hold
+buffers fell from 866 to 109 on the chosen arrangement. The L keeps its
+released flow.
+
+13.13 Closure and sign-off
+--------------------------
+
+Both levels were closed in the frozen outline, pins, bank places, grid and
+feed points, on the flow of commit a10e313, and signed off with their
+figures recorded (run r39). The clip-marking revision was made by the
+released script and patch on the closed base. The main figures are given
+against the targets in the following table.
+
+===================================  =====================  =====================  =================
+Target                               Base                   Clip marking           Limit
+===================================  =====================  =====================  =================
+Die area                             1,667,717 um2          the same               1,667,616 to
+                                                                                   1,667,817 um2
+Utilization of the free area         52.6% (636,537 um2)    the same cells         53% +- 0.7%
+Setup, slow, OCV                     +0.440 ns func,        +0.441 ns func,        >= 0
+                                     +6.653 ns shift        +6.653 ns shift
+Hold, slow / typical / fast          +0.219 / +0.119 /      +0.215 / +0.119 /      >= 0
+                                     +0.052 ns              +0.052 ns
+Flow less sign-off, worst setup,     -1.2 / +2.8 / +0.1 ps  -1.3 / +1.1 / -1.8 ps  within 30 ps
+hold slow, hold fast
+Overflow between the SRAMs, full     0, 0                   0, 0                   0
+route
+SRAM clock lead, slow                0.928 to 0.942 ns      the same               0.8 to 1.2 ns
+SRAM clock pin slew, slow            0.127 ns               the same               0.2 ns
+Leaf sinks                           6                      6                      6
+Port registers' clock skew, slow     0.123 ns               0.121 ns               0.5 ns
+Register clock slew, typical         47 ps                  47 ps                  150 ps
+Static IR drop, VDD / VSS            0.16% / 0.29%          0.16% / 0.29%          3%
+Power on the workload                31.80 mW               31.88 mW               34.7 mW
+Throughput                           39,811 peaks/s         39,811 peaks/s         39,000 peaks/s
+DRC, LVS, antennas                   0, pass, pass          0, pass, pass          clean
+Spares used                          -                      210 of 443             250
+Cells added or moved                 -                      0                      0
+Nets rerouted                        -                      393                    recorded
+Late-change density                  38.5% (43.1% with      -                      45%
+                                     spares)
+===================================  =====================  =====================  =================
+
+The routed repair met every margin in its second pass, with no register
+clock pin over its aim of 0.17 ns, so no pin is left over it. The trial's
+18 pins over the aim came from the tree's upper buffers in the west strip
+(section 13.8).
+
+The channel between banks 2 and 3 overflowed at its west mouth in four of
+five trials. Repair and hold cells of the read data, which the legalizer
+kept out of the full regions, stood on free rows beyond the channel's
+open far end, so their nets ran the channel's length twice (section 13.4).
+The closure flow moves them to the centre of their nets first. The same
+mouths also overflowed when the SRAM lead fell to 0.34 ns, since the
+macros' input hold then put 173 hold buffers there (section 13.8). The
+closure layout reads no overflow between the SRAMs, neither do placement
+seeds 2 and 3 of the same flow, and its full route reads none. Its own
+global route read three gcell edges over by a track in lane 2's region, at
+a TopMetal1 strap's via stack at x = 620 um, where the band's regions are
+fullest. Seed 2 read one there and seed 3 none (run r38).
+
+The repair margins follow release 1.4's rule (section 12.3), with the
+terms measured on the derivative. They are given in the following table.
+
 ==================================  ===============  ===============  ==================
 Term                                Setup            Hold             Source
 ==================================  ===============  ===============  ==================
