@@ -2,6 +2,12 @@
 # maglic_prf_common.toml - sign-off settings that every level shares
 # ============================================================================
 
+# The mutation check meets its bar only when a model checker proves mutant 9
+# (res_chirp without reset) equivalent within 28 s of processor time. The
+# proof used 10 to 15 s idle and up to 21 s under load, and a release run
+# once lost it (run r41), so the command's time-outs are tripled.
+patience = 3
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
