@@ -732,6 +732,8 @@ ci:
 	$(MAKE) correlation-selftest
 	$(MAKE) check-eco-grid-selftest
 	$(MAKE) layer-diff-selftest
+	$(MAKE) unit-regs
+	$(MAKE) unit-regs-selftest
 	$(MAKE) early
 	$(MAKE) ci-grade GRADE=150
 	$(MAKE) ci-rect GRADE=rect
@@ -860,7 +862,16 @@ xsim-selftest: $(SYNTH_NETLIST) $(SIM_MODELS)
 	! grep -q 'XSIM PASS' $(XSIM_DIR)/broken/sim.log
 	@echo "xsim-selftest: the broken RTL failed as required"
 
-.PHONY: scan-sim scan-sim-selftest xsim xsim-selftest clock-report clock-report-selftest correlation correlation-selftest \
+# Register file counters across a core reset alone, with each of the two
+# synchronizers taking the change one edge late in turn
+unit-regs:
+	sh tests/unit/regs/run.sh
+
+# Passes only when counts cleared at the reset's assertion fail
+unit-regs-selftest:
+	sh tests/unit/regs/run.sh selftest
+
+.PHONY: unit-regs unit-regs-selftest scan-sim scan-sim-selftest xsim xsim-selftest clock-report clock-report-selftest correlation correlation-selftest \
 	picture-routed freeze-outline check-outline check-outline-selftest supply-points check-supply-points \
 	check-eco-grid check-eco-grid-selftest layer-diff layer-diff-selftest eco-signoff path-report \
 	check-targets check-targets-selftest signoff signoff-grade ci-grade ci-rect group-paths

@@ -122,6 +122,10 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to 
 set_false_path -hold -from [get_clocks clk_reg] -to [concat $sync_inputs $word_inputs]
 
 # Core into the register side, bounded the same way for the same reason.
+# The event counts clear at the core's start-up, at least five core periods
+# after the core reset state falls through the reset tree and three before
+# it rises. This bound keeps the clear and the rise in that order at the
+# register side, so the clear lands inside its hold-off.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to $sync_inputs
 set_false_path -hold -from [get_clocks clk_core] -to $sync_inputs
 

@@ -496,6 +496,13 @@ X9    The station path figures of 13.9 (1,809     minor     Both updated.       
       2.1 mm are the trial's; the closure's path
       is about 1,610 um in segments of 253 to
       289 um.
+
+Z1    A core reset alone cleared the Gray         serious   The counts keep their values          make unit-regs: each synchronizer
+      counts and the reset state together. With             through a core reset and clear at     held one edge late in turn, over
+      the reset state's synchronizer one                    the start-up's sixth edge, five       four phases, a long reset and
+      clk_reg edge behind the counts', PEAKS and            core periods after the reset state    resets again in the start-up; the
+      ERRORS went from 5 to 8 and IRQ_STATUS                falls. The crossing bound of one      released counts fail it in 63 of
+      was set.                                              core period keeps the fall first.     307 checks
 ====  ==========================================  ========  ====================================  ==================================
 
 Findings R1 to R19 came from the first pass over the plan and R20 to R23 from

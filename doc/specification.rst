@@ -598,14 +598,33 @@ three core events can fall into one ``clk_reg`` cycle and two toggles cancel.
 A count of 3 bits is enough, since fewer than eight events of one kind arrive
 between two samples.
 
-A reset of either domain alone would otherwise add a false difference, because
-the core's counts return to 0 while the register side still holds the old
-values, or the reverse. To avoid this, the synchronized counts pass one more
-register stage, so that they arrive behind the synchronized core reset state.
-During either reset, and for four ``clk_reg`` cycles after the core is seen out
-of reset, the previous-value flops load without counting. The core opens the
-snapshot stream only after that window, so no event of the new run is lost in
-it.
+A reset of either domain alone must not add a false difference, although the
+core's counts start again at 0 after a core reset while the register side
+still holds the old values. During either reset, and for four ``clk_reg``
+cycles after the core is seen out of reset, the previous-value flops load
+without counting. The core opens the snapshot stream only after that window,
+so no event of the new run is lost in it.
+
+The count flops have no reset. A core reset leaves them unchanged, and the
+start-up clears them at its sixth ``clk_core`` edge, while the core reset
+state is still low. The clear therefore follows the fall of the reset state by
+at least five core periods (33.3 ns at 150 MHz) and comes three periods before
+its rise. The fall runs through the reset tree, which is far shorter than the
+19 ns that this leaves beyond one ``clk_reg`` period and one core period of
+crossing path, and the clear and the rise are both bounded to one core period.
+The register side therefore takes the fall no later than the clear, whichever
+edge each synchronizer takes, and the clear arrives inside the hold-off. The
+synchronized counts pass one more register stage, which gives one more edge
+of margin against the fall, whose path no clock bounds. After power-up the counts are
+unknown until the first start-up clears them, and the register side counts
+nothing before then.
+
+The released design up to release 1.5 cleared the counts at the reset's
+assertion, together with the reset state. It then depended on both
+synchronizers taking the change at the same ``clk_reg`` edge, and with the
+reset state taken one edge later every counter added the difference to 0 and
+IRQ_STATUS was set (design review, Z1). The unit bench in
+``tests/unit/regs/`` holds each synchronizer one edge late in turn.
 
 6.5 Resets
 ----------

@@ -77,12 +77,19 @@ module prf_regs
   // Core domain: event counts
   // ==========================================================================
 
+  // The counts have no reset. A core reset leaves them as they are, and the
+  // start-up clears them at its sixth edge, at least five core periods after
+  // core_alive fell and three before it rises, so that the register side
+  // sees the clear inside its hold-off whichever edge each synchronizer takes.
+  logic       count_clear;
   logic [2:0] gray_peak_q;
   logic [2:0] gray_error_q;
   logic [2:0] gray_record_q;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  assign count_clear = (startup_q == 5'd5);
+
+  always_ff @(posedge clk_core) begin
+    if (count_clear) begin
       gray_peak_q   <= '0;
       gray_error_q  <= '0;
       gray_record_q <= '0;
@@ -176,8 +183,8 @@ module prf_regs
     .q     (gray_sync)
   );
 
-  // One extra stage keeps the counts behind the core's reset state, so a
-  // count cleared by a core reset arrives while counting is already held.
+  // One extra stage keeps the counts an edge behind the core's reset state.
+  // Its fall comes through the reset tree, which no clock path bounds.
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
       gray_delay_q <= '0;
