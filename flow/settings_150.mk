@@ -43,6 +43,12 @@ export CHANNEL_MOUTH_KEEPOUT = 12
 # tracks over at global route (runs, r25)
 export CHANNEL_MOUTH_DENSITY = 0.24
 
+# Cells that repair and the tree add join the region they were placed in.
+# Left out, the tree's legalizer moved a read data repair buffer of bank 5
+# 300 um south, out of its region, and the routed repair then strung 40
+# buffers on that net to a setup miss of 4.3 ns (run r43)
+export NEW_CELLS_JOIN_REGIONS = 1
+
 # Reset trees of sized buffers by region
 export RESET_TREE         = planned
 
