@@ -503,6 +503,21 @@ Z1    A core reset alone cleared the Gray         serious   The counts keep thei
       clk_reg edge behind the counts', PEAKS and            core periods after the reset state    resets again in the start-up; the
       ERRORS went from 5 to 8 and IRQ_STATUS                falls. The crossing bound of one      released counts fail it in 63 of
       was set.                                              core period keeps the fall first.     307 checks
+
+Z2    The constraints' comment and section 6.4    minor     Both now say that the bound covers    -
+      said that the crossing bound keeps the                the clear and the rise, and that the
+      reset state and the counts within one core            fall comes at least five core
+      period. The fall comes through the reset              periods ahead. The extra count stage
+      tree and a clear pin, which no clock path             is kept as one edge of margin
+      bounds, and the extra count stage seemed              against that fall.
+      to have lost its purpose.
+
+Z3    The count flops have no reset and sample    minor     None: inside the hold-off any count   The sign-off command's crossings
+      events from units that the core reset                 is discarded.                         check
+      clears, so a reset inside a core edge's
+      setup window can leave one Gray bit
+      metastable. Only one bit moves, so it
+      resolves to the old or the new count.
 ====  ==========================================  ========  ====================================  ==================================
 
 Findings R1 to R19 came from the first pass over the plan and R20 to R23 from
@@ -529,6 +544,17 @@ section 13 with sections 6.7, 7, 8, 9 and 12.3) that worked the snapshot
 input path, the write paths to banks 0 and 3, lane 3's region and paths,
 the stations' segments and the region's density through it, on the first
 closure layout of run r38.
+Z1 was found after release 1.5 by a unit simulation of the register file
+in which its two synchronizers took a core reset at different edges. Z2
+and Z3 came from one reviewer who worked the mend through (the register
+file, both modes' constraints, the reset synchronizers and the unit bench)
+in a lockstep sweep of both grades' periods, four phases of ``clk_reg``, 20
+reset times and each crossing path at 0 and one core period, with resets
+again in the start-up, register resets and a four-state power-up. It found
+no other place that assumes two synchronizers to take a change at one edge,
+and the interface's figures held: an event counted within 87.1 ns, events
+missed only in the last 26 ns before a core reset, and ``snap_tready`` at
+the 35th core edge.
 
 An entry of the form ``+test=NAME`` is a run of the top-level testbench
 (``tb/maglic_prf_tb.sv``), and r01 to r08 are the run records in ``runs/``.
