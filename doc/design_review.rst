@@ -501,8 +501,8 @@ Z1    A core reset alone cleared the Gray         serious   The counts keep thei
       counts and the reset state together. With             through a core reset and clear at     held one edge late in turn, over
       the reset state's synchronizer one                    the start-up's sixth edge, five       four phases, a long reset and
       clk_reg edge behind the counts', PEAKS and            core periods after the reset state    resets again in the start-up; the
-      ERRORS went from 5 to 8 and IRQ_STATUS                falls. The crossing bound of one      released counts fail it in 63 of
-      was set.                                              core period keeps the fall first.     307 checks
+      ERRORS went from 5 to 8 and IRQ_STATUS                falls, so the register side takes     released counts fail it in 63 of
+      was set.                                              the fall no later than the clear.     307 checks
 
 Z2    The constraints' comment and section 6.4    minor     Both now say that the bound covers    -
       said that the crossing bound keeps the                the clear and the rise, and that the
