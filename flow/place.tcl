@@ -56,6 +56,48 @@ source flow/regions.tcl
 global_placement -timing_driven -density $::env(PLACE_DENSITY) \
   -random_seed $::env(PLACE_SEED)
 
+# Read data registers at their pins
+# The placer can pull a read data register toward the select and leave a
+# long wire from the SRAM's output, whose capacitance limit the routed repair
+# then buffers past the period (run r43). Where the level sets a reach, each
+# such register farther than that from its pin goes to the pin's front, and
+# the legalizer below finds it a site.
+if {[info exists ::env(READ_REGISTER_REACH)]} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $::env(READ_REGISTER_REACH)]
+  set halo [ord::microns_to_dbu 6]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_bank\\?\[(\d+)\\?\]\.u_bank\.rd_data_q\\?\[(\d+)\\?\]} [$inst getName] -> bank bit]} {
+      continue
+    }
+    set net [[$inst findITerm D] getNet]
+    set pin ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "A_DOUT\[$bit\]"} {
+        set pin $iterm
+      }
+    }
+    if {$pin eq ""} {
+      error "place: no SRAM output drives [$inst getName]"
+    }
+    lassign [$pin getAvgXY] found pin_x pin_y
+    lassign [$inst getLocation] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) <= $reach} {
+      continue
+    }
+    set box [[$pin getInst] getBBox]
+    if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
+      set y [expr {[$box yMin] - $halo - [[$inst getMaster] getHeight]}]
+    } else {
+      set y [expr {[$box yMax] + $halo}]
+    }
+    $inst setLocation $pin_x $y
+    incr moved
+  }
+  puts "place: $moved read data registers moved to their SRAM pins"
+}
+
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
