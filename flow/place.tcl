@@ -66,20 +66,20 @@ if {[info exists ::env(READ_REGISTER_REACH)]} {
   set block [ord::get_db_block]
   set reach [ord::microns_to_dbu $::env(READ_REGISTER_REACH)]
   set halo [ord::microns_to_dbu 6]
+  set macros [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {^u_bank\\?\[(\d+)\\?\]} [$inst getName] -> bank]} {
+      dict set macros $bank $inst
+    }
+  }
   set moved 0
   foreach inst [$block getInsts] {
     if {![regexp {^u_bank\\?\[(\d+)\\?\]\.u_bank\.rd_data_q\\?\[(\d+)\\?\]} [$inst getName] -> bank bit]} {
       continue
     }
-    set net [[$inst findITerm D] getNet]
-    set pin ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "A_DOUT\[$bit\]"} {
-        set pin $iterm
-      }
-    }
-    if {$pin eq ""} {
-      error "place: no SRAM output drives [$inst getName]"
+    set pin [[dict get $macros $bank] findITerm "A_DOUT\[$bit\]"]
+    if {$pin eq "NULL"} {
+      error "place: bank $bank has no pin A_DOUT\[$bit\]"
     }
     lassign [$pin getAvgXY] found pin_x pin_y
     lassign [$inst getLocation] x y
