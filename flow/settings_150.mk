@@ -50,9 +50,10 @@ export CHANNEL_MOUTH_DENSITY = 0.24
 export NEW_CELLS_JOIN_REGIONS = 1
 
 # Read data registers farther than 100 um from their SRAM pin go back to
-# its front after global placement: the placer left bank 5's bit 31 at
-# 313 um, and the routed repair buffered its 434 um net to a setup miss of
-# 2.3 ns at sign-off (run r43). The median net is 52 um.
+# its front after global placement. Global placement left 40 of them that
+# far, and with repair buffers between, bank 5's bit 31 net reached 434 to
+# 742 um and the routed repair buffered it to a setup miss of 2.3 to 4.3 ns
+# (run r43). With the registers at their pins the longest net is 98 um.
 export READ_REGISTER_REACH = 100
 
 # Reset trees of sized buffers by region
