@@ -43,12 +43,6 @@ export CHANNEL_MOUTH_KEEPOUT = 12
 # tracks over at global route (runs, r25)
 export CHANNEL_MOUTH_DENSITY = 0.24
 
-# Cells that repair and the tree add join the region they were placed in.
-# Left out, the tree's legalizer moved a read data repair buffer of bank 5
-# 300 um south, out of its region, and the routed repair then strung 40
-# buffers on that net to a setup miss of 4.3 ns (run r43)
-export NEW_CELLS_JOIN_REGIONS = 1
-
 # Read data registers farther than 100 um from their SRAM pin go back to
 # its front after global placement. Global placement left 40 of them that
 # far, and with repair buffers between, bank 5's bit 31 net reached 434 to
