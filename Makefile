@@ -52,6 +52,11 @@ CLIP_CHAINS   := $(BASE_CHAINS)
 ifeq ($(REVISION),clip)
 RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
 export SYNTH_FILES := $(RTL_FILES)
+# The patch is synthesized without the cell types that the grade's spare
+# pools lack
+ifneq ($(CLIP_DONT_USE),)
+export SYNTH_DONT_USE := $(SYNTH_DONT_USE) $(CLIP_DONT_USE)
+endif
 else
 RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 export SYNTH_FILES ?= $(RTL_FILES)
