@@ -59,7 +59,7 @@ export SPARE_POOLS        = flow/spare_pools_150.txt
 export SPARE_DIRECT_TYPES = nor2b_1 and2_1 a21o_1
 # Since the event counts' mend, the register file's patch cone took an
 # a221oi_1, which no pool holds (run r43), so the patch is mapped without it
-export CLIP_DONT_USE      = sg13g2_a221oi_1
+CLIP_DONT_USE             = sg13g2_a221oi_1
 
 # ----------------------------------------------------------------------------
 # Clock tree
