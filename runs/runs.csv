@@ -137,3 +137,17 @@ derivative closure layout: seed 2,r38k,a10e313,groute,-0.377,-8.9,0.034,1,-,-
 derivative closure layout: seed 3,r38l,a10e313,groute,-0.164,-0.8,0.054,0,-,-
 derivative closure sign-off: base,r39,a10e313,signoff,0.440,0.0,0.052,0,0,636537
 derivative closure sign-off: clip marking,r39,a10e313,signoff,0.441,0.0,0.052,0,0,636537
+release 1.5.1: all six levels,r42,e87450d,signoff,-,-,-,0,0,-
+133 MHz first try on the mended counts: routed repair,r43a,4c0bd6c,eco,0.214,0.0,0.050,0,-,642123
+150 MHz first try on the mended counts: routed repair,r43b,4c0bd6c,eco,-4.298,-4.3,0.051,0,-,-
+150 MHz with new cells joining regions: sign-off,r43c,2669c96,signoff,-2.320,-2.3,0.051,0,-,-
+150 MHz with read data pull-in and joined regions: routed repair,r43d,1a51022,eco,0.219,0.0,0.051,0,-,-
+150 MHz with read data pull-in: sign-off,r43e,a12d6e5,signoff,0.223,0.0,0.052,0,0,660064
+150 MHz with more clip spares: routed repair,r43f,a12d6e5,eco,-0.576,-14.4,0.052,0,-,-
+150 MHz with more clip spares and recovery margin 0.05: routed repair,r43g,a12d6e5,eco,-0.635,-17.3,0.052,0,-,-
+133 MHz on the mended counts: sign-off,r43,4c0bd6c,signoff,0.214,0.0,0.050,0,0,642123
+133 MHz on the mended counts: clip marking,r43,4c0bd6c,signoff,0.214,0.0,0.050,0,0,642123
+150 MHz on the mended counts: sign-off,r43,a12d6e5,signoff,0.223,0.0,0.052,0,0,660064
+150 MHz on the mended counts: clip marking,r43,0de55df,signoff,0.223,0.0,0.051,0,0,660064
+derivative on the mended counts: sign-off,r43,4c0bd6c,signoff,0.641,0.0,0.053,0,0,641369
+derivative on the mended counts: clip marking,r43,4c0bd6c,signoff,0.641,0.0,0.020,0,0,641369
