@@ -103,12 +103,12 @@ R14   The whole 3% drop was given to the block,   moderate  3% is the block's sh
                                                             sized for under 1.5%, and the
                                                             integration notes state the rest.
 
-R15   A 56-cycle solve with one multiplier and    moderate  Solve allowance of 64 cycles with     +test=workload: 3,350 cycles and
-      an iterative divider is likely to run                 the last solve overlapped. The built  39,811 peaks per second at four
-      over, and each extra cycle costs four                 solve takes up to 78 cycles, which    iterations
-      cycles per peak.                                      costs 42 cycles per peak and still
-                                                            meets 3,400, so the interleaving of
-                                                            two peaks is not built.
+R15   A 56-cycle solve with one multiplier and    moderate  Solve allowance of 64 cycles with     Run r45: two-target peaks 3,356
+      an iterative divider is likely to run                 the last solve overlapped. The built  cycles apart, 39,730 peaks per
+      over, and each extra cycle costs four                 solve takes up to 79 cycles, which    second at four iterations; the
+      cycles per peak.                                      costs 45 cycles per peak and still    mix of +test=workload
+                                                            meets 3,400, so the interleaving of   (specification, section 3.3)
+                                                            two peaks is not built.               3,350 cycles, 39,811 per second
 
 R16   snap_tready low whenever no bank is free    low       Low only when the next beat may be a  +test=malformed (last bank taken
       stalls the packet that took the last bank.            descriptor and no bank is free, with  with the stream sending),
@@ -251,11 +251,11 @@ R40   Outline: S (1,497.83 um) sits 0.73 um       serious   After freeze the flo
       points, while the new box still passes the            The grade's die-area goal is the
       2.22 to 2.27 mm2 goal.                                frozen box.
 
-R41   Period of the clip revision: its sources    serious   Each level names a design             run r23 (44,778 peaks/s for both
-      are copied with the root design                       description with its grade's period,  levels, period 6.667 ns in the sdc
-      description (7.5 ns), so the grade's clip             the clip copy takes the grade's, and  check); CI runs both benches of
-      revision would be benched and its power               each configuration includes its own   the grade
-      measured at 7.5 ns, and a configuration               locked limits.
+R41   Period of the clip revision: its sources    serious   Each level names a design             run r23 (44,778 peaks/s on the
+      are copied with the root design                       description with its grade's period,  workload's mix for both levels,
+      description (7.5 ns), so the grade's clip             the clip copy takes the grade's, and  period 6.667 ns in the sdc
+      revision would be benched and its power               each configuration includes its own   check); CI runs both benches of
+      measured at 7.5 ns, and a configuration               locked limits.                        the grade
       copied from the 133 MHz one would pass.
 
 R42   Placement gate: run r17 placed at -0.391    moderate  The trial synthesized and placed at   run r20 (+0.152 ns placed, +0.347

@@ -104,9 +104,12 @@ the order in which the packets arrived.
 Because the ready flop decides one cycle ahead, a descriptor that directly
 follows the ``snap_tlast`` of the packet holding the last free place is still
 accepted. ``snap_tready`` is then low between that descriptor and its packet's
-first sample, until a packet leaves the block. From the first sample of a
-packet up to its ``snap_tlast``, ``snap_tready`` stays high, so the packet that
-takes the last place is never stalled. ``snap_tready`` is also high while beats are discarded (section 2.4).
+first sample, until a packet leaves the block. When a place frees,
+``snap_tready`` rises at the ``clk_core`` edge after the one at which the last
+record of a held packet is accepted. From the first sample of a packet up to
+its ``snap_tlast``, ``snap_tready`` stays high, so the packet that takes the
+last place is never stalled. ``snap_tready`` is also high while beats are
+discarded (section 2.4).
 
 2.4 Malformed packets
 ---------------------
@@ -119,9 +122,11 @@ packet is dropped and gives no record. ERRORS counts one, and IRQ_STATUS bit
 When ``snap_tlast`` comes early, the beat after it is taken as the next
 descriptor. When ``snap_tlast`` is missing on the 256th sample, the following
 beats are discarded up to and including the next beat with ``snap_tlast``
-high. A packet that follows without a gap is then lost as well, and only one
-error is counted. Because every record carries its peak tag, the records of
-later packets can still be matched to their descriptors.
+high. The error then occurs at the 256th sample, not at the end of the
+discard, and the bound of section 5.3 counts from that sample. A packet that
+follows without a gap is then lost as well, and only one error is counted.
+Because every record carries its peak tag, the records of later packets can
+still be matched to their descriptors.
 
 3 Target stream
 ===============
@@ -187,7 +192,8 @@ Code  Meaning
 3     iteration limit reached, one target
 4     no signal
 5     diverged (a frequency left the search window), one target at the
-      chirp-z maximum
+      middle of the seeds (*Maglic-PRF Range Peak Refiner Specification*,
+      section 5.8)
 6, 7  not used
 ====  =========================================================================
 
@@ -242,8 +248,10 @@ The block answers as follows:
   the first cycle in which ``reg_req`` is high after the port has opened or
   after the previous ``reg_ack`` cycle, and ``reg_ack`` is high in the second
   cycle after that.
-- In the ``reg_ack`` cycle of a read, ``reg_rdata`` holds the register's value.
-  In every other cycle, including the ``reg_ack`` cycle of a write,
+- In the ``reg_ack`` cycle of a read, ``reg_rdata`` holds the value that the
+  register had in the cycle before ``reg_ack``, so a change at the edge that
+  starts the ``reg_ack`` cycle is not seen by that read. This holds for every
+  register. In every other cycle, including the ``reg_ack`` cycle of a write,
   ``reg_rdata`` is 0.
 - A write takes effect at the end of the cycle before ``reg_ack``, so an access
   that follows sees the new value.
@@ -319,15 +327,20 @@ field for the values 1 to 8 and is 8 for the values 0 and 9 to 15.
 
 THRESHOLD bits 15:0 hold the step threshold in units of the frequency word F
 (2\ :sup:`-16` bin). A peak converges when both frequency steps of an
-iteration are below the threshold. A threshold of 0 therefore never stops a
-peak before its limit, and with a limit of 4 every peak with a signal runs
-exactly four iterations.
+iteration are below the threshold. A threshold of 0 therefore never lets a
+peak converge, and with a limit of 4 every peak with a signal runs exactly
+four iterations unless it diverges, which stops it at once.
 
-STATUS bit 0 is 1 while the core domain is in reset or in its start-up after
-reset, as seen from the ``clk_reg`` domain. STATUS bit 1 is 1 from a write to
-CONFIG or THRESHOLD, and during and after either reset, until the core holds
-the current values (section 6). Directly after a register reset STATUS reads
-0x2 when the core is running.
+STATUS bit 0 follows the core's reset state as the ``clk_reg`` domain sees
+it. The core holds that state from the fall of ``rst_core_n`` to the 11th
+rising ``clk_core`` edge after its rise, early in the start-up, so that the
+register side can resend the configuration while the start-up runs
+(section 7.1). Bit 0 is 0 from the 7th rising ``clk_reg`` edge after
+``rst_core_n`` rises at the latest. STATUS bit 1 is 1 from a write to CONFIG
+or THRESHOLD, and during and after either reset, until the core holds the
+current values (section 6). After a core reset bit 1 clears only after the
+start-up has ended, so STATUS reads 0 in bits 1:0 only then. Directly after a
+register reset STATUS reads 0x2 when the core is running.
 
 The counters PEAKS, RECORDS and ERRORS are 32 bits wide and wrap from
 0xFFFF_FFFF to 0. PEAKS counts one when a well-formed packet is queued at its
@@ -359,8 +372,9 @@ bit is cleared or disabled.
 
 The core receives the iteration limit and the step threshold together as one
 word. A write to CONFIG or THRESHOLD starts a transfer of both values to the
-core, and STATUS bit 1 is 1 until the core holds them. With both domains out of
-reset, STATUS bit 1 clears within 32 ``clk_reg`` cycles of the last write.
+core, and STATUS bit 1 is 1 until the core holds them. With both reset pins
+high, STATUS bit 1 clears within 32 ``clk_reg`` cycles of the last write or
+of the rise of either reset pin, whichever is later.
 
 Each peak takes the word that the core holds when the peak starts, which is
 when it leaves the ready queue, and keeps that word to its end. A peak never
@@ -412,10 +426,12 @@ While ``rst_core_n`` is low, the following holds:
 After ``rst_core_n`` rises, the core runs a start-up of about 30 cycles. In
 this time the register side resends the values of CONFIG and THRESHOLD, and
 its counters resume. ``snap_tready`` rises no earlier than the 32nd and no
-later than the 40th rising ``clk_core`` edge after ``rst_core_n`` rises. A
-descriptor offered in the first cycle after the reset is accepted when
-``snap_tready`` rises, and the resend completes before that packet can be
-queued, so the first peak after a core reset runs with the register values.
+later than the 40th rising ``clk_core`` edge after ``rst_core_n`` rises. Its
+flop changes to 1 at the 35th edge (the 33rd with ``test_mode`` at 1), so the
+first transfer can take place at the 36th. A descriptor offered in the first
+cycle after the reset is accepted when ``snap_tready`` rises, and the resend
+completes before that packet can be queued, so the first peak after a core
+reset runs with the register values.
 
 A sender that was cut off in the middle of a packet must start again with a
 descriptor. The rest of the cut packet would be taken as a new packet and
@@ -441,9 +457,10 @@ and the peaks that start after that transfer run with them.
 A register reset does not touch clip marking. A peak that was clipped before
 or during the register reset gives its records with bit 6 set.
 
-Core events that occur while ``rst_reg_n`` is low are not counted, and events
-that occur more than ten ``clk_reg`` cycles after it rises are counted. For
-events in between, whether they are counted is free.
+Core events that occur before ``rst_reg_n`` falls are never counted after it
+rises, and events that occur while it is low are not counted. Events that
+occur more than ten ``clk_reg`` cycles after it rises are counted. For events
+in between, whether they are counted is free.
 
 7.3 Both resets
 ---------------

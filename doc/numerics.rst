@@ -260,7 +260,10 @@ Determinant floor    after GRAM, the tones are merged when det is negative or
                      spacing; SINGLE then runs on tone 1 in the same iteration
 Weak tone            after PAIR, a tone is weak when the exponent of its S is
                      at least 6 below that of the other (an amplitude ratio
-                     of about 6 or more); the stronger tone is kept
+                     of about 6 or more); both tones are stepped with the
+                     PAIR results of that iteration, the stronger tone's
+                     new frequency is kept, convergence is judged on its
+                     step alone, and SINGLE runs from the next iteration
 One target           after a merge or a weak tone the fitter keeps one
                      frequency, requests F2 = F1 and uses SINGLE from then on
 Step                 each step is converted to an integer, truncated and
@@ -278,7 +281,9 @@ Stop                 the fit stops when it has diverged, has converged, or has
 A fit that stops before its last iteration by count pulses ``peak_end``, so
 that the array controller can take the next peak. The quality code follows
 from the rule that stopped the fit and the number of targets, as listed in
-*Maglic-PRF Interface*, section 3.3.
+*Maglic-PRF Interface*, section 3.3. Divergence is tested first, so a fit
+that diverges reports code 5 whatever its count. A fit that converges in its
+last iteration by count reports converged (code 0 or 1), not the limit.
 
 5.8 Outputs
 -----------
@@ -304,10 +309,14 @@ No signal  one target at b x 1,024, amplitude 0, phase 0, no iteration
 Two targets are ordered by range, lower first. With equal ranges the first
 tone comes first.
 
-The solve of an iteration, from the result strobe of its last pass to the next
-iteration request, takes at most 78 cycles at four lanes and 74 at three or six
-lanes in the unit bench over the shared test cases. The result of a peak is
-ready at most 268 cycles after the result strobe of its last pass, while the
+The solve of an iteration takes at most 79 cycles at four lanes and 75 at
+three or six lanes, counted from the cycle of the result strobe of its last
+pass to the first cycle of the next iteration request (run r45). The fitter's
+unit bench counts from the clock edge that takes the strobe and reports one
+cycle less over the shared test cases, 78 and 74. A solve in which the fit
+holds one target takes 45 cycles at four lanes and 41 at three or six. The
+result of a peak is ready at most 269 cycles after the result strobe of its
+last pass, counted in the same way (265 at three or six lanes), while the
 array runs the next peak's chirp-z passes.
 
 5.9 Accuracy

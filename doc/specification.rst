@@ -47,8 +47,8 @@ Logic cells                 33,560 at four lanes after synthesis (section 2)
 Placed cells                38,470 with buffers, ties and repair (run r08)
 Memories                    8 x RM_IHPSG13_1P_256x32_c2_bm_bist, one per bank
 Correlator lanes            ``LANES`` = 4, by the sizing rule of section 2
-Throughput                  39,811 four-iteration peaks per second, measured
-                            (section 3.3), 44,778 in the 150 MHz grade
+Throughput                  39,730 two-target four-iteration peaks per
+                            second, 44,694 in the 150 MHz grade (section 3.3)
 Outline                     L-shaped, S = 1,498.56 um, frozen in run r13
                             (section 7.1); the derivative's rectangle
                             1,853.76 x 899.64 um, frozen in run r35
@@ -358,24 +358,26 @@ index. An iteration takes ceil(7 / ``LANES``) passes.
 
 The fitter's solve between two iterations (Newton step, 2x2 complex solve and
 stop test) runs from the result strobe of the iteration's last pass to its
-next iteration request. Its budget was 64 cycles. The fitter takes
-at most 78 cycles at four lanes and 74 at three or six (section 5.8), and its
-seeds are ready at most 8 cycles after the result strobe of the last chirp-z
-pass (section 5.3).
+next iteration request. Its budget was 64 cycles. The request comes at most
+79 cycles after the strobe at four lanes and 75 at three or six (section 5.8),
+and the array controller takes it in the following cycle. The seeds are ready
+at most 8 cycles after the result strobe of the last chirp-z pass
+(section 5.3), and the first iteration request follows them by one cycle.
 
 The fitter knows by its count whether an iteration is the last one, so the
 array controller takes the next peak as soon as the last iteration's passes
 have been issued. The last iteration's fill and solve, the conversion to
 range, amplitude and phase, and the record assembly then overlap the next
-peak's chirp-z passes. The result is ready at most 268 cycles after the
+peak's chirp-z passes. The result is ready at most 269 cycles after the
 result strobe of the last pass, well within the 1,024 cycles of chirp-z
 passes at four lanes (768 at six).
 
-The array time of a four-iteration peak in a steady stream of peaks is
-derived in the following table for each lane count. Each of the first three
-iterations takes ceil(7/LANES) x 256 cycles of passes, 8 cycles of fill and
-the solve. The handshakes between the array controller, the zoom unit and the
-fitter are given an allowance of 8 cycles per peak.
+The array time of a four-iteration peak that fits two targets in every
+iteration, in a steady stream of such peaks, is derived in the following
+table for each lane count. Each of the first three iterations takes
+ceil(7/LANES) x 256 cycles of passes, 8 cycles of fill, the solve and 1 cycle
+in which the array controller takes the request. The next peak starts 2
+cycles after the passes of the last iteration.
 
 =============================================  =======  =======  =======
 Step (cycles)                                  3 lanes  4 lanes  6 lanes
@@ -383,28 +385,44 @@ Step (cycles)                                  3 lanes  4 lanes  6 lanes
 Chirp-z passes, ceil(16/LANES) x 256           1,536    1,024    768
 Fill to the last chirp-z result                8        8        8
 Seed selection                                 8        8        8
-Handshakes                                     8        8        8
-Iterations 1 to 3, passes, fill and solve      2,550    1,794    1,782
-Passes of iteration 4                          768      512      512
-Array time per peak                            4,878    3,354    3,086
-Peaks per second at 7.5 ns                     27,334   39,754   43,206
+First iteration request and take               2        2        2
+Iterations 1 to 3, passes, fill, solve, take   2,556    1,800    1,788
+Passes of iteration 4 and change of peak       770      514      514
+Array time per peak                            4,880    3,356    3,088
+Peaks per second at 7.5 ns                     27,322   39,730   43,178
 =============================================  =======  =======  =======
 
-At four lanes a peak holds the array for at most 3,354 cycles, within the
-requirement's 3,400, and 39,754 peaks per second exceed the target of 39,000.
-The testbench's workload run (``+test=workload``) measures 3,350 cycles per
-peak and 39,811 peaks per second at 7.5 ns, over ten peaks after four of
-warm-up. Each cycle by which the solve exceeds 64 costs three cycles per
-four-iteration peak, so the measured solve costs 42 cycles. The fallback for a
-slow solve, interleaving the passes of two peaks, is therefore not built.
+At four lanes a peak holds the array for at most 3,356 cycles, within the
+requirement's 3,400. A stream of two-target four-iteration peaks therefore
+runs at 39,730 peaks per second at 7.5 ns, above the target of 39,000, and at
+44,694 at 6.667 ns, above the 150 MHz grade's 44,100 (section 10). In the
+testbench these peaks start exactly 3,356 cycles apart at four lanes, 3,088
+at six and 4,877 at three, where the seeds take 5 cycles (run r45). A solve
+in which the fit holds one target takes 45 cycles at four lanes, so a peak
+that falls back to one target holds the array for less. Each cycle by which
+the solve exceeds its budget of 64 costs three cycles per four-iteration
+peak, so the solve of 79 cycles costs 45. The fallback for a slow solve,
+interleaving the passes of two peaks, is therefore not built.
+
+The testbench's workload run (``+test=workload``) sends the shared test
+cases 0 to 13 with limit 4 and threshold 0 and takes the mean over ten peaks
+after four of warm-up. Nine of these step two tones in all four iterations,
+and one (case 13, two tones 0.3 bin apart at an amplitude ratio of 0.25)
+falls back to one target in its second iteration. This mix gives a mean of
+3,350 cycles per peak, 39,811 peaks per second at 7.5 ns and 44,778 at
+6.667 ns, which are the figures that the sign-off command reports.
 
 A single peak that arrives at an idle block has no following peak to overlap
-its last solve and conversion. In the testbench (``+test=banks_full``) such a
-four-iteration peak takes 3,472 cycles from its last sample to its last
-record.
+its last solve and conversion. A two-target four-iteration peak then takes at
+most 3,638 cycles from its last sample to its last record at four lanes
+(3,366 at six and 5,154 at three), with ``tgt_tready`` held high. Every
+two-target case of the shared test cases took exactly this time in the
+testbench (``+test=banks_full``, run r45), and a peak with one record took
+132 cycles less.
 
 The throughput workload sets the iteration limit to 4 and the threshold to 0,
-so that every peak with a signal runs exactly four iterations.
+so that every peak with a signal runs exactly four iterations unless it
+diverges.
 
 4 Peak flow
 ===========
@@ -1401,9 +1419,10 @@ built from the same RTL, model and testbench, in the same outline, rows,
 pins, bank places, grid and supply feed points, and each comes in both
 revisions. The 150 MHz grade serves a sensor that asks for 44,000
 four-iteration peaks per second. The cycle behaviour does not change, so
-the throughput follows the clock alone: the workload run's 3,350 cycles per
-peak give 44,778 peaks per second at 6.667 ns, against the goal of 44,100
-(3,400 cycles). Nothing else of the requirements changes with the grade.
+the throughput follows the clock alone: a stream of two-target peaks at 3,356
+cycles each runs at 44,694 peaks per second at 6.667 ns, against the goal of
+44,100 (3,400 cycles), and the workload run's mix gives 44,778 (section 3.3).
+Nothing else of the requirements changes with the grade.
 
 10.1 Levels and files
 ---------------------
@@ -2115,8 +2134,9 @@ its endpoint loss set. The trees keep at most 6 and 8 sinks a leaf, the
 register clock slew at typical is at most 132 and 104 ps, the spread of
 ``clk_core`` is 1.11 and 1.21 ns, and ``rst_core_n`` reaches its clear pins
 through 10 repair buffers (133 MHz) and 4 planned buffers (150 MHz), with
-+3.23 and +2.05 ns of recovery. Throughput is unchanged at 39,811 and
-44,778 peaks/s. The comparison with release 1.3 is in run r31.
++3.23 and +2.05 ns of recovery. Throughput on the workload's mix (section
+3.3) is unchanged at 39,811 and 44,778 peaks/s. The comparison with release
+1.3 is in run r31.
 
 13 Derivative in a rectangular outline
 ======================================
@@ -2717,7 +2737,7 @@ Port registers' clock skew, slow     0.123 ns               0.121 ns            
 Register clock slew, typical         47 ps                  47 ps                  150 ps
 Static IR drop, VDD / VSS            0.16% / 0.29%          0.16% / 0.29%          3%
 Power on the workload                31.80 mW               31.88 mW               34.7 mW
-Throughput                           39,811 peaks/s         39,811 peaks/s         39,000 peaks/s
+Throughput, workload mix (3.3)       39,811 peaks/s         39,811 peaks/s         39,000 peaks/s
 DRC, LVS, antennas                   0, pass, pass          0, pass, pass          clean
 Spares used                          -                      210 of 443             250
 Cells added or moved                 -                      0                      0

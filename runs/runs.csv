@@ -152,3 +152,4 @@ release 1.5.1: all six levels,r42,e87450d,signoff,-,-,-,0,0,-
 derivative on the mended counts: sign-off,r43,4c0bd6c,signoff,0.641,0.0,0.053,0,0,641369
 derivative on the mended counts: clip marking,r43,4c0bd6c,signoff,0.641,0.0,0.020,0,0,641369
 release 1.5.2: all six levels,r44,7cf779e,signoff,-,-,-,0,0,-
+cycle figures of the documents,r45,17d3d99,bench,-,-,-,-,-,-
