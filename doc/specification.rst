@@ -414,11 +414,13 @@ falls back to one target in its second iteration. This mix gives a mean of
 
 A single peak that arrives at an idle block has no following peak to overlap
 its last solve and conversion. A two-target four-iteration peak then takes at
-most 3,638 cycles from its last sample to its last record at four lanes
-(3,366 at six and 5,154 at three), with ``tgt_tready`` held high. Every
-two-target case of the shared test cases took exactly this time in the
-testbench (``+test=banks_full``, run r45), and a peak with one record took
-132 cycles less.
+most 3,638 cycles from the ``clk_core`` edge that takes its last sample to
+the edge that takes its last record at four lanes (3,366 at six and 5,155 at
+three), with ``tgt_tready`` held high. Every two-target case of the shared
+test cases took exactly this time in the testbench (``+test=banks_full``,
+run r45). A peak that falls back to one target solves for one tone from
+then on, which is shorter, and sends one record, so the bound holds for
+every four-iteration peak, with one record or two.
 
 The throughput workload sets the iteration limit to 4 and the threshold to 0,
 so that every peak with a signal runs exactly four iterations unless it

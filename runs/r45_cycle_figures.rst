@@ -164,3 +164,17 @@ Result after the last strobe              268                     269, counted f
   start-up rest on the RTL's structure and on 96 reset runs, not on a proof.
 - Only limit 4 was measured. By the table, each further iteration of two
   targets adds 600 cycles at four lanes.
+
+6 Correction
+============
+
+The idle latencies of the table at three lanes are the testbench's own
+figure, the time from its last sample to its last record divided by the
+period and rounded. Counted by the monitor from the ``clk_core`` edge that
+takes the last sample to the edge that takes the last record, the same logs
+give 5,155 cycles for every two-target case and 5,023 for the one-record
+case at three lanes, and 3,638 and 3,366 at four and six lanes as in the
+table. The specification, section 3.3, gives 5,155. It no longer gives a
+figure for a peak with one record, since only one such case was measured:
+it states that a peak that falls back to one target stays within the
+two-target bound.
