@@ -90,11 +90,11 @@ PLACE_SETTINGS     := NEW_CELLS_JOIN_REGIONS PLACE_DENSITY INGRESS_DENSITY INGRE
                       SPARE_TIE_CELL SPARE_TIE_LOADS RESET_TREE RESET_TREE_FANOUT RESET_TREE_BUFFERS
 CTS_SETTINGS       := NEW_CELLS_JOIN_REGIONS CTS_HIDE_REGIONS CELL_LIB_FAST SRAM_LIB_FAST CTS_LEAF_SINKS CTS_LEAF_DIAMETER CTS_BUFFERS \
                       CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_NDR CTS_SRAM_BUFFER CTS_SRAM_DELAY_CELL CTS_SRAM_INPUT_STAGES CTS_SRAM_INPUT_BUFFER CTS_CLOCK_SLEW CTS_SETUP_MARGIN \
-                      CTS_HOLD_MARGIN CTS_RECOVER_POWER CTS_RECOVER_MARGIN
+                      CTS_HOLD_MARGIN CTS_RECOVER_POWER CTS_RECOVER_MARGIN CTS_FEED_REACH
 GROUTE_SETTINGS    := ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER
 DROUTE_SETTINGS    := NEW_CELLS_JOIN_REGIONS ANTENNA_DIODE ANTENNA_MARGIN DROUTE_BOTTOM_LAYER DROUTE_TOP_LAYER DROUTE_END_ITER \
                       FILL_CELLS RCX_RULES
-ECO_SETTINGS       := NEW_CELLS_JOIN_REGIONS ECO_LEAF_MOVE ECO_HOLD_MARGIN ECO_SETUP_MARGIN REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN ECO_CLOCK_SLEW \
+ECO_SETTINGS       := NEW_CELLS_JOIN_REGIONS CTS_FEED_REACH ECO_RECOVER_MARGIN ECO_LEAF_MOVE ECO_HOLD_MARGIN ECO_SETUP_MARGIN REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN ECO_CLOCK_SLEW \
                       ECO_PASSES
 # The corners' capacitance factors, which the estimates of every layout
 # stage and the extraction of the routed layouts take
@@ -189,7 +189,7 @@ $(PLACE_DB): $(BUILD)/place/inputs.sha
 $(PLACE_DEF): $(PLACE_DB)
 
 $(BUILD)/cts/inputs.sha: $(PLACE_DB) FORCE
-	$(call stamp,$@,$< $(SDC_FUNC) flow/cts.tcl $(RC_COMMON) flow/supply_check.tcl flow/check_endpoints.tcl tools/stage.tcl,\
+	$(call stamp,$@,$< $(SDC_FUNC) flow/cts.tcl flow/feed_reach.tcl $(RC_COMMON) flow/supply_check.tcl flow/check_endpoints.tcl tools/stage.tcl,\
 		$(KIT_SETTINGS) $(CTS_SETTINGS) $(RC_SETTINGS) ROUTE_LAYERS MACRO_HALO)
 
 $(CTS_DB): $(BUILD)/cts/inputs.sha
@@ -214,7 +214,7 @@ $(DROUTE_DB): $(BUILD)/droute/inputs.sha
 	$(call run_pnr,flow/droute.tcl,$(GROUTE_DB),$(@D))
 
 $(BUILD)/eco/inputs.sha: $(DROUTE_DB) FORCE
-	$(call stamp,$@,$< $(SDC_FUNC) flow/eco.tcl flow/spef.tcl flow/routed_report.tcl $(RC_COMMON) \
+	$(call stamp,$@,$< $(SDC_FUNC) flow/eco.tcl flow/feed_reach.tcl flow/spef.tcl flow/routed_report.tcl $(RC_COMMON) \
 		flow/check_endpoints.tcl flow/check_route.tcl flow/supply_check.tcl flow/layout_report.tcl \
 		$(STAGE_COMMON),\
 		$(KIT_SETTINGS) $(GROUTE_SETTINGS) $(DROUTE_SETTINGS) $(ECO_SETTINGS) $(RC_SETTINGS) \

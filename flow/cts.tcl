@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/load_corners.tcl
+source flow/feed_reach.tcl
 
 read_db $::env(STAGE_IN)
 read_sdc $::env(SDC_FUNC)
@@ -277,6 +278,11 @@ foreach inst $branch {
 }
 join_regions
 detailed_placement
+# Clock cells leave the stretches of rail fed from one side, the branch's
+# buffers too
+if {$::env(CTS_FEED_REACH) ne ""} {
+  puts "cts: [feed_reach_place $::env(CTS_FEED_REACH)] clock cells moved out of rails fed from one side"
+}
 check_placement -verbose
 foreach inst $branch {
   [$block findInst [get_full_name $inst]] setPlacementStatus FIRM
@@ -319,6 +325,12 @@ report_branch "sram branch repaired"
 set supply_check_options {}
 source flow/supply_check.tcl
 source flow/check_endpoints.tcl
+
+# Legalization after the repair may shift a clock cell by a few sites
+if {$::env(CTS_FEED_REACH) ne ""} {
+  lassign [feed_reach_worst] distance name
+  puts [format "cts: deepest clock cell in a rail fed from one side: %.1f um from its strap, %s" $distance $name]
+}
 
 # ----------------------------------------------------------------------------
 # Reports

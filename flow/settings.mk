@@ -220,8 +220,11 @@ export CTS_MAX_SKEW      =
 export CTS_NDR           = none
 # The SRAM branch: two levels of strong buffers
 export CTS_SRAM_BUFFER   = sg13g2_buf_16
-# No delay cell ahead of the branch in the L, whose legs are 1.06 to 1.13 mm
-export CTS_SRAM_DELAY_CELL =
+# A buffer ahead of the branch's root in this grade: with the clock cells
+# out of the rails fed from one side (CTS_FEED_REACH), the register leaves
+# arrive about 30 ps later, and the lead read 1.163 to 1.205 ns against the
+# window's 1.2 ns; with the buffer it reads 1.013 to 1.051 ns (run r46)
+export CTS_SRAM_DELAY_CELL = sg13g2_buf_2
 # The L's regions leave room between them, and its tree is built around them
 export CTS_HIDE_REGIONS  = 0
 # Buffers behind the leaves of the registers that drive the SRAM inputs,
@@ -241,6 +244,16 @@ export CTS_HOLD_MARGIN   = 0.03
 # No sizing down for area after the tree in this grade
 export CTS_RECOVER_POWER  =
 export CTS_RECOVER_MARGIN = 0.0
+# Clock cells stand in no stretch of rail fed from one side: the tree stage
+# legalizes them out of such stretches, and a clock leaf driver that a
+# routed repair pass moves to its loads stops short of them. West of the
+# east bank column each VSS rail is fed only from the strap at x = 931 um,
+# 142 um from its end, and with four clock buffers at that end one rail's
+# drop was 1.55% against the grid's aim of 1.5% (run r43). On that layout,
+# with its sign-off's powers, the same cells moved to within 75.6 um of the
+# strap (half the pitch, the farthest any cell stands in a rail fed from
+# both sides) still gave 1.46%, and moved onto the strap 0.40%.
+export CTS_FEED_REACH     = 0
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -278,6 +291,8 @@ export RCX_RULES           = $(PLATFORM_DIR)/rcx_patterns.rules
 export ECO_SETUP_MARGIN = 0.21
 export ECO_HOLD_MARGIN  = 0.05
 export ECO_PASSES       = 4
+# No sizing down on the routed layout in this grade
+export ECO_RECOVER_MARGIN =
 # Register clock pins over this slew at the slow corner get a stronger or
 # nearer leaf driver. Release 1.3's layout read 0.173 ns here under the
 # corner model and 0.122 ns at the typical corner, which this aim keeps

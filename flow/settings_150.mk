@@ -74,6 +74,9 @@ export CTS_MAX_SKEW       = 0.35
 # 0.2 to 0.3 ns, and a 1 ns lead covers the macro's input hold: two buffers
 # behind their leaves restore it
 export CTS_SRAM_INPUT_STAGES = 2
+# No delay cell ahead of the branch, whose legs are 1.06 to 1.13 mm: the
+# grade's lead is 1.06 to 1.10 ns without it (run r43)
+export CTS_SRAM_DELAY_CELL =
 # Leaves may span 120 um, so that they fill to 8 sinks: at 60 um the tree
 # of the trial had 1,565 buffers in 1,103 leaves of 4 sinks on average
 export CTS_LEAF_DIAMETER  = 120
@@ -82,6 +85,28 @@ export CTS_LEAF_DIAMETER  = 120
 # Without it the gated RTL routed at 53.5% and 54.2% (runs, r25).
 export CTS_RECOVER_POWER  = 100
 export CTS_RECOVER_MARGIN = 0.1
+# The grade's clock cells stay where the tree builder puts them: its drop
+# was 0.35% and 0.36% with clock cells in the rails fed from one side (run
+# r43), and with them moved out its global route overflowed a channel by
+# one track and read -0.57 ns (run r46)
+export CTS_FEED_REACH     =
+
+# ----------------------------------------------------------------------------
+# Routed repair
+# ----------------------------------------------------------------------------
+
+# The first routed layout that meets every margin gives its setup slack over
+# 0.25 ns back as smaller cells, and the next pass times that on its own
+# extraction. The tree stage's sizing down found nothing to take back on a
+# netlist that still failed setup by 0.11 ns on estimated wires, and the
+# routed layout grew to 660,064 um2 of cells, 53.8% against the window's
+# 53.7% (run r43). Sized down so in its third pass, the same layout gave
+# back 6,258 um2 and routed at 653,966 um2, 53.3%, with 0.231 ns of setup
+# and 0.052 ns of hold at sign-off (run r46). Two passes
+# more than the other grade leave room for the pass that times it and one
+# repair after.
+export ECO_RECOVER_MARGIN = 0.25
+export ECO_PASSES         = 6
 
 # ----------------------------------------------------------------------------
 # Late change

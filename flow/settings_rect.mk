@@ -102,6 +102,11 @@ export CTS_HIDE_REGIONS    = 1
 # cell reads 0.96 ns at the tree (run r38).
 export CTS_SRAM_DELAY_CELL =
 
+# The derivative keeps its tree where the builder put it: its worst clock
+# cell stands 125 um from the strap of a rail fed from one side, and its
+# drop is 0.14% and 0.23% (run r43)
+export CTS_FEED_REACH      =
+
 # ----------------------------------------------------------------------------
 # Routed repair
 # ----------------------------------------------------------------------------
