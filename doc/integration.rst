@@ -105,14 +105,14 @@ revisions of each grade are given in the following table.
 =====================  ==========  ==========  ==========  ====================
 Grade and revision     Power       VDD drop    VSS drop    Run
 =====================  ==========  ==========  ==========  ====================
-133 MHz, base          33.89 mW    0.54%       0.51%       r31
-133 MHz, clip marking  33.96 mW    0.54%       0.51%       r31
-150 MHz, base          35.50 mW    0.43%       0.57%       r31
-150 MHz, clip marking  35.56 mW    0.43%       0.57%       r31
+133 MHz, base          34.07 mW    0.34%       0.47%       r46
+133 MHz, clip marking  34.15 mW    0.34%       0.47%       r46
+150 MHz, base          35.34 mW    0.35%       0.35%       r46
+150 MHz, clip marking  35.40 mW    0.35%       0.35%       r46
 =====================  ==========  ==========  ==========  ====================
 
-The chip may therefore spend up to 2.46% on its own grid in front of the
-133 MHz grade and 2.43% in front of the 150 MHz grade. Release 1.3 gates the
+The chip may therefore spend up to 2.53% on its own grid in front of the
+133 MHz grade and 2.65% in front of the 150 MHz grade. Release 1.3 gates the
 clocks of the idle register groups, and the workload power of release 1.4
 is 14% (133 MHz) and 16% (150 MHz) under release 1.2's 39.41 and 42.49 mW.
 
@@ -139,12 +139,11 @@ between them, so no phase relation is needed. The register port is timed on
 clock, that clock, or its phase, must be the one delivered to ``clk_reg``. The
 clock insertion delay of each clock at each corner is given in the Liberty
 views and must be balanced by the chip's tree toward the gather unit, the
-interconnect and the host. In run r31, on the corrected parasitics of
-section 6, the mean insertion delay of ``clk_core`` at its registers is
-1.67, 1.05 and 0.69 ns at the slow, typical and fast corners, and that of
-``clk_reg`` 0.86, 0.54 and 0.36 ns. The 150 MHz grade's tree gives 1.64,
-1.04 and 0.68 ns for ``clk_core`` and 0.75, 0.47 and 0.31 ns for
-``clk_reg``. The register port's clock gates of
+interconnect and the host. In run r46, on the parasitics of section 6,
+the mean insertion delay of ``clk_core`` at its registers is 1.77, 1.11
+and 0.74 ns at the slow, typical and fast corners, and that of ``clk_reg``
+0.86, 0.54 and 0.36 ns. The 150 MHz grade's tree gives 1.64, 1.03 and 0.68
+ns for ``clk_core`` and 0.76, 0.48 and 0.32 ns for ``clk_reg``. The register port's clock gates of
 release 1.3 add about 0.3 ns to ``clk_reg`` against release 1.2.
 
 4.2 Resets
@@ -279,17 +278,17 @@ views of releases 1.0 to 1.3 carry nominal capacitance, with resistance
 scaled by 1.11 and 0.89, and must not be used: their slow timing is
 optimistic (on release 1.3's 133 MHz base the worst setup read +0.390 ns
 in them and +0.150 ns at sign-off) and their fast timing pessimistic.
-The corrected views of release 1.4 agree with the sign-off command within
-2 ps of worst setup and hold on every level; their figures are given in
-the following table (run r31).
+The corrected views agree with the sign-off command within 2 ps of worst
+setup and hold on every level since release 1.4 (run r31). The figures of
+release 1.5.3 at sign-off are given in the following table (run r46).
 
 =====================  ===============  ===============  ===============
 Level                  Setup, slow      Hold, slow       Hold, fast
 =====================  ===============  ===============  ===============
-133 MHz, base          +0.419 ns        +0.136 ns        +0.050 ns
-133 MHz, clip marking  +0.419 ns        +0.136 ns        +0.050 ns
-150 MHz, base          +0.212 ns        +0.087 ns        +0.053 ns
-150 MHz, clip marking  +0.184 ns        +0.087 ns        +0.053 ns
+133 MHz, base          +0.297 ns        +0.086 ns        +0.050 ns
+133 MHz, clip marking  +0.297 ns        +0.085 ns        +0.052 ns
+150 MHz, base          +0.231 ns        +0.128 ns        +0.052 ns
+150 MHz, clip marking  +0.229 ns        +0.128 ns        +0.052 ns
 =====================  ===============  ===============  ===============
 
 7 Speed grades

@@ -727,7 +727,8 @@ pins are taken off ``clk_core`` before the register trees are built and hang
 on a branch of their own: an sg13g2_buf_16 at the clock port drives one
 sg13g2_buf_16 beside each bank column, in the logic strip that the column
 faces, and that buffer drives the column's four clock pins in its two
-channels. The register trees are built with leaf clusters of at most 6
+channels. In the 133 MHz grade an sg13g2_buf_2 ahead of the root buffer
+holds the lead inside its window. The register trees are built with leaf clusters of at most 6
 sinks; a clock net that drives gates, or gates and buffers, with more than 6
 loads is then split into groups of at most 6, each behind a copy of its
 driver. The spare flops are sinks from the start (section 9.4), so the
@@ -735,7 +736,11 @@ leaves that hold them count them within the 6. The tree aims at a clock slew
 of 0.215 ns at the slow corner, and the routed repair sizes up a leaf driver
 whose register pin is over 0.17 ns, both on the corner model of section
 12.1 (0.2 and 0.15 ns on nominal capacitance before release 1.4, section
-12.3).
+12.3). In the 133 MHz grade the stage then moves every clock cell (tree
+buffers, clock gates and the SRAM branch) out of the stretches of rail that
+are fed from one side only (section 7.5) and legalizes the clock cells
+alone, with the other cells held where they stand, and the routed repair
+stops a leaf driver that it moves to its loads short of such a stretch.
 
 The tree of run r11, on extracted wires, is given in the following table
 (arrivals without derates, at the register clock pins after the gates).
@@ -997,6 +1002,16 @@ At the pitch of 151.2 um the rail drop is 0.9 mV and the via drop 2.7 mV,
 about 0.3% of the supply in all. The pitch is set by the macros rather than by
 the drop, so that at least two stripes of each net cross every 416.64 um
 macro and every channel.
+
+Where a rail ends at a bank's halo or at the notch, only the stripes on one
+side of its end feed it. West of the east bank column each VSS rail runs
+142 um from its last stripe, at x = 931 um, to the halo, and all the
+current of that stretch flows along the rail to one via stack. The clock
+cells switch every cycle: four clock buffers of about 180 uW together at
+the end of one such stretch dropped that rail by 1.55% (run r43). The
+133 MHz grade therefore keeps its clock cells out of every stretch fed from
+one side (section 6.7). The 150 MHz grade, whose layout drops less than
+0.4% with clock cells in them, leaves its tree as built.
 
 The chip feeds the straps from its own TopMetal2 grid, through TopVia2 only
 where a TopMetal2 stripe crosses a TopMetal1 strap of its own net. The block
@@ -1630,7 +1645,11 @@ Free area              53.21%         54.52%         52.90%
 The faster logic is paid for by the clock tree (5,910 um\ :sup:`2` under
 run r17), by the hold cells that the SRAM lead spares, by reset trees
 without repair chains, and by sizing down after the tree: every path keeps
-0.1 ns of setup slack and gives the rest to smaller cells. The floorplan
+0.1 ns of setup slack and gives the rest to smaller cells. Where the netlist
+still fails setup on the tree's estimated wires, that finds nothing to give
+back, so the routed repair sizes down once more: its first layout that meets
+every margin gives the setup slack over 0.25 ns to smaller cells, and the
+next pass times the result on its own extraction (section 12.3). The floorplan
 check projects the grade's placed logic by the growth that the grade
 measured, 1.031 (runs, r22).
 
@@ -2054,7 +2073,9 @@ flow does not time it and its setup room is over 5.6 ns.
 The routed repair runs in passes. Each pass times its layout on that
 layout's own extraction and ends the repair when setup, hold, slew, load and
 the clock slew aim all meet, else it sizes the clock leaves, repairs setup,
-then hold, then slew and load, and routes again. At most four passes run.
+then hold, then slew and load, and routes again. At most four passes run,
+and six in the 150 MHz grade, whose first layout that meets every margin is
+sized down once and timed again (section 10.5).
 Hold is repaired after the last change to the clocks in a pass, and the
 next pass judges the routed result.
 

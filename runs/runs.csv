@@ -153,3 +153,11 @@ derivative on the mended counts: sign-off,r43,4c0bd6c,signoff,0.641,0.0,0.053,0,
 derivative on the mended counts: clip marking,r43,4c0bd6c,signoff,0.641,0.0,0.020,0,0,641369
 release 1.5.2: all six levels,r44,7cf779e,signoff,-,-,-,0,0,-
 cycle figures of the documents,r45,17d3d99,bench,-,-,-,-,-,-
+133 MHz clock cells moved after the tree and in each pass: routed repair,r46a,6d646dc+,eco,0.155,0.0,0.073,0,-,-
+150 MHz clock cells moved after the tree and in each pass: routed repair,r46b,6d646dc+,eco,0.245,0.0,0.027,0,-,-
+133 MHz clock cells legalized out of rails fed from one side: routed repair,r46c,6d646dc+,eco,0.266,0.0,0.051,0,-,644226
+150 MHz clock cells legalized out of rails fed from one side: global route,r46d,6d646dc+,groute,-0.569,-37.3,-,2,-,-
+150 MHz sized down once after the margins: sign-off,r46,e99a146,signoff,0.231,0.0,0.052,0,0,653966
+150 MHz sized down once after the margins: clip marking,r46,e99a146,signoff,0.229,0.0,0.052,0,0,653966
+133 MHz clock cells out of one-side rails and buf_2 ahead of the SRAM branch: sign-off,r46,e99a146,signoff,0.297,0.0,0.050,0,0,642945
+133 MHz clock cells out of one-side rails and buf_2 ahead of the SRAM branch: clip marking,r46,e99a146,signoff,0.297,0.0,0.052,0,0,642945
