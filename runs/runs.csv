@@ -161,3 +161,4 @@ cycle figures of the documents,r45,17d3d99,bench,-,-,-,-,-,-
 150 MHz sized down once after the margins: clip marking,r46,e99a146,signoff,0.229,0.0,0.052,0,0,653966
 133 MHz clock cells out of one-side rails and buf_2 ahead of the SRAM branch: sign-off,r46,e99a146,signoff,0.297,0.0,0.050,0,0,642945
 133 MHz clock cells out of one-side rails and buf_2 ahead of the SRAM branch: clip marking,r46,e99a146,signoff,0.297,0.0,0.052,0,0,642945
+release 1.5.3: all six levels,r47,bc6a4d6,signoff,-,-,-,0,0,-
